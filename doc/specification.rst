@@ -10,9 +10,9 @@ frame per trigger to the serializer over a 16-bit, 68.75 MHz uplink.
 
 The block is built in IHP SG13G2 at 137.5 MHz as four hardened copies of one
 partition, ``straw_group`` (instances ``u_group0`` to ``u_group3``, west to
-east), under the top level ``jodhpur_src``. Port and register details that a
-testbench needs are in ``interface.rst``. This note gives the behaviour, the
-formats, the clocking, the floorplan and the budgets.
+east), under the top level ``jodhpur_src``. The ports, the registers and the
+outcome of requests that meet are given in ``interface.rst``. Pins, budgets and
+hand-off views for chip integration are in ``integration.rst``.
 
 Clocks
 ------
@@ -35,21 +35,23 @@ Crossings and triggers
 ----------------------
 
 We number crossings from the release of ``bx_reset_n``. Crossing 0 is the first
-rising edge of clk_bx at which the block sees ``bx_reset_n`` high. At crossing k
-the block samples ``hit_data`` (the hits of crossing k) and ``downlink_data``.
+rising edge of clk_bx at which the block sees ``bx_reset_n`` high, which is the
+first rising edge after the pin rises. A release inside the recovery window of
+the reset synchronizer may be taken one edge later, so a testbench releases the
+reset away from a rising edge. At crossing k the block samples ``hit_data``
+(the hits of crossing k) and ``downlink_data``.
 
-The top keeps three counters on clk_bx, all cleared by ``bx_reset_n`` only
-where noted:
+The top keeps three counters on clk_bx. All three are cleared by
+``bx_reset_n``, the crossing number also by the crossing-counter reset command,
+and nothing else clears them.
 
 ================= ====== ====================================================
 counter           bits   behaviour
 ================= ====== ====================================================
-crossing count    12     free running, k mod 4096; the ring row is its low
-                         8 bits; cleared only by ``bx_reset_n``
-crossing number   12     labels frames; cleared by ``bx_reset_n`` and by the
-                         crossing-counter reset command
-trigger number    13     one per trigger bit, refused triggers included;
-                         cleared only by ``bx_reset_n``
+crossing count    12     k mod 4096, free running. Its low 8 bits are the
+                         ring row.
+crossing number   12     labels frames
+trigger number    13     one per trigger bit, refused triggers included
 ================= ====== ====================================================
 
 The hits of crossing k are written to ring row k mod 256. A trigger bit at
@@ -58,9 +60,10 @@ of crossings k-L, k-L+1 and k-L+2, that is ring rows t, t+1 and t+2 with
 t = (k - L) mod 256.
 
 The crossing number N(k) of a frame is the value of the crossing number at the
-trigger's crossing. A crossing-counter reset command whose last CRC bit is
-sampled at crossing m makes N(m+1) = 0. A trigger at crossing m still gets the
-old count. Otherwise N(k+1) = N(k) + 1 mod 4096.
+trigger's crossing, so N(k) = k mod 4096 until the first crossing-counter
+reset. A crossing-counter reset command whose last CRC bit is sampled at
+crossing m makes N(m+1) = 0. A trigger at crossing m still gets the old count.
+Otherwise N(k+1) = N(k) + 1 mod 4096.
 
 Trigger path
 ~~~~~~~~~~~~
@@ -69,47 +72,57 @@ A trigger enters a 16-entry asynchronous FIFO with Gray pointers (clk_bx to
 clk_core). Each entry carries the trigger number, the crossing number and the
 12-bit crossing count k. A trigger is refused when the FIFO is full or while
 the FIFO's write side is being cleared by a reset. A refused trigger still uses
-up its trigger number.
+up its trigger number. The write side counts an entry as free two to three
+crossings after the read side has popped it, because the read pointer reaches
+it through a two-flop synchronizer.
 
-The sequencer on clk_core pops one entry at a time and decides at dispatch:
+The sequencer on clk_core pops one entry at a time and decides at dispatch,
+with the latency L present at that moment:
 
-* Warm-up: a trigger with k < L + 3 (counted since the release of
+* Warm-up. A trigger with k < L + 3 (counted since the release of
   ``bx_reset_n``, before the crossing count first wraps) is discarded, because
   its window holds rows from before the reset.
-* Age: the crossing count is also brought into clk_core as a 12-bit Gray count
+* Age. The crossing count is also brought into clk_core as a 12-bit Gray count
   w (two-flop synchronizer). The trigger is discarded when
   (w - t) mod 4096 > 251, where t is taken at full 12-bit width (k - L). The
   synchronizer lags the true count by at most 3 crossings, so a trigger whose
   row t is rewritten before its third read is always discarded. A trigger with a
   true age of 248 or less is never discarded by this rule. The full 12-bit
-  width is exact as long as a trigger waits less than 3,840 crossings; the
+  width is exact as long as a trigger waits less than 3,840 crossings. The
   FIFO depth and the uplink rate bound the wait to about 490 crossings.
-* Otherwise the trigger is dispatched to all four groups at once, if every group
-  is ready, every receive FIFO has 6 unreserved words and the frame buffer has
-  26 unreserved words. The words are reserved at dispatch.
+* Otherwise the trigger is dispatched to all four groups at once, when every
+  group is ready, every receive FIFO has 6 unreserved words and the frame
+  buffer has 26 unreserved words. The words are reserved at dispatch. The words
+  that a group block or a frame leaves unused are released once it is written.
 
-A discarded trigger produces no frame. Every lost trigger (refused, discarded,
-or flushed by a reset) shows as a gap in the trigger numbers of the frames and
-in the lost-trigger count of the next frame's trailer.
+A discarded trigger produces no frame. A trigger that is refused or discarded
+shows as a gap in the trigger numbers of the frames and in the lost-trigger
+count of the next frame's trailer. Losses caused by a reset are described under
+Resets.
 
-Because the read of row t+2 happens within 3 clk_core cycles of dispatch and
-the age rule keeps t at least 4 rows behind the write, port A and port B of a
-ring macro never address the same row in the same cycle.
+At dispatch the true age of row t is at most 254 crossings, so row t is
+rewritten no sooner than 2 crossings (50 ns) later. The reads of rows t to t+2
+end within 3 clk_core cycles (22 ns) of dispatch, and row t+2 is at least 6
+crossings old because L is at least 8. Port A and port B of a ring macro
+therefore never address the same row at the same time.
 
 Partition
 ---------
 
 Each partition serves 12 straws (``STRAWS_PER_GROUP`` = 12). Group g takes
 straws 12g to 12g+11. Straw s of the group uses ``hit_data[9s+7:9s]`` for
-drift-time bins 0 to 7 and ``hit_data[9s+8]`` for its high-threshold (HT) bit.
+drift-time bins 0 to 7, bin b on ``hit_data[9s+b]``, and ``hit_data[9s+8]`` for
+its high-threshold (HT) bit.
 
 Latency ring
 ~~~~~~~~~~~~
 
 Every clk_bx cycle the partition registers its 108 hit bits with
 ``crossing_row`` and writes them one cycle later to that row of its ring. The
-ring is three 256x32 two-port macros and one 256x16 macro. Each word holds
-data bits and one even parity bit in its MSB:
+partition's ``bx_reset_n`` is released by the top's synchronizer just after
+crossing 1, so the hits of crossings 0 and 1 are not stored. The warm-up rule
+never reads those rows. The ring is three 256x32 two-port macros and one
+256x16 macro. Each word holds data bits and one even parity bit in its MSB:
 
 ====== ============= =========================
 macro  bits [30:0]   bit 31 (15 for the 256x16)
@@ -134,22 +147,23 @@ processed with the settings present at its dispatch.
 =========== =================================================================
 cycles      stage
 =========== =================================================================
-1 to 3      read rows t, t+1, t+2 on port B; data captured at the macro pins
+1 to 3      read rows t, t+1, t+2 on port B, data captured at the macro pins
 4 to 5      window assembled (3 x 108 bits), parity checked, masked straws
             cleared
-6 to 7      edge finder: per straw first and last set bin of 24, three HT bits
+6 to 7      edge finder, per straw first and last set bin of 24, three HT bits
 8 to 9      hit count, format choice, compaction, bit offset of every record
 10 to 15    packer emits the group header and up to five data words
 =========== =================================================================
 
-``trigger_ready`` is high at most once in 6 cycles, so a group accepts a window
-every 6 clk_core cycles. The last word leaves by cycle 16. The bound that the
-board's trigger throttle relies on is 19 cycles from dispatch to
+After an accept ``trigger_ready`` is low for the next five cycles, so a group
+takes at most one window in 6 cycles, and with a trigger always offered it
+takes one every 6 clk_core cycles. The last word leaves by cycle 16. The bound
+that the board's trigger throttle relies on is 19 cycles from dispatch to
 ``group_last``.
 
-Bins of the window are numbered 0 to 23: bins 0 to 7 are row t, 8 to 15 row t+1
-and 16 to 23 row t+2, each with its own bin 0 first. A straw is *hit* when at
-least one of its 24 bins is set and its mask bit is 0. Only hit straws are
+Bins of the window are numbered 0 to 23. Bins 0 to 7 are row t, 8 to 15 row
+t+1 and 16 to 23 row t+2, each with its own bin 0 first. A straw is *hit* when
+at least one of its 24 bins is set and its mask bit is 0. Only hit straws are
 reported. The HT bits alone never make a straw hit.
 
 Straw record (13 bits), most significant field first:
@@ -168,20 +182,20 @@ a record is sent for it (dense format only). Its HT bits are not reported.
 Formats. With h hit straws:
 
 * sparse: one 17-bit entry per hit straw, the 4-bit straw number (0 to 11)
-  then its record, in ascending straw order; 17h bits.
-* dense: the records of all 12 straws, straw 0 first; 156 bits.
+  then its record, in ascending straw order, 17h bits.
+* dense: the records of all 12 straws, straw 0 first, 156 bits.
 
-Fields are packed most significant bit first into 32-bit words: the first bit
-goes to bit 31 of the first data word. The last word is padded with zeros.
+Fields are packed most significant bit first into 32-bit words. The first bit
+goes to bit 31 of the first data word, and the last word is padded with zeros.
 ``config_format`` selects:
 
 ====== ===================================================================
 value  format
 ====== ===================================================================
-0, 3   automatic: no data words if h = 0, sparse if 17h < 156 (h <= 9),
-       dense otherwise
+0, 3   automatic. No data words if h = 0, sparse if 17h < 156 (h <= 9),
+       dense otherwise.
 1      dense always, five data words even if h = 0
-2      header only: no data words
+2      header only, no data words
 ====== ===================================================================
 
 A group never sends more than 5 data words. The group block is the group header
@@ -191,7 +205,7 @@ followed by its data words:
 bits    group header field
 ======= ================================================================
 31:29   data word count, 0 to 5
-28:27   format of the data words: 00 none, 01 sparse, 10 dense
+28:27   format of the data words (00 none, 01 sparse, 10 dense)
 26:24   parity error of window rows t+2, t+1, t (bit 24 is row t)
 23:20   hit count h, 0 to 12
 19:12   window row t
@@ -207,14 +221,14 @@ Top level
 Downlink
 ~~~~~~~~
 
-``downlink_data[1]`` is the trigger line: a 1 at crossing k is one trigger
+``downlink_data[1]`` is the trigger line. A 1 at crossing k is one trigger
 accept. ``downlink_data[0]`` is a serial command line that idles at 0. A command
 packet is 33 bits, sent one bit per crossing, most significant bit first:
 
 ======= ====== ===============================================================
 bits    field  meaning
 ======= ====== ===============================================================
-1       start  always 1; the decoder aligns on it
+1       start  always 1, the decoder aligns on it
 2       cmd    00 crossing-counter reset, 01 configuration write,
                10 configuration read, 11 reserved (ignored, no reply)
 6       addr   register address
@@ -228,8 +242,12 @@ After the last CRC bit the decoder hunts for the next start bit from the next
 crossing on, so packets may follow back to back.
 
 A configuration write or read is passed to the clk_core registers by a
-request/acknowledge handshake. A packet that completes while the previous
-request is still in its handshake is dropped with no effect and no reply.
+request/acknowledge handshake. A write or read packet that completes while the
+previous request is still in its handshake is dropped with no effect and no
+reply. A request waits in its handshake only while the previous reply has not
+yet been taken by the uplink, so packets whose last CRC bits are at least 40
+crossings apart are never dropped for this reason. A crossing-counter reset
+needs no handshake and is never dropped while a request is busy.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,7 +255,7 @@ Configuration registers
 ======= ================ ====== ======= =========================================
 address name             bits   reset   rule
 ======= ================ ====== ======= =========================================
-0x00    latency          7:0    100     L; a write outside 8 to 200 is rejected
+0x00    latency          7:0    100     L. A write outside 8 to 200 is rejected.
 0x01    format           1:0    0       ``config_format`` of every group
 0x02    straw_mask0      11:0   0       mask of group 0, bit s masks straw s
 0x03    straw_mask1      11:0   0       group 1
@@ -245,12 +263,22 @@ address name             bits   reset   rule
 0x05    straw_mask3      11:0   0       group 3
 ======= ================ ====== ======= =========================================
 
-Unused register bits read as 0. Writes to other addresses are rejected and
-reads of them return 0 with the rejected flag. The registers are reset by
+A write carries a 16-bit value. For the latency the whole value must lie in 8
+to 200. The other registers take their low bits and ignore the rest. Unused
+register bits read as 0. Writes to other addresses are rejected and reads of
+them return 0 with the rejected flag. The registers are reset by
 ``core_reset_n``.
 
 Every configuration write or read that reaches the registers is answered by a
-reply frame on the uplink. A rejected write changes nothing.
+reply frame on the uplink. A rejected write changes nothing. The reply is made
+ready in the clk_core cycle in which the register is written.
+
+A trigger is processed with the latency, format and masks present at its
+dispatch, and the four group blocks of one frame use the same settings. After a
+write the frames therefore change from the old to the new value once, in
+trigger order. Every event frame that the uplink starts before the write's
+reply frame uses the old value, and every trigger whose bit arrives after the
+reply frame has started uses the new one.
 
 Event frame
 ~~~~~~~~~~~
@@ -266,7 +294,7 @@ last       trailer
 ======= =================================================================
 bits    header field
 ======= =================================================================
-31:30   frame type: 10 event frame, 11 reply frame (00 is an idle word)
+31:30   frame type, 10 event frame, 11 reply frame (00 is an idle word)
 29:25   word count of the whole frame, header and trailer included, 6 to 26
 24:13   crossing number N(k)
 12:0    trigger number
@@ -280,19 +308,24 @@ bits    trailer field
 15:0    CRC-16
 ======= =================================================================
 
-Status flags: bit 16 is set when any group header of the frame flags a parity
-error; bit 17 marks the first event frame after ``core_reset_n``, whose lost
-count is 0; bit 18 marks the first event frame after a ``bx_reset_n``, whose
-lost count is its own trigger number (the triggers numbered since that reset).
-Bits 23:19 are 0.
+Status flags:
+
+* Bit 16 is set when any group header of the frame flags a parity error.
+* Bit 17 marks the first event frame after ``core_reset_n``. Its lost count
+  is 0.
+* Bit 18 marks the first event frame whose trigger arrived after a release of
+  ``bx_reset_n``. Its lost count is its own trigger number (the triggers
+  numbered since that reset), saturated at 255. When bits 17 and 18 are both
+  set, this rule gives the lost count.
+* Bits 23:19 are 0.
 
 The lost count of any other frame is (n - p - 1) mod 8192, saturated at 255,
 where n is its trigger number and p that of the previous event frame.
 
-The CRC-16 is CRC-16/CCITT-FALSE: polynomial 0x1021, initial value 0xFFFF, no
-reflection, no final XOR. It covers every bit of the frame before the CRC
-field, most significant bit of each word first: the header, all group words
-and trailer bits 31:16.
+The CRC-16 is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR). It covers every bit of the frame before the CRC
+field, most significant bit of each word first, which is the header, all group
+words and trailer bits 31:16.
 
 The merger starts a frame once the frame's metadata and all four group headers
 are at the heads of their receive FIFOs, writes the header first and the
@@ -325,16 +358,18 @@ Uplink
 The frame buffer holds 1,024 words (four 256x32 two-port macros, written on
 clk_core, read on clk_up). The uplink sends each word as two 16-bit halves on
 ``uplink_data``, high half first, one half per clk_up cycle. Complete frames go
-out back to back. A waiting reply frame is sent at the next frame boundary
-before any waiting event frame. When no complete frame or reply is waiting, the
-framer sends idle words (0x00000000). After ``core_reset_n`` the first half is
-a high half. A receiver aligns on the first non-zero half after idle.
+out back to back. A reply frame that is waiting is sent at the next frame
+boundary, before any waiting event frame. When no complete frame or reply is
+waiting, the framer sends idle words (0x00000000). Idle words are whole words,
+so every frame starts with a high half, and on an idle uplink a reply or a
+frame starts within one word. After ``core_reset_n`` the first half is a high
+half. A receiver aligns on the first non-zero half after idle.
 
 A full frame (all 48 straws hit, dense in all groups) is 26 words, 52 clk_up
 cycles. At a 1 MHz trigger rate that is 832 Mb/s, 75.6% of the 1.1 Gb/s uplink.
 The uplink drains full frames at up to 1.32 MHz. The merger needs 26 clk_core
 cycles for a full frame, so it sets the pace of a burst until the frame buffer
-fills, then the uplink does.
+fills, and the uplink does after that.
 
 Resets
 ------
@@ -344,23 +379,36 @@ There are two reset inputs, both active low with asynchronous assertion.
 ``bx_reset_n`` clears the clk_bx domain: the downlink decoder, the three
 counters, the write side of the trigger FIFO, the request side of the
 configuration handshake and every partition's hit capture. Ring contents are
-kept. The clk_core side sees the reset through a two-flop synchronizer on
-clk_core (synchronous assertion and release). While it is seen, the read side
+kept. The downlink is ignored while the reset is low, so its trigger bits are
+not numbered. The clk_core side sees the reset through a two-flop synchronizer
+on clk_core (synchronous assertion and release). While it is seen, the read side
 of the trigger FIFO is cleared and nothing is popped. Windows already dispatched
 finish normally, and frames already in the merger or the frame buffer are
-sent. The first event frame after the reset carries status bit 18.
+sent. Triggers that were still waiting are lost, and because the numbering
+restarts they are counted in no trailer. Status bit 18 of the next frame marks
+the break. A configuration request that is in its handshake when the reset
+asserts is either carried out and answered, or dropped without a reply. It is
+never written in part, because the request's address and data registers on the
+clk_bx side are not reset.
 
 ``core_reset_n`` clears the clk_core and clk_up domains: the configuration
 registers (to their reset values), the sequencer, the merger, the receive FIFOs,
 the frame buffer pointers (its contents are lost), the uplink framer and every
 partition's window pipeline. clk_up and ``uplink_clk`` stop low while it is
-asserted; the divider is stopped through a synchronizer on its D input, so
+asserted. The divider is stopped through a synchronizer on its D input, so
 every high phase of clk_up lasts one full clk_core period. ``uplink_data`` is 0
-during the reset. The clk_bx side sees the reset through a two-flop
-synchronizer on clk_bx. While it is seen, the write side of the trigger FIFO is
-cleared, triggers are refused and configuration packets are dropped.
+during the reset, and a frame that was being sent is cut off. The clk_bx side
+sees the reset through a two-flop synchronizer on clk_bx. While it is seen, the
+write side of the trigger FIFO is cleared, triggers are refused and
+configuration packets are dropped. Crossing-counter resets still act. Every
+trigger whose frame had not been sent completely is lost. The trigger numbers
+go on, so the loss shows as a gap, while the first frame after the reset
+carries status bit 17 and a lost count of 0.
 
-A FIFO pointer is cleared only after the other side has stopped using it: each
+The two resets may overlap in any order. Each then does its own part, and the
+first event frame after both carries status bits 17 and 18.
+
+A FIFO pointer is cleared only after the other side has stopped using it. Each
 side clears its own pointer a fixed number of its own cycles after its reset
 asserts (4 clk_bx cycles, 16 clk_core cycles), which is later than the other
 side's synchronizer can see that reset.
@@ -377,9 +425,10 @@ reset             minimum low time              what it must cover
                                                 divider stop
 ================= ============================= ==============================
 
-No port accepts a transfer while the logic behind it is in reset:
-``trigger_ready`` of a partition is low, triggers are refused and counted, and
-command packets are ignored.
+No port accepts a transfer while the logic behind it is in reset. A partition
+holds ``trigger_ready`` low, the top refuses and counts triggers during a core
+reset, the decoder ignores command packets during a bx reset and drops
+configuration packets during a core reset.
 
 Scan
 ----
@@ -413,18 +462,19 @@ item                      size and place
 partition                 1,520 um wide, about 740 um high (52% starting
                           utilization)
 channels                  25 um between partitions, top routing only
-top band                  full width, about 240 um; frame buffer row at the north
+top band                  full width, about 240 um, frame buffer row at the north
                           edge, top logic below it
 ========================= ========================================================
 
-Partition: two 256x32 macros (702.83 x 136.97 um) along the north edge in R0
-with a 74 um gap; the third 256x32 (west) and the 256x16 (east) in a south row
-in MX with a gap of about 300 um for ``hit_capture``. The south row stands
-40 um above the south edge, and that strip holds no cells, so that hit inputs
-under a macro run east or west to the gap on Metal3 and Metal5. All macro pins
-are on one long edge, so the pins face a central logic band. Macros keep a
-20 um halo. The B_DOUT capture registers are placed along each macro's pin edge,
-because the read access alone is 5.3 to 5.5 ns at the slow corner.
+In a partition two 256x32 macros (702.83 x 136.97 um) stand along the north
+edge in R0 with a 74 um gap. The third 256x32 (west) and the 256x16 (east) form
+a south row in MX, with a gap of about 300 um for ``hit_capture``. The south
+row stands 40 um above the south edge. That strip holds no cells, so that hit
+inputs under a macro run east or west to the gap on Metal3 and Metal5. All
+macro pins are on one long edge, and every macro turns that edge to the central
+logic band. Macros keep a 20 um halo. The B_DOUT capture registers are placed
+along each macro's pin edge, because the read access alone is 5.3 to 5.5 ns at
+the slow corner.
 
 Power
 -----
@@ -451,10 +501,34 @@ the partition, against limits of 5.1 and 2.7 ns, which leaves 0.6 ns for the
 divider's delay, so that clk_up sinks arrive within 0.3 ns of the top's
 clk_core sinks.
 
-The partition's ``hit_data`` inputs are timed against the block's clock pin:
-the partition's input delays are the block's (1.0 ns min, 9.0 ns max) less the
+The partition's ``hit_data`` inputs are timed against the block's clock pin.
+The partition's input delays are the block's (1.0 ns min, 9.0 ns max) less the
 top's clk_bx trunk latency at each corner, so that hold inside the partition
-covers the trunk.
+covers the trunk. With the 2.0 ns trunk budget the partition's maximum input
+delay is at least 7.0 ns, and its minimum is never above 1.0 ns.
+
+Every other partition port is registered at the partition edge. A path between
+the levels runs from a register, through up to 2.4 mm of wire, to a register.
+We give each level half of the clk_core period (3.6 ns). The top's half covers
+its register, the buffered wire and the 0.8 ns flat skew, about 2.8 ns at the
+slow corner. The ports on clk_bx take the same 3.6 ns, which is far more than
+they need. An input changes no sooner than 0.2 ns after the clock, and an output
+holds for 0.2 ns after it. These budgets hold in the partition's own sign-off:
+
+========================================== ========= ====== ======== ========
+ports                                      clock     mode   min (ns) max (ns)
+========================================== ========= ====== ======== ========
+``trigger_valid``, ``trigger_row``         clk_core  func   0.2      3.6
+``config_*``, ``core_reset_n``             clk_core  func   0.2      3.6
+``trigger_ready``, ``group_*`` (outputs)   clk_core  func   hold 0.2 3.6
+``crossing_row``, ``bx_reset_n``           clk_bx    func   0.2      3.6
+``scan_in``, ``scan_out``                  scan_clk  shift  0.0      12.0
+========================================== ========= ====== ======== ========
+
+The partition's resets are released synchronously by the top, so they carry
+input delays and are timed for recovery and removal like other inputs. The scan
+ports keep the top's 10 ns scan budget plus 2 ns for the wire between the top's
+pins and the partition.
 
 Throughput figures
 ------------------

@@ -1,0 +1,20 @@
+// Latch-based clock gate from the kit.
+`default_nettype none
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_gate (
+        .GCLK(gated_clk),
+        .GATE(enable),
+        .CLK(clk),
+        .SCE(test_enable)
+    );
+
+endmodule
+
+`default_nettype wire

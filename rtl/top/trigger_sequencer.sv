@@ -1,0 +1,200 @@
+// Trigger admission, age check and dispatch to the four straw groups.
+`default_nettype none
+
+module trigger_sequencer
+    import jodhpur_pkg::*;
+(
+    input  wire               clk_core,
+    input  wire               core_rst_n,
+    input  wire               bx_reset_seen_core,
+
+    input  wire               read_valid,
+    input  wire  [38:0]       read_entry,
+    output logic              read_pop,
+
+    input  wire  [11:0]       crossing_count_gray,
+    input  wire  [7:0]        latency,
+
+    input  wire  [GROUPS-1:0] group_ready,
+    input  wire               receive_space_ok,
+    input  wire               frame_space_ok,
+
+    output logic              trigger_valid,
+    output logic [7:0]        trigger_row,
+    output logic              dispatch_valid,
+    output logic [12:0]       trigger_number,
+    output logic [11:0]       crossing_number,
+    output logic              first_after_bx_reset
+);
+
+    // Largest age (w - t) of a window start that may still be read
+    localparam logic [11:0] AGE_LIMIT = 12'd251;
+
+    // ENTRY REGISTER
+
+    logic        entry_valid;
+    logic        entry_prepared;   // window start and warm-up result valid
+    logic        entry_checked;    // age result valid
+    logic        entry_early;
+    logic [12:0] entry_trigger_number;
+    logic [11:0] entry_crossing_number;
+    logic [11:0] entry_crossing_count;
+
+    logic [11:0] window_start;
+    logic        warm_up_discard;
+    logic        too_old;
+
+    logic [2:0]  ready_count;      // cycles since the last trigger_ready pulse
+    logic        ready_next;
+
+    logic        take_entry;
+    logic        discard;
+    logic        dispatch;
+    logic        entry_done;
+
+    assign take_entry = read_valid & ~entry_valid & ~bx_reset_seen_core;
+    assign discard = entry_checked & (warm_up_discard | too_old);
+    assign dispatch = entry_checked & ~warm_up_discard & ~too_old & ready_next & ~trigger_valid & receive_space_ok & frame_space_ok & ~bx_reset_seen_core;
+    assign entry_done = discard | dispatch;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            read_pop <= 1'b0;
+            entry_valid <= 1'b0;
+            entry_prepared <= 1'b0;
+            entry_checked <= 1'b0;
+        end else if (bx_reset_seen_core) begin
+            read_pop <= 1'b0;
+            entry_valid <= 1'b0;
+            entry_prepared <= 1'b0;
+            entry_checked <= 1'b0;
+        end else begin
+            read_pop <= take_entry;
+            entry_valid <= take_entry | (entry_valid & ~entry_done);
+            entry_prepared <= entry_valid & ~entry_done;
+            entry_checked <= entry_prepared & ~entry_done;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (take_entry) begin
+            entry_early <= read_entry[38];
+            entry_trigger_number <= read_entry[37:25];
+            entry_crossing_number <= read_entry[24:13];
+            entry_crossing_count <= read_entry[11:0];
+        end
+    end
+
+    // WINDOW START AND WARM-UP
+
+    logic [12:0] count_minus_latency;
+
+    assign count_minus_latency = {1'b0, entry_crossing_count} - {5'd0, latency};
+
+    // A warm-up entry has k below 256, so a borrow out of bit 12 means k < L.
+    always_ff @(posedge clk_core) begin
+        if (entry_valid & ~entry_prepared) begin
+            window_start <= count_minus_latency[11:0];
+            warm_up_discard <= entry_early & (count_minus_latency[12] | (count_minus_latency[11:0] < 12'd3));
+        end
+    end
+
+    // AGE CHECK
+
+    logic [11:0] crossing_count_sync;
+    logic [11:0] crossing_count_binary;
+    logic [11:0] crossing_count_decoded;
+    logic [11:0] window_age;
+
+    sync_2ff #(
+        .WIDTH(12)
+    ) u_crossing_count_sync (
+        .clk(clk_core),
+        .reset_n(core_rst_n),
+        .d(crossing_count_gray),
+        .q(crossing_count_sync)
+    );
+
+    always_comb begin
+        for (int i = 0; i < 12; i++) begin
+            crossing_count_decoded[i] = ^(crossing_count_sync >> i);
+        end
+    end
+
+    assign window_age = crossing_count_binary - window_start;
+
+    // Two clk_core stages add under 15 ns to the synchronizer lag, well inside
+    // the three crossings that the age limit allows for.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            crossing_count_binary <= '0;
+            too_old <= 1'b0;
+        end else begin
+            crossing_count_binary <= crossing_count_decoded;
+            too_old <= window_age > AGE_LIMIT;
+        end
+    end
+
+    // DISPATCH
+
+    logic first_after_bx_reset_pending;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            first_after_bx_reset_pending <= 1'b0;
+        end else if (bx_reset_seen_core) begin
+            first_after_bx_reset_pending <= 1'b1;
+        end else if (dispatch) begin
+            first_after_bx_reset_pending <= 1'b0;
+        end
+    end
+
+    // trigger_ready is a one-cycle pulse every WINDOW_INTERVAL cycles, the
+    // same in all four groups. The decision is taken in the cycle before the
+    // next pulse so that the registered trigger_valid meets it without
+    // adding wait time to the age check.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            ready_count <= '0;
+        end else if (&group_ready) begin
+            ready_count <= 3'd1;
+        end else if (ready_count != 3'd7) begin
+            ready_count <= ready_count + 3'd1;
+        end
+    end
+
+    assign ready_next = ready_count == 3'(WINDOW_INTERVAL - 1);
+
+    // trigger_valid is held until the groups take it, so a missed pulse
+    // only delays the window. Space is reserved by dispatch_valid at once.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            trigger_valid <= 1'b0;
+            dispatch_valid <= 1'b0;
+            trigger_row <= '0;
+            trigger_number <= '0;
+            crossing_number <= '0;
+            first_after_bx_reset <= 1'b0;
+        end else begin
+            trigger_valid <= dispatch | (trigger_valid & ~(&group_ready));
+            dispatch_valid <= dispatch;
+            if (dispatch) begin
+                trigger_row <= window_start[7:0];
+                trigger_number <= entry_trigger_number;
+                crossing_number <= entry_crossing_number;
+                first_after_bx_reset <= first_after_bx_reset_pending;
+            end
+        end
+    end
+
+    // CHECKS
+
+`ifndef SYNTHESIS
+    groups_in_step: assert property (@(posedge clk_core)
+        trigger_valid |-> (&group_ready) == (|group_ready))
+        else $error("straw groups disagree on trigger_ready");
+`endif
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,107 @@
+include = "signoff/straw_group.limits.toml"
+design = "designs/straw_group.json"
+patience = 2
+
+[files]
+synth = "build/flow/straw_group/synth.v"
+odb = "build/flow/straw_group/final.odb"
+gds = "build/flow/straw_group/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/straw_group/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/straw_group/shift.sdc"]
+
+# RING MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# PORT BUDGETS, FUNCTIONAL MODE
+# The hit inputs are timed from the partition's clk_bx pin, with the block's
+# 1.0 and 9.0 ns less the top's clk_bx trunk of at most 2.0 ns.
+[[timing.port]]
+name = "hit_data*"
+modes = ["func"]
+input_ns = [1.0, 7.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "crossing_row*"
+modes = ["func"]
+input_ns = [0.2, 3.6]
+
+[[timing.port]]
+name = "bx_reset_n"
+modes = ["func"]
+input_ns = [0.2, 3.6]                    # released by the top's synchronizer on clk_bx
+
+[[timing.port]]
+name = "core_reset_n"
+modes = ["func"]
+input_ns = [0.2, 3.6]                    # released by the top's synchronizer on clk_core
+
+[[timing.port]]
+name = "trigger_valid"
+modes = ["func"]
+input_ns = [0.2, 3.6]
+
+[[timing.port]]
+name = "trigger_row*"
+modes = ["func"]
+input_ns = [0.2, 3.6]
+
+[[timing.port]]
+name = "config_*"
+modes = ["func"]
+input_ns = [0.2, 3.6]
+
+[[timing.port]]
+name = "trigger_ready"
+modes = ["func"]
+output_ns = [-0.2, 3.6]
+
+[[timing.port]]
+name = "group_*"
+modes = ["func"]
+output_ns = [-0.2, 3.6]
+
+# PORT BUDGETS, SCAN SHIFT
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and the chains are stitched after global placement"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
