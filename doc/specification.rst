@@ -145,21 +145,28 @@ Cycle 0 is the clk_core edge at which the partition registers
 processed with the settings present at its dispatch.
 
 =========== =================================================================
-cycles      stage
+edge        stage
 =========== =================================================================
-1 to 3      read rows t, t+1, t+2 on port B, data captured at the macro pins
-4 to 5      window assembled (3 x 108 bits), parity checked, masked straws
-            cleared
-6 to 7      edge finder, per straw first and last set bin of 24, three HT bits
-8 to 9      hit count, format choice, compaction, bit offset of every record
-10 to 15    packer emits the group header and up to five data words
+1 to 3      port B addresses rows t, t+1 and t+2
+2 to 4      each row's data is captured at the macro pins, parity-checked and
+            encoded (first and last set bin of 8, HT bit) as it arrives
+6           the three rows are combined per straw, masked straws cleared,
+            hit map and hit count formed
+7           format chosen, sparse entries compacted, the block register
+            loaded with the group header and up to five data words
+8 to 13     the block register shifts out one word per cycle
 =========== =================================================================
+
+The packer needs no residual-word loop. Every sparse entry is moved to its
+final bit position in the compaction stage, where the offset of entry i is
+17i, and dense records sit at fixed positions. Each output word is then a
+fixed 32-bit slice of the block register.
 
 After an accept ``trigger_ready`` is low for the next five cycles, so a group
 takes at most one window in 6 cycles, and with a trigger always offered it
-takes one every 6 clk_core cycles. The last word leaves by cycle 16. The bound
-that the board's trigger throttle relies on is 19 cycles from dispatch to
-``group_last``.
+takes one every 6 clk_core cycles. ``group_last`` is high at most 13 cycles
+after the accept, against the bound of 19 cycles from dispatch that the
+board's trigger throttle relies on.
 
 Bins of the window are numbered 0 to 23. Bins 0 to 7 are row t, 8 to 15 row
 t+1 and 16 to 23 row t+2, each with its own bin 0 first. A straw is *hit* when
