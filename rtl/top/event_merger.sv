@@ -130,13 +130,16 @@ module event_merger
     assign frame_start = frame_ready & ((state == IDLE) | (state == TRAILER));
     assign metadata_pop = frame_start;
 
+    logic [31:0] head_data;      // one group header at a time
     always_comb begin
         head_word_sum = 5'd6;
+        head_data = '0;
         head_parity_error = 1'b0;
         for (int g = 0; g < GROUPS; g++) begin
-            head_word_count[g] = receive_data[g][31:29];
+            head_data = receive_data[g];
+            head_word_count[g] = head_data[31:29];
             head_word_sum = head_word_sum + 5'(head_word_count[g]);
-            head_parity_error = head_parity_error | (|receive_data[g][26:24]);
+            head_parity_error = head_parity_error | (|head_data[26:24]);
         end
     end
 
@@ -245,7 +248,11 @@ module event_merger
                 end
 
                 TRAILER: begin
-                    state <= frame_start ? HEADER : IDLE;
+                    if (frame_start) begin
+                        state <= HEADER;
+                    end else begin
+                        state <= IDLE;
+                    end
                 end
 
                 default: begin

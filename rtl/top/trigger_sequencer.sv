@@ -44,9 +44,6 @@ module trigger_sequencer
     logic        warm_up_discard;
     logic        too_old;
 
-    logic [2:0]  ready_count;      // cycles since the last trigger_ready pulse
-    logic        ready_next;
-
     logic        take_entry;
     logic        discard;
     logic        dispatch;
@@ -54,7 +51,7 @@ module trigger_sequencer
 
     assign take_entry = read_valid & ~entry_valid & ~bx_reset_seen_core;
     assign discard = entry_checked & (warm_up_discard | too_old);
-    assign dispatch = entry_checked & ~warm_up_discard & ~too_old & ready_next & ~trigger_valid & receive_space_ok & frame_space_ok & ~bx_reset_seen_core;
+    assign dispatch = entry_checked & ~warm_up_discard & ~too_old & ~trigger_valid & receive_space_ok & frame_space_ok & ~bx_reset_seen_core;
     assign entry_done = discard | dispatch;
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -149,24 +146,9 @@ module trigger_sequencer
         end
     end
 
-    // trigger_ready is a one-cycle pulse every WINDOW_INTERVAL cycles, the
-    // same in all four groups. The decision is taken in the cycle before the
-    // next pulse so that the registered trigger_valid meets it without
-    // adding wait time to the age check.
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            ready_count <= '0;
-        end else if (&group_ready) begin
-            ready_count <= 3'd1;
-        end else if (ready_count != 3'd7) begin
-            ready_count <= ready_count + 3'd1;
-        end
-    end
-
-    assign ready_next = ready_count == 3'(WINDOW_INTERVAL - 1);
-
-    // trigger_valid is held until the groups take it, so a missed pulse
-    // only delays the window. Space is reserved by dispatch_valid at once.
+    // trigger_valid is held until all four groups take it, so a group that is
+    // still in its 6-cycle window interval only delays the accept. Space is
+    // reserved by dispatch_valid at once.
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             trigger_valid <= 1'b0;

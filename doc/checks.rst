@@ -1,0 +1,161 @@
+Project checks
+==============
+
+Jodhpur-SRC is signed off by the ``signoff`` command at each level. A few
+targets of the specification are not measured there, so we keep short
+scripts of our own in ``scripts/``. Each one prints a line per figure, ends
+with ``NAME PASS`` or ``NAME FAIL`` and exits with 0 when the target is met,
+1 when it is missed and 2 when it cannot run (a missing file, a missing
+report, an unparsed line, a crash or a time-out). Build products go to
+``build/checks/``.
+
+Every script has been shown to fail once on a bad input, kept in
+``tests/faults/`` or given as an argument. The table lists those runs.
+
+============== ======================================= ===========================================
+script         bad input                               result
+============== ======================================= ===========================================
+four_state     ``four_state_ready_reset.patch``        ``trigger_ready`` unknown in all four
+                                                       partitions, exit 1
+scan_shift     ``scan_chain_skipped.v``                chain 1 one flop short, 28 of 65 bits
+                                                       wrong, exit 1
+clock_tree     ``clock_path_slew_tight.sdc``           57 clock pins over 0.02 ns, exit 1
+clock_tree     ``--latency-ns 0.2 --skew-ns 0.01``     insertion 0.281 ns and skew 0.015 ns
+                                                       over the limits, exit 1
+hold_buffers   ``--limit-pct 4``                       5.00 % over 4 %, exit 1
+utilization    ``--tolerance-pct 0.1``                 51.22 % against 52 +/- 0.1, exit 1
+tm2 spacing    ``topmetal2_close_lines.py``            two 10 um straps 4 um apart over 200 um,
+                                                       exit 1
+flat_timing    test block at the slow corner           setup WNS -1.032 ns, exit 1
+============== ======================================= ===========================================
+
+The test block for the layout scripts is the flow's ``gcd`` example, built
+with ``make -C $FLOW_HOME DESIGN_CONFIG=$FLOW_HOME/designs/ihp-sg13g2/gcd/config.mk
+WORK_HOME=build/checks/gcd NUM_CORES=4 HOLD_SLACK_MARGIN=0.25``. Hold buffers
+were added to a copy of it by ``repair_timing -hold -hold_margin 0.3``, which
+gave 18 of them. None of its outputs is kept in the repository.
+
+Four-state simulation
+---------------------
+
+``scripts/four_state.sh`` runs ``tests/four_state_tb.sv`` in Icarus
+(``-g2012``) with every net starting unknown. The testbench drives the top
+and four partitions of its own through their ports only. The clocks run at
+their periods, both resets fall at 1 ns and rise just after their minimum
+length (8 clk_bx and 32 clk_core cycles). The partitions get their resets
+released on a clock edge, as the top's synchronizers give them.
+
+After the release the testbench sends triggers to the top from crossing 106,
+just past the warm-up, and keeps dispatches going into the partitions, with
+random hits, masks and formats. Every 0.5 ns up to 4.5 us it samples:
+
+* at the top: ``uplink_data``, ``uplink_clk`` and ``scan_out``
+* at each partition: ``trigger_ready``, ``group_valid`` and ``group_last``
+
+The check fails if any sample is X or Z, or if the partitions sent no
+word. A run in which no frame reaches the uplink is reported with a note,
+because the idle words are still checked.
+
+Netlists are taken with ``--group-netlist`` and ``--top-netlist`` in place of
+the RTL of that level, with the kit's cell and SRAM models. The kit's
+flops have zero delay, so flops behind a clock gate or mux would capture
+data that changed in the same time step. The script gives their outputs
+10 ps in a copy of the cell model under ``build/checks``. The RTL's
+concurrent assertions are left out with ``SYNTHESIS``, because Icarus does
+not parse them.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` shifts a random pattern through every chain of a
+scan-inserted netlist in Verilator, with ``scan_mode`` and ``scan_enable`` at 1
+and the resets released. A top is clocked on ``scan_clk``, a partition on
+both of its clock pins. The chain lengths come from the stitch stage's
+``reports/chains.txt`` (at the top, the partitions' list fills chains 0 to
+11). Each chain is shifted for its length plus 64 cycles, and every bit
+that has passed the whole chain is compared at its ``scan_out`` pin. A chain
+fails on any wrong bit, so a chain that is shorter, longer, broken or
+inverted fails.
+
+Cell models are written by Yosys from the typical Liberty file. Yosys
+leaves out the clock gates, whose models are in
+``scripts/scan_shift_gates.v``. The SRAMs are empty boxes.
+
+Clock tree
+----------
+
+``scripts/clock_tree.sh`` runs ``scripts/clock_tree.tcl`` in OpenROAD on a
+routed database, or in a netlist session for the flat case, once for each
+mode and corner (slow, typical and fast). The SPEF of each corner is read
+when given. Otherwise parasitics are estimated from placement and a note
+says so.
+
+In the functional mode, where every tree has its own clock, it takes the
+rising-edge arrival under the late derate at every register and macro
+clock pin of each clock. Clock gates are not sinks.
+
+=================== ================= ==========
+figure              partition         flat
+=================== ================= ==========
+insertion delay     2.7 ns            5.1 ns
+skew in a domain    0.6 ns            0.8 ns
+=================== ================= ==========
+
+Insertion delay is the latest arrival. Skew is the latest less the earliest
+in that clock. In shift mode the figures are printed but not judged,
+because ``scan_clk`` then drives every tree.
+
+If the SDC sets ``set_max_transition -clock_path``, the slew at every pin
+that the clock reaches (buffers, gates, muxes and clock pins) is compared
+with that limit in every mode at every corner.
+
+Hold buffers
+------------
+
+``scripts/hold_buffers.sh`` counts the cells that ``repair_timing -hold``
+added (instances named ``hold`` and a number below any module path, or the
+names in a list given with ``--list``). Their area is compared with the
+standard-cell area of the level, fill, decap, tap cells and hardened blocks
+left out. The limit is 10 %.
+
+The share is also split three ways:
+
+* by domain pair, from the worst hold path through the buffer in the
+  functional SDC at the fast corner (``untimed`` when there is none)
+* by macro pin, when the buffer's chain of buffers starts or ends on a
+  macro pin
+* by scan hop, when it ends on a shift input (``SCD``)
+
+A buffer may appear in more than one table. ``build/checks/hold_buffers/``
+gets a TSV line per buffer with its source and sinks.
+
+Starting utilization
+--------------------
+
+``scripts/utilization.sh`` reads the database that enters global placement
+(``pdn.odb``). Utilization is the standard-cell area over the core area less
+the macros and their 20 um halos. Overlapping halos are counted once. The
+target is 52 % and the check fails more than 2 points away. The share of
+the row area is printed beside it.
+
+TopMetal2 spacing
+-----------------
+
+``scripts/topmetal2_spacing.py`` reads the final GDS with KLayout and
+merges TopMetal2 (134/0) over the whole hierarchy, power straps and rings
+included. The parts of lines wider than 5 um are found as the deck's TM2.bR
+finds them, by sizing down and up by 2.5 um. Every place where such a part
+faces other TopMetal2 closer than 5 um over more than 50 um fails. A GDS
+with no TopMetal2 is an error unless ``--allow-empty`` is given, for the
+partitions.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` runs ``scripts/flat_timing.tcl`` in ``sta`` with
+the final netlists of both levels linked under the top, the top's SPEF and
+each partition's SPEF read with ``-path u_groupN``, and the top's SDC of
+each mode. It prints setup and hold WNS for each mode at the slow, typical
+and fast corners, one corner a session, and fails on a negative slack or
+on a mode without a constrained path. The worst paths are written to the
+log of the failing session.

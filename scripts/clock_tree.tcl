@@ -1,0 +1,111 @@
+if {[catch {
+  source [file dirname [info script]]/timing_setup.tcl
+
+  set mode $::env(CHECK_MODE)
+  set judge_tree $::env(CHECK_JUDGE_TREE)
+  set latency_limit $::env(CHECK_LATENCY_NS)
+  set skew_limit $::env(CHECK_SKEW_NS)
+  set misses 0
+
+  # SINKS AND TREE PINS
+  # Register and macro clock pins are the sinks, grouped by clock. Every pin
+  # that a clock reaches belongs to the tree, clock gates included.
+  set sinks [dict create]
+  set tree_pins {}
+  foreach pin [get_pins -hierarchical *] {
+    set clocks [get_property $pin clocks]
+    if {$clocks eq ""} {
+      continue
+    }
+    lappend tree_pins $pin
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match *lgcp* $cell]} {
+      continue
+    }
+    foreach clock $clocks {
+      dict lappend sinks [get_name $clock] $pin
+    }
+  }
+  if {[dict size $sinks] == 0} {
+    error "no clocked register or macro pin found"
+  }
+
+  # INSERTION DELAY AND SKEW
+  # Rising-edge arrivals under the late derate, from the clock's source port.
+  dict for {clock pins} $sinks {
+    set latest -1e9
+    set earliest 1e9
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "no arrival at [get_full_name $pin]"
+      }
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+      }
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin [get_full_name $pin]
+      }
+    }
+    set skew [expr {$latest - $earliest}]
+    puts [format "clock_tree: %s %s %s sinks %d insertion %.3f ns at %s skew %.3f ns to %s" \
+      $mode $corner $clock [llength $pins] $latest $latest_pin $skew $earliest_pin]
+    if {$judge_tree && $latest > $latency_limit} {
+      puts [format "clock_tree: FAIL %s %s %s insertion %.3f ns over %.3f ns" $mode $corner $clock $latest $latency_limit]
+      incr misses
+    }
+    if {$judge_tree && $skew > $skew_limit} {
+      puts [format "clock_tree: FAIL %s %s %s skew %.3f ns over %.3f ns" $mode $corner $clock $skew $skew_limit]
+      incr misses
+    }
+  }
+
+  # CLOCK PATH SLEW
+  if {[dict size $clock_path_slew] > 0} {
+    set checked 0
+    set worst [dict create]
+    foreach pin $tree_pins {
+      foreach clock [get_property $pin clocks] {
+        set name [get_name $clock]
+        if {![dict exists $clock_path_slew $name]} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+          error "no slew at [get_full_name $pin]"
+        }
+        incr checked
+        if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 0]} {
+          dict set worst $name [list $slew [get_full_name $pin]]
+        }
+        set limit [dict get $clock_path_slew $name]
+        if {$slew > $limit} {
+          puts [format "clock_tree: FAIL %s %s %s slew %.3f ns at %s over %.3f ns" \
+            $mode $corner $name $slew [get_full_name $pin] $limit]
+          incr misses
+        }
+      }
+    }
+    if {$checked == 0} {
+      error "the SDC limits clock path slew but no clock net pin was found"
+    }
+    dict for {name entry} $worst {
+      puts [format "clock_tree: %s %s %s worst clock path slew %.3f ns at %s, limit %.3f ns" \
+        $mode $corner $name {*}$entry [dict get $clock_path_slew $name]]
+    }
+  } else {
+    puts "clock_tree: $mode $corner the SDC sets no clock path slew limit"
+  }
+
+  puts "clock_tree: $mode $corner misses $misses"
+  set status [expr {$misses > 0}]
+} message]} {
+  puts "clock_tree: ERROR $message"
+  exit 2
+}
+exit $status

@@ -1,0 +1,195 @@
+if {[catch {
+  source [file dirname [info script]]/timing_setup.tcl
+
+  set limit_pct $::env(CHECK_LIMIT_PCT)
+  set block [ord::get_db_block]
+
+  # HOLD BUFFERS
+  # Named by repair_timing -hold (hold1, hold2, ...) unless the flow lists
+  # them. The name is matched below the module path.
+  set hold_names [dict create]
+  if {[info exists ::env(CHECK_HOLD_LIST)] && $::env(CHECK_HOLD_LIST) ne ""} {
+    set list_file [open $::env(CHECK_HOLD_LIST)]
+    foreach name [split [read $list_file] \n] {
+      if {[string trim $name] ne ""} {
+        dict set hold_names [string trim $name] 1
+      }
+    }
+    close $list_file
+  }
+  set pattern $::env(CHECK_HOLD_PATTERN)
+
+  # AREAS
+  # Fill, decap and tap cells and hardened blocks are left out of the
+  # standard-cell area.
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_insts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]] || [string match *tap* [$master getName]]} {
+      continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $hold_names [$inst getName]] || [string match $pattern [lindex [split [$inst getName] /] end]]} {
+      set hold_area [expr {$hold_area + $area}]
+      lappend hold_insts $inst
+    }
+  }
+  if {$cell_area == 0.0} {
+    error "no standard cells in the database"
+  }
+  if {[dict size $hold_names] > 0 && [dict size $hold_names] != [llength $hold_insts]} {
+    error "the hold buffer list names [dict size $hold_names] cells, [llength $hold_insts] are in the database"
+  }
+
+  # PATH ENDS
+  # Each buffer is followed through other buffers to the pins that it feeds
+  # and back to the pin that drives it.
+  proc is_buffer {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
+  }
+  proc signal_pins {inst io} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {($io eq "in" && [$iterm isInputSignal]) || ($io eq "out" && [$iterm isOutputSignal])} {
+        lappend pins $iterm
+      }
+    }
+    return $pins
+  }
+  proc sinks {inst} {
+    set found {}
+    foreach out [signal_pins $inst out] {
+      foreach iterm [[$out getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[is_buffer $load]} {
+          lappend found {*}[sinks $load]
+        } else {
+          lappend found $iterm
+        }
+      }
+      foreach bterm [[$out getNet] getBTerms] {
+        lappend found $bterm
+      }
+    }
+    return $found
+  }
+  proc source_of {inst} {
+    set net [[lindex [signal_pins $inst in] 0] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {[is_buffer [$iterm getInst]]} {
+          return [source_of [$iterm getInst]]
+        }
+        return $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      return $bterm
+    }
+    return NULL
+  }
+  proc term_name {term} {
+    if {[string match *dbBTerm* $term]} {
+      return [$term getName]
+    }
+    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  proc on_macro {term} {
+    return [expr {[string match *dbITerm* $term] && [[[$term getInst] getMaster] isBlock]}]
+  }
+
+  # ATTRIBUTION
+  proc add_area {table_name key area} {
+    upvar 1 $table_name table
+    if {![dict exists $table $key]} {
+      dict set table $key 0.0
+    }
+    dict set table $key [expr {[dict get $table $key] + $area}]
+  }
+
+  set by_pair [dict create]
+  set by_macro [dict create]
+  set by_hop [dict create]
+  set report [open $::env(CHECK_REPORT) w]
+  puts $report "buffer\tcell\tarea_um2\tlaunch\tcapture\tsource\tsinks"
+  foreach inst $hold_insts {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set input [lindex [signal_pins $inst in] 0]
+    if {$input eq ""} {
+      error "hold buffer [$inst getName] has no connected input"
+    }
+    set source [source_of $inst]
+    set ends [sinks $inst]
+
+    set launch untimed
+    set capture untimed
+    set paths [find_timing_paths -through [get_pins [term_name $input]] -path_delay min -group_path_count 1]
+    if {[llength $paths] > 0} {
+      set path [lindex $paths 0]
+      set launch [expr {[get_property $path startpoint_clock] eq "NULL" ? "none" : [get_name [get_property $path startpoint_clock]]}]
+      set capture [expr {[get_property $path endpoint_clock] eq "NULL" ? "none" : [get_name [get_property $path endpoint_clock]]}]
+    }
+    add_area by_pair "$launch -> $capture" $area
+
+    set macro_pins {}
+    set scan_hop 0
+    foreach term [concat [list $source] $ends] {
+      if {$term eq "NULL"} {
+        continue
+      }
+      if {[on_macro $term]} {
+        regsub {\[[0-9]+\]$} [[$term getMTerm] getName] {[*]} bus
+        lappend macro_pins "[[[$term getInst] getMaster] getName]/$bus"
+      }
+      if {[string match *dbITerm* $term] && [lsearch -exact {SCD SI} [[$term getMTerm] getName]] >= 0} {
+        set scan_hop 1
+      }
+    }
+    foreach key [lsort -unique $macro_pins] {
+      add_area by_macro $key $area
+    }
+    if {$scan_hop} {
+      add_area by_hop "shift input (SCD)" $area
+    }
+
+    set source_name [expr {$source eq "NULL" ? "none" : [term_name $source]}]
+    set sink_names {}
+    foreach term $ends {
+      lappend sink_names [term_name $term]
+    }
+    puts $report [format "%s\t%s\t%.2f\t%s\t%s\t%s\t%s" [$inst getName] [$master getName] $area $launch $capture $source_name [join $sink_names ,]]
+  }
+  close $report
+
+  # REPORT
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  puts [format "hold_buffers: %d buffers, %.1f um2 of %.1f um2 standard-cell area, %.2f%% (limit %.1f%%)" \
+    [llength $hold_insts] $hold_area $cell_area $share $limit_pct]
+  foreach {title table} [list "domain pair" $by_pair "macro pin" $by_macro "scan hop" $by_hop] {
+    if {[dict size $table] == 0} {
+      puts "hold_buffers: by $title: none"
+    }
+    dict for {key area} $table {
+      puts [format "hold_buffers: by %s: %s %.1f um2 %.2f%%" $title $key $area [expr {100.0 * $area / $cell_area}]]
+    }
+  }
+  set status [expr {$share > $limit_pct}]
+  if {$status} {
+    puts [format "hold_buffers: FAIL %.2f%% over %.1f%%" $share $limit_pct]
+  }
+} message]} {
+  puts "hold_buffers: ERROR $message"
+  exit 2
+}
+exit $status
