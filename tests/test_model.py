@@ -1,0 +1,376 @@
+import binascii
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
+
+import jodhpur_model as m
+
+
+def crc16_reference(words, tail_bytes=b""):
+    data = b"".join(word.to_bytes(4, "big") for word in words) + tail_bytes
+    return binascii.crc_hqx(data, 0xFFFF)
+
+
+def crc8_by_division(value, width):
+    remainder = value << 8
+    for bit in range(width + 7, 7, -1):
+        if (remainder >> bit) & 1:
+            remainder ^= 0x107 << (bit - 8)
+    return remainder
+
+
+# CRC VECTORS
+
+def test_crc16_check_value():
+    assert m.crc16_ccitt_false(b"123456789") == 0x29B1
+
+
+def test_crc16_empty_is_initial_value():
+    assert m.crc16_ccitt_false(b"") == 0xFFFF
+
+
+def test_crc16_words_match_bytewise_crc():
+    words = [0x8C002005, 0x00000000, 0xDEADBEEF]
+    assert m.crc16_words(words, 0x0102) == crc16_reference(words, b"\x01\x02")
+
+
+def test_crc8_check_value():
+    assert m.crc8(int.from_bytes(b"123456789", "big"), 72) == 0xF4
+
+
+def test_crc8_single_bit():
+    # x^8 mod (x^8 + x^2 + x + 1) = x^2 + x + 1
+    assert m.crc8(1, 24) == 0x07
+
+
+def test_crc8_matches_long_division():
+    rng = random.Random(5)
+    for _ in range(200):
+        value = rng.getrandbits(24)
+        assert m.crc8(value, 24) == crc8_by_division(value, 24)
+
+
+# RING WORDS AND PARITY
+
+def test_ring_words_parity():
+    assert m.ring_words(1) == [0x80000001, 0, 0, 0]
+    assert m.ring_words(3) == [0x00000003, 0, 0, 0]
+    assert m.ring_words(1 << 93) == [0, 0, 0, 0x8001]
+    assert m.ring_words(1 << 31) == [0, 0x80000001, 0, 0]
+    row = (1 << 107) | (1 << 62)
+    assert m.ring_words(row) == [0, 0, 0x80000001, 0xC000]
+
+
+def test_ring_words_round_trip():
+    rng = random.Random(1)
+    for _ in range(50):
+        row = rng.getrandbits(108)
+        words = m.ring_words(row)
+        assert m.row_from_ring_words(words) == row
+        assert m.ring_parity_error(words) == 0
+        words[2] ^= 1 << 7
+        assert m.ring_parity_error(words) == 1
+
+
+# EDGE FINDER
+
+def test_straw_record_hand_worked():
+    rows = [m.make_row({3: (1 << 5, 0)}), m.make_row({3: (1 << 2, 0)}), m.make_row({3: (0, 1)})]
+    records = m.window_records(rows)
+    # first bin 5 (row t), last bin 8 + 2 (row t+1), HT of row t+2 only
+    assert records[3] == (5 << 8) | (10 << 3) | 0b100
+    assert records[3] == 0x554
+    assert all(record is None for s, record in enumerate(records) if s != 3)
+
+
+def test_ht_alone_is_not_a_hit():
+    rows = [m.make_row({0: (0, 1)}), m.make_row({0: (0, 1)}), m.make_row({0: (0, 1)})]
+    assert m.window_records(rows)[0] is None
+    block = m.group_block(rows, 7, config_format=m.CONFIG_DENSE)
+    assert m.split_group_header(block[0])["hit_map"] == 0
+    assert block[1] >> 19 == 0x1FF8
+
+
+def test_no_hit_record_is_31_31_000():
+    assert m.NO_HIT_RECORD == 0x1FF8
+    assert m.record_fields(m.NO_HIT_RECORD) == (31, 31, 0)
+
+
+# SPARSE
+
+def test_sparse_one_straw():
+    rows = [m.make_row({3: (1 << 5, 0)}), m.make_row({3: (1 << 2, 0)}), m.make_row({3: (0, 1)})]
+    block = m.group_block(rows, 0x12)
+    # count 1, sparse, h 1, row 0x12, map bit 3; entry 0x6554 placed at bits 31:15
+    assert block == [0x28112008, 0x32AA0000]
+
+
+def test_sparse_two_straws_across_a_word():
+    rows = [m.make_row({0: (1, 0)}), 0, m.make_row({11: (0x80, 0)})]
+    rows[0] |= m.make_row({11: (0, 1)})
+    block = m.group_block(rows, 0xFF)
+    # straw 0: record 0; straw 11: first 23, last 23, ht 001, entry 0x177B9
+    assert block == [0x482FF801, 0x00005DEE, 0x40000000]
+
+
+def test_sparse_nine_hits_fills_five_words():
+    rows = [m.make_row({s: (1 << (s % 8), 0) for s in range(9)}), 0, 0]
+    block = m.group_block(rows, 0)
+    header = m.split_group_header(block[0])
+    assert header["format"] == m.FORMAT_SPARSE
+    assert header["word_count"] == 5
+    assert header["hit_count"] == 9
+    assert len(block) == 6
+    assert block[5] & 0x7F == 0
+
+
+# DENSE
+
+def test_dense_empty_group():
+    block = m.group_block([0, 0, 0], 0x40, config_format=m.CONFIG_DENSE)
+    assert block[0] == 0xB0040000
+    assert block[1] == 0xFFC7FE3F
+    assert block[2] == 0xF1FF8FFC
+    assert block[5] == 0x3FF1FF80
+    assert len(block) == 6
+
+
+def test_auto_ten_hits_is_dense():
+    rows = [m.make_row({s: (0x81, 0) for s in range(10)}), 0, 0]
+    block = m.group_block(rows, 3)
+    header = m.split_group_header(block[0])
+    assert header["format"] == m.FORMAT_DENSE
+    assert header["word_count"] == 5
+    assert header["hit_count"] == 10
+    assert header["hit_map"] == 0x3FF
+    record = (0 << 8) | (7 << 3)
+    assert block[1] >> 19 == record
+    assert block[5] == 0x3FF1FF80
+
+
+def test_dense_all_straws_hit():
+    rows = [0, m.make_row({s: (1 << 4, 1) for s in range(12)}), 0]
+    block = m.group_block(rows, 0)
+    record = (12 << 8) | (12 << 3) | 0b010
+    bits = 0
+    for _ in range(12):
+        bits = (bits << 13) | record
+    bits <<= 4
+    expected = [(bits >> (32 * (4 - i))) & 0xFFFFFFFF for i in range(5)]
+    assert block[1:] == expected
+    assert block[0] == (5 << 29) | (2 << 27) | (12 << 20) | 0xFFF
+
+
+# FORMAT SELECTION
+
+def test_empty_group_auto_is_header_only():
+    assert m.group_block([0, 0, 0], 0x21) == [0x00021000]
+    assert m.group_block([0, 0, 0], 0x21, config_format=3) == [0x00021000]
+
+
+def test_header_only_keeps_hit_map():
+    rows = [m.make_row({1: (2, 0), 4: (8, 0)}), 0, 0]
+    block = m.group_block(rows, 5, config_format=m.CONFIG_HEADER_ONLY)
+    assert block == [(2 << 20) | (5 << 12) | 0x012]
+
+
+def test_choose_format_boundaries():
+    assert m.choose_format(0, 0) == m.FORMAT_NONE
+    assert m.choose_format(0, 9) == m.FORMAT_SPARSE
+    assert m.choose_format(0, 10) == m.FORMAT_DENSE
+    assert m.choose_format(3, 1) == m.FORMAT_SPARSE
+    assert m.choose_format(1, 0) == m.FORMAT_DENSE
+    assert m.choose_format(2, 12) == m.FORMAT_NONE
+
+
+# MASKS
+
+def test_masked_straws_are_cleared():
+    rows = [m.make_row({s: (1, 0) for s in range(12)}), 0, 0]
+    block = m.group_block(rows, 0, mask=0xFFE)
+    assert block == [0x28100001, 0x00000000]
+    dense = m.group_block(rows, 0, mask=0xFFE, config_format=m.CONFIG_DENSE)
+    assert dense[1] >> 19 == 0
+    assert (dense[1] >> 6) & 0x1FFF == 0x1FF8
+    assert m.group_block(rows, 0, mask=0xFFF) == [0]
+
+
+# PARITY FLAGS
+
+def test_parity_flags_from_ring():
+    rows = [m.make_row({0: (1, 0)}), m.make_row({1: (1, 0)}), 0]
+    ring = [m.ring_words(row) for row in rows]
+    ring[1][3] ^= 0x0010
+    ring[2][0] ^= 0x80000000
+    block = m.group_block_from_ring(ring, 9)
+    header = m.split_group_header(block[0])
+    assert header["parity"] == 0b110
+    assert block[0] >> 24 & 7 == 0b110
+
+
+def test_latency_ring_window_wraps():
+    ring = m.LatencyRing()
+    for row in (254, 255, 0):
+        ring.write(row, m.make_row({row % 12: (1, 0)}))
+    block = ring.block(254)
+    assert m.split_group_header(block[0])["hit_map"] == (1 << 2) | (1 << 3) | (1 << 0)
+    with pytest.raises(ValueError):
+        ring.block(255)
+
+
+def test_window_rows():
+    assert m.window_rows(10, 8) == (2, 3, 4)
+    assert m.window_rows(2 + 8 + 252, 8) == (254, 255, 0)
+    assert m.window_rows(3, 8) == (251, 252, 253)
+
+
+# FRAMES
+
+def test_event_frame_layout_and_crc():
+    blocks = [[0x00005000], [0x00005000], [0x28112008, 0x32AA0000], [0x00005000]]
+    frame = m.event_frame(0x123, 0x1ABC, blocks, lost=3)
+    assert len(frame) == 7
+    assert frame[0] == (0b10 << 30) | (7 << 25) | (0x123 << 13) | 0x1ABC
+    assert frame[1:6] == [0x00005000, 0x00005000, 0x28112008, 0x32AA0000, 0x00005000]
+    assert frame[6] >> 16 == 0x0300
+    assert frame[6] & 0xFFFF == crc16_reference(frame[:6], b"\x03\x00")
+    assert m.check_frame_crc(frame)
+
+
+def test_event_frame_flags():
+    blocks = [[0x01005000], [0], [0], [0]]
+    frame = m.event_frame(0, 0, blocks, lost=300, after_bx_reset=True)
+    fields = m.split_trailer(frame[-1])
+    assert fields["lost"] == 255
+    assert fields["flags"] == 0b101
+
+
+def test_reply_frame():
+    frame = m.reply_frame(True, False, 0x00, 50)
+    assert frame[0] == 0xC5000032
+    assert frame[1] >> 16 == 0
+    assert frame[1] & 0xFFFF == crc16_reference([0xC5000032], b"\x00\x00")
+    rejected_read = m.reply_frame(False, True, 0x3F, 0)
+    assert rejected_read[0] == 0xC4FE0000
+
+
+def test_uplink_halves():
+    assert m.uplink_halves([0x12345678, 0]) == [0x1234, 0x5678, 0, 0]
+
+
+def test_lost_count_rules():
+    assert m.lost_count(10, 9) == 0
+    assert m.lost_count(12, 9) == 2
+    assert m.lost_count(1, 8190) == 2
+    assert m.lost_count(600, 9) == 255
+    assert m.lost_count(40, 9, after_core_reset=True) == 0
+    assert m.lost_count(7, None, after_bx_reset=True) == 7
+    assert m.lost_count(700, None, after_bx_reset=True) == 255
+
+
+# COMMANDS AND REGISTERS
+
+def test_command_packet_fields():
+    packet = m.command_packet(m.COMMAND_WRITE, 0x01, 0x0002)
+    assert packet >> 32 == 1
+    payload = (0b01 << 22) | (0x01 << 16) | 0x0002
+    assert (packet >> 8) & 0xFFFFFF == payload
+    assert packet & 0xFF == crc8_by_division(payload, 24)
+    bits = m.command_bits(m.COMMAND_WRITE, 0x01, 0x0002)
+    assert len(bits) == 33
+    assert bits[:3] == [1, 0, 1]
+    assert m.decode_command_packet(packet) == (m.COMMAND_WRITE, 0x01, 0x0002)
+    assert m.decode_command_packet(packet ^ 0x100) is None
+
+
+def test_downlink_decoder_back_to_back_and_bad_crc():
+    bad = m.command_bits(m.COMMAND_READ, 2)
+    bad[-1] ^= 1
+    stream = [0, 0] + m.command_bits(m.COMMAND_WRITE, 0, 50) + m.command_bits(m.COMMAND_READ, 0) + bad + [0]
+    decoder = m.DownlinkDecoder()
+    seen = [(i, decoder.step(bit)) for i, bit in enumerate(stream)]
+    found = [(i, packet) for i, packet in seen if packet is not None]
+    assert found == [(34, (m.COMMAND_WRITE, 0, 50)), (67, (m.COMMAND_READ, 0, 0))]
+
+
+def test_config_registers():
+    registers = m.ConfigRegisters()
+    assert registers.read(0x00) == (False, 100)
+    assert registers.write(0x00, 7) == (True, 100)
+    assert registers.write(0x00, 201) == (True, 100)
+    assert registers.write(0x00, 200) == (False, 200)
+    assert registers.write(0x01, 0xFFFF) == (False, 3)
+    assert registers.write(0x05, 0xFFFF) == (False, 0xFFF)
+    assert registers.write(0x06, 1) == (True, 0)
+    assert registers.read(0x3F) == (True, 0)
+    registers.reset()
+    assert registers.latency == 100 and registers.straw_mask(3) == 0
+
+
+# COUNTERS AND TRIGGER RULES
+
+def test_crossing_number_reset_command():
+    counters = m.CrossingCounters()
+    entries = []
+    for k in range(8):
+        entries.append(counters.crossing(trigger=True, counter_reset=(k == 4)))
+    assert [entry[1] for entry in entries] == [0, 1, 2, 3, 4, 0, 1, 2]
+    assert [entry[0] for entry in entries] == list(range(8))
+    assert [entry[2] for entry in entries] == list(range(8))
+
+
+def test_warmup_rule():
+    assert m.warmup_discard(102, 100, True)
+    assert not m.warmup_discard(103, 100, True)
+    assert not m.warmup_discard(5, 100, False)
+
+
+def test_age_rule():
+    assert not m.age_discard(451, 300, 100)
+    assert m.age_discard(452, 300, 100)
+    assert not m.age_discard(5, 10, 100)
+    assert not m.age_discard(7, 5, 8)
+    assert not m.age_discard(248, 5, 8)
+    assert m.age_discard(249, 5, 8)
+
+
+def test_gray_round_trip():
+    for value in range(4096):
+        assert m.from_gray(m.gray(value)) == value
+        assert bin(m.gray(value) ^ m.gray((value + 1) % 4096)).count("1") == 1
+
+
+def test_event_blocks_split_groups():
+    top_rows = [m.make_row({0: (1, 0)}) << (108 * 2), 0, 0]
+    blocks = m.event_blocks(top_rows, 4)
+    assert [len(block) for block in blocks] == [1, 1, 2, 1]
+    assert m.split_group_header(blocks[2][0])["hit_map"] == 1
+    masked = m.event_blocks(top_rows, 4, masks=(0, 0, 1, 0))
+    assert masked[2] == [0x00004000]
+
+
+def test_frame_sequence():
+    sequence = m.FrameSequence()
+    assert sequence.frame(3) == (3, True, True)
+    assert sequence.frame(4) == (0, False, False)
+    assert sequence.frame(9) == (4, False, False)
+    sequence.core_reset()
+    assert sequence.frame(20) == (0, True, False)
+    sequence.bx_reset()
+    assert sequence.frame(2) == (2, False, True)
+
+
+def test_group_cases_are_current(tmp_path):
+    import subprocess
+    root = os.path.join(os.path.dirname(__file__), "..")
+    subprocess.run([sys.executable, os.path.join(root, "model", "group_cases.py"), "--out", str(tmp_path)],
+                   check=True)
+    names = sorted(p.name for p in tmp_path.iterdir())
+    assert names
+    for name in names:
+        with open(os.path.join(root, "tests", "cases", name)) as committed:
+            assert committed.read() == (tmp_path / name).read_text(), name
