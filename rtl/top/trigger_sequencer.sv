@@ -136,14 +136,11 @@ module trigger_sequencer
 
     logic first_after_bx_reset_pending;
 
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            first_after_bx_reset_pending <= 1'b0;
-        end else if (bx_reset_seen_core) begin
-            first_after_bx_reset_pending <= 1'b1;
-        end else if (dispatch) begin
-            first_after_bx_reset_pending <= 1'b0;
-        end
+    // The flag has no reset of its own, so that a core reset that overlaps or
+    // follows a bx reset cannot clear it. It is defined once bx_reset_n has
+    // been seen, which every power-up does.
+    always_ff @(posedge clk_core) begin
+        first_after_bx_reset_pending <= bx_reset_seen_core | (first_after_bx_reset_pending & ~dispatch);
     end
 
     // trigger_valid is held until all four groups take it, so a group that is

@@ -1,0 +1,781 @@
+import os
+import random
+import sys
+from collections import deque
+
+import jodhpur_model as model
+
+LINE_HEX_DIGITS = 112
+
+TAG_CROSSING = 0x01
+TAG_TRIGGER = 0x02
+TAG_VARIANT = 0x03
+TAG_VARIANT_TAIL = 0x04
+TAG_RESET = 0x05
+TAG_MARK = 0x06
+TAG_REPLY = 0x07
+TAG_END = 0x08
+TAG_START = 0x09
+TAG_REPEAT = 0x0a
+
+MARK_WINDOW_START = 1
+MARK_WINDOW_END = 2
+MARK_BURST_CHECK = 3
+
+MAX_VARIANTS = 4
+
+# Bench clock placement in picoseconds: clk_bx rises at 12.5 ns + 25 ns * i
+# (crossing line i) and clk_core falls at 4.637 ns + 7.272 ns * n.
+BX_PERIOD_PS = 25000
+BX_FIRST_RISE_PS = 12500
+CORE_PERIOD_PS = 7272
+CORE_FIRST_FALL_PS = 4637
+INITIAL_RESET_PS = 500
+SCAN_PERIOD_PS = 40000
+
+CORE_SHADOW_CROSSINGS = 4
+REPLY_START_BOUND = 100     # crossings from the last CRC bit to the latest reply start
+LIGHT_AMBIGUITY = 60        # crossings a trigger can wait for its frame with no backlog
+
+DEFAULT_CONFIG = {"latency": 100, "format": 0, "masks": (0, 0, 0, 0)}
+
+
+def rise_ps(index):
+    return BX_FIRST_RISE_PS + BX_PERIOD_PS * index
+
+
+def first_rise_after(time_ps):
+    return max(0, -(-(time_ps - BX_FIRST_RISE_PS) // BX_PERIOD_PS))
+
+
+def core_fall_after(time_ps, count):
+    first = (time_ps - CORE_FIRST_FALL_PS) // CORE_PERIOD_PS + 1
+    return CORE_FIRST_FALL_PS + CORE_PERIOD_PS * (first + count)
+
+
+class Era:
+    def __init__(self, generation, config, sure_start, ambiguity_start):
+        self.generation = generation
+        self.config = config
+        self.sure_start = sure_start
+        self.ambiguity_start = ambiguity_start
+
+
+class Case:
+    def __init__(self, name, seed, initial_bx_cycles=10, initial_core_cycles=40, drain_ns=3000,
+                 shift_cycles=0):
+        self.name = name
+        self.shift_cycles = shift_cycles
+        self.rng = random.Random(seed)
+        self.drain_ns = drain_ns
+        self.initial_bx_cycles = initial_bx_cycles
+        self.initial_core_cycles = initial_core_cycles
+
+        self.hits = []
+        self.trigger = []
+        self.command_bit = []
+        self.counter_reset = []
+        self.burst = []
+        self.events = {}
+        self.replies = {}
+
+        self.command_queue = deque()
+        self.command_plans = deque()
+        self.decoder = model.DownlinkDecoder()
+        self.registers = model.ConfigRegisters()
+        self.unknown_registers = set()
+        self.ambiguity_back = LIGHT_AMBIGUITY
+        self.reply_bound = REPLY_START_BOUND
+        self.next_generation = 1
+        self.eras = [Era(0, dict(DEFAULT_CONFIG), 0, 0)]
+
+        # Reset bookkeeping, in crossing indices and picoseconds
+        released_from = INITIAL_RESET_PS + SCAN_PERIOD_PS * shift_cycles
+        self.epoch_start = first_rise_after(released_from + BX_PERIOD_PS * initial_bx_cycles)
+        self.bx_reset_spans = [(0, self.epoch_start)]
+        self.core_resets = [(INITIAL_RESET_PS, released_from + CORE_PERIOD_PS * initial_core_cycles)]
+        self.pending_core_resets = []
+
+        self.hit_mode = "full"
+        self.constant_hits = 0
+        self.occupancy = 0.5
+        self.zero_run = [0] * 48
+        self.current_burst = 0
+
+    # HITS
+    def straw_bins(self):
+        start = self.rng.randrange(8)
+        bins = 0
+        for _ in range(self.rng.randrange(1, 4)):
+            bins |= 1 << min(7, start + self.rng.randrange(3))
+        return bins
+
+    def next_hits(self):
+        if self.hit_mode == "constant":
+            return self.constant_hits
+        value = 0
+        for straw in range(48):
+            if self.hit_mode == "full":
+                # Never three empty crossings in a row, so every window hits every straw
+                empty = self.zero_run[straw] < 2 and self.rng.random() < 0.3
+                if empty:
+                    bins = 0
+                elif self.rng.random() < 0.7:
+                    bins = self.straw_bins()
+                else:
+                    bins = self.rng.randrange(1, 256)
+            else:
+                bins = self.straw_bins() if self.rng.random() < self.occupancy else 0
+            self.zero_run[straw] = self.zero_run[straw] + 1 if bins == 0 else 0
+            ht = 1 if self.rng.random() < 0.2 else 0
+            value |= (bins | (ht << 8)) << (9 * straw)
+        return value
+
+    # POSITION
+    @property
+    def now(self):
+        return len(self.hits)
+
+    def in_bx_reset(self, index):
+        return any(first <= index < start for first, start in self.bx_reset_spans)
+
+    def epoch_of(self, index):
+        starts = [start for first, start in self.bx_reset_spans if start <= index]
+        return max(starts) if starts else None
+
+    def k_of(self, index):
+        start = self.epoch_of(index)
+        return None if start is None or self.in_bx_reset(index) else index - start
+
+    def in_core_shadow(self, index):
+        time = rise_ps(index)
+        return any(assert_ps <= time < release_ps + CORE_SHADOW_CROSSINGS * BX_PERIOD_PS
+                   for assert_ps, release_ps in self.core_resets)
+
+    # EVENTS
+    def add_event(self, index, line):
+        self.events.setdefault(index, []).append(line)
+
+    def reset(self, bx=False, core=False, anchor=255, bx_cycles=8, core_cycles=32, index=None):
+        """Schedule a reset at crossing index (default: the next one).
+
+        anchor 255 asserts when that crossing's stimulus is driven, otherwise at
+        the clk_core falling edge number anchor after its rising clk_bx edge.
+        """
+        index = self.now if index is None else index
+        if anchor == 255:
+            assert_ps = BX_PERIOD_PS * index
+        else:
+            assert_ps = core_fall_after(rise_ps(index), anchor)
+        line = (TAG_RESET << 440) | (int(bx) << 0) | (int(core) << 1) | (anchor << 8) \
+            | (bx_cycles << 16) | (core_cycles << 32)
+        self.add_event(index, line)
+        if bx:
+            release = assert_ps + BX_PERIOD_PS * bx_cycles
+            self.bx_reset_spans.append((first_rise_after(assert_ps), first_rise_after(release)))
+            self.epoch_start = first_rise_after(release)
+        if core:
+            release = assert_ps + CORE_PERIOD_PS * core_cycles
+            self.core_resets.append((assert_ps, release))
+            self.pending_core_resets.append(assert_ps)
+        return assert_ps
+
+    def mark(self, code, burst=0, minimum=0):
+        self.add_event(self.now, (TAG_MARK << 440) | code | (burst << 8) | (minimum << 16))
+
+    # COMMANDS
+    def command(self, command, address, data=0, bad_crc=False, reply="required", alternative=None):
+        """Queue a packet; return the index of the crossing of its last CRC bit."""
+        bits = model.command_bits(command, address, data)
+        if bad_crc:
+            bits[-1] ^= 1
+        self.command_queue.extend(bits)
+        end = self.now + len(self.command_queue) - 1
+        self.command_plans.append({"end": end, "command": command, "address": address, "data": data,
+                                   "bad_crc": bad_crc, "reply": reply, "alternative": alternative})
+        return end
+
+    def write(self, address, data, **options):
+        return self.command(model.COMMAND_WRITE, address, data, **options)
+
+    def read(self, address, **options):
+        return self.command(model.COMMAND_READ, address, 0, **options)
+
+    def config_now(self):
+        if self.unknown_registers:
+            return None
+        values = self.registers.values
+        return {"latency": values[model.REGISTER_LATENCY], "format": values[model.REGISTER_FORMAT],
+                "masks": tuple(values[model.REGISTER_STRAW_MASK0 + g] for g in range(4))}
+
+    def complete_packet(self, index, decoded):
+        plan = self.command_plans.popleft()
+        assert plan["end"] == index, "packet ended at %d, planned %d" % (index, plan["end"])
+        if plan["bad_crc"] or decoded is None:
+            assert decoded is None, "bad packet decoded"
+            return
+        command, address, data = decoded
+        if command == model.COMMAND_COUNTER_RESET:
+            self.counter_reset[index] = 1
+            return
+        if command == model.COMMAND_RESERVED:
+            return
+        is_write = command == model.COMMAND_WRITE
+        mode = plan["reply"]
+        if self.in_core_shadow(index):
+            assert mode != "required", "packet %s ends while core_reset_n is seen" % plan
+        if is_write:
+            rejected, value = self.registers.write(address, data)
+        else:
+            rejected, value = self.registers.read(address)
+        word = model.reply_word(is_write, rejected, address, value)
+        alternative = word
+        if plan["alternative"] is not None:
+            alternative = model.reply_word(is_write, False, address, plan["alternative"])
+        sets_generation = 0
+        generation = 0
+        if mode == "optional" and is_write:
+            self.unknown_registers.add(address)
+        elif is_write and not rejected:
+            self.unknown_registers.discard(address)
+            generation = self.next_generation
+            self.next_generation += 1
+            sets_generation = 1
+            self.eras.append(Era(generation, self.config_now(), index + self.reply_bound,
+                                 index - self.ambiguity_back))
+        if mode == "none":
+            return
+        line = (TAG_REPLY << 440) | word | (alternative << 32) | (int(mode == "optional") << 64) \
+            | (int(mode == "linked") << 65) | (sets_generation << 66) | (generation << 80)
+        self.replies.setdefault(index, []).append(line)
+
+    # CROSSINGS
+    def crossing(self, trigger=False):
+        index = self.now
+        while self.pending_core_resets and self.pending_core_resets[0] < rise_ps(index):
+            self.pending_core_resets.pop(0)
+            self.registers.reset()
+            self.unknown_registers.clear()
+            self.eras.append(Era(self.next_generation, self.config_now(), index, index))
+            self.next_generation += 1
+        bit = self.command_queue.popleft() if self.command_queue else 0
+        self.hits.append(self.next_hits())
+        self.trigger.append(1 if trigger else 0)
+        self.command_bit.append(bit)
+        self.counter_reset.append(0)
+        self.burst.append(self.current_burst if trigger else 0)
+        if self.in_bx_reset(index):
+            self.decoder = model.DownlinkDecoder()
+            for plan in self.command_plans:
+                if plan["end"] - 32 <= index:
+                    assert plan["reply"] in ("none", "optional"), "packet cut by bx_reset_n: %s" % plan
+                    assert plan["end"] < self.epoch_start, "packet runs past bx_reset_n: %s" % plan
+            while self.command_plans and self.command_plans[0]["end"] <= index:
+                self.command_plans.popleft()
+            return
+        decoded = self.decoder.step(bit)
+        if self.command_plans and self.command_plans[0]["end"] == index:
+            self.complete_packet(index, decoded)
+        else:
+            assert decoded is None, "unplanned packet end at %d" % index
+
+    def settle(self, extra=2):
+        """Wait until the last reset has ended and its shadow on clk_bx has passed."""
+        last_core = max(release for assert_ps, release in self.core_resets)
+        shadow_end = first_rise_after(last_core) + CORE_SHADOW_CROSSINGS
+        self.until(max(self.now, self.epoch_start, shadow_end) + extra)
+
+    def idle(self, count):
+        for _ in range(count):
+            self.crossing()
+
+    def triggers(self, count, spacing=1):
+        for _ in range(count):
+            self.crossing(trigger=True)
+            self.idle(spacing - 1)
+
+    def until(self, index):
+        while self.now < index:
+            self.crossing()
+
+    def finish_commands(self, extra=0):
+        while self.command_queue:
+            self.crossing()
+        self.idle(extra)
+
+    # EXPECTED FRAMES
+    def variants(self, index):
+        eras = [era for era in self.eras if era.ambiguity_start <= index]
+        sure = None
+        for position, era in enumerate(self.eras):
+            if era.sure_start <= index:
+                sure = position
+        chosen = [self.eras[sure]] + [era for era in self.eras[sure + 1:] if era in eras]
+        assert len(chosen) <= MAX_VARIANTS, "trigger at %d has %d possible settings" % (index, len(chosen))
+        result = []
+        for era in chosen:
+            if era.config is None:
+                raise AssertionError("trigger at %d while a register is unknown" % index)
+            latency = era.config["latency"]
+            if index - latency < 0:
+                continue
+            words = []
+            for group in range(4):
+                rows = [(self.hits[index - latency + r] >> (108 * group)) & ((1 << 108) - 1) for r in range(3)]
+                words += model.group_block(rows, 0, era.config["masks"][group], era.config["format"])
+            result.append((era.generation, latency, words))
+        return result
+
+    # OUTPUT
+    def lines(self):
+        assert not self.command_queue, "packets still queued at the end"
+        out = []
+        crossings = len(self.hits)
+        out.append((TAG_START << 440) | self.drain_ns | (crossings << 32) | (self.initial_bx_cycles << 64)
+                   | (self.initial_core_cycles << 80) | (self.shift_cycles << 96))
+        last_record = None
+        repeat = None
+        for index in range(crossings):
+            downlink = (self.trigger[index] << 1) | self.command_bit[index]
+            variants = None
+            if self.trigger[index]:
+                variants = self.variants(index) if self.k_of(index) is not None else []
+
+            # Identical crossings with the same expected blocks go out as one repeat line
+            plain = index not in self.events and index not in self.replies and not self.counter_reset[index]
+            same = index > 0 and self.hits[index] == self.hits[index - 1] \
+                and (variants is None or (variants, self.burst[index]) == last_record)
+            if plain and same and (repeat is None or repeat[0] == downlink):
+                if repeat is None:
+                    repeat = [downlink, 0]
+                repeat[1] += 1
+                continue
+            if repeat is not None:
+                out.append((TAG_REPEAT << 440) | (repeat[0] << 432) | repeat[1])
+                repeat = None
+
+            out += self.events.get(index, [])
+            if variants is not None:
+                last_record = (variants, self.burst[index])
+                out.append((TAG_TRIGGER << 440) | len(variants) | (self.burst[index] << 8) | (index << 16))
+                for generation, latency, words in variants:
+                    padded = words + [0] * (24 - len(words))
+                    head = 0
+                    tail = 0
+                    for w in range(12):
+                        head |= padded[w] << (384 - 32 * w)
+                        tail |= padded[12 + w] << (384 - 32 * w)
+                    out.append((TAG_VARIANT << 440) | generation | (latency << 16) | (len(words) << 24) | head)
+                    out.append((TAG_VARIANT_TAIL << 440) | tail)
+            out += self.replies.get(index, [])
+            out.append((TAG_CROSSING << 440) | (self.counter_reset[index] << 434) | (downlink << 432)
+                       | self.hits[index])
+        if repeat is not None:
+            out.append((TAG_REPEAT << 440) | (repeat[0] << 432) | repeat[1])
+        out.append(TAG_END << 440)
+        return out
+
+    def write_file(self, directory):
+        path = os.path.join(directory, "top_%s.hex" % self.name)
+        with open(path, "w") as handle:
+            handle.write("// Generated by model/top_cases.py\n")
+            for line in self.lines():
+                handle.write("%0*x\n" % (LINE_HEX_DIGITS, line))
+        return path
+
+
+# RUNS
+
+def random_trigger_lines(case, start, count, span):
+    return sorted(case.rng.sample(range(start, start + span), count))
+
+
+def workload():
+    """Full occupancy, N triggers at random crossings over N microseconds."""
+    case = Case("workload", 101)
+    triggers = 100
+    span = 40 * triggers
+    start = case.epoch_start + 250
+    # The last frames must leave inside the window, so no trigger in its last 1.5 us
+    chosen = set(random_trigger_lines(case, start, triggers, span - 60))
+
+    # The crossing count wraps at 4096: triggers just after it are no warm-up
+    wrap = case.epoch_start + 4096
+    for forced in (wrap + 5, wrap + 60):
+        if forced not in chosen:
+            chosen.discard(max(chosen))
+            chosen.add(forced)
+    assert len(chosen) == triggers and max(chosen) < start + span - 60
+
+    case.until(start)
+    case.mark(MARK_WINDOW_START)
+    while case.now < start + span:
+        case.crossing(trigger=case.now in chosen)
+    case.mark(MARK_WINDOW_END)
+    case.idle(40)
+    return case
+
+
+def resets():
+    """Each reset alone in mid-traffic, with an access in the first cycle after it."""
+    case = Case("resets", 202, shift_cycles=8)
+    case.hit_mode = "random"
+    case.occupancy = 0.4
+    case.settle()
+    case.write(model.REGISTER_LATENCY, 40)
+    case.finish_commands(130)
+    case.triggers(6, spacing=9)
+    case.idle(60)
+
+    # bx_reset_n alone while frames wait in every store
+    case.hit_mode = "full"
+    case.current_burst = 1
+    case.triggers(12)
+    case.current_burst = 0
+    case.hit_mode = "random"
+    case.idle(2)
+    case.reset(bx=True, bx_cycles=10)
+    case.until(case.epoch_start)
+    case.read(model.REGISTER_LATENCY)
+    case.crossing(trigger=True)
+    case.idle(41)
+    case.crossing(trigger=True)                     # k = L + 2, warm-up
+    case.crossing(trigger=True)                     # k = L + 3, first one taken
+    case.finish_commands(10)
+    case.triggers(8, spacing=11)
+    case.idle(80)
+
+    # core_reset_n alone while a full frame is on the uplink
+    case.write(model.REGISTER_LATENCY, 60)
+    case.finish_commands(45)
+    case.write(model.REGISTER_FORMAT, 1)
+    case.finish_commands(45)
+    case.write(model.REGISTER_STRAW_MASK0 + 1, 0x00f)
+    case.finish_commands(110)
+    case.triggers(5, spacing=13)
+    case.hit_mode = "full"
+    case.triggers(10)
+    case.hit_mode = "random"
+    case.idle(14)
+    assert_ps = case.reset(core=True, core_cycles=40)
+    release_index = first_rise_after(assert_ps + CORE_PERIOD_PS * 40)
+    case.until(release_index)
+    case.read(model.REGISTER_LATENCY)
+    case.crossing(trigger=True)
+    case.idle(6)
+    case.triggers(10, spacing=9)
+    case.finish_commands(60)
+    case.read(model.REGISTER_FORMAT)
+    case.finish_commands(60)
+
+    # Long resets with triggers and packets while they are low
+    case.triggers(4, spacing=10)
+    case.reset(bx=True, bx_cycles=60)
+    case.idle(5)
+    case.triggers(6, spacing=3)
+    case.write(model.REGISTER_FORMAT, 2, reply="none")
+    case.until(case.epoch_start)
+    case.idle(110)
+    case.triggers(5, spacing=10)
+    case.idle(30)
+    case.triggers(3, spacing=10)
+    assert_ps = case.reset(core=True, core_cycles=200)
+    case.idle(3)
+    case.triggers(10, spacing=2)
+    release_index = first_rise_after(assert_ps + CORE_PERIOD_PS * 200)
+    case.until(release_index + 6)
+    case.triggers(6, spacing=9)
+    case.idle(40)
+
+    # Both resets together in mid-traffic
+    case.hit_mode = "full"
+    case.triggers(8, spacing=2)
+    case.hit_mode = "random"
+    case.reset(bx=True, core=True, bx_cycles=12, core_cycles=50)
+    case.until(case.epoch_start)
+    case.crossing(trigger=True)
+    case.idle(120)
+    case.triggers(6, spacing=10)
+    case.idle(60)
+    return case
+
+
+def reset_sweep_trigger():
+    """Minimum-length resets asserted in each clk_core cycle of a trigger's way in."""
+    case = Case("reset_sweep_trigger", 303, initial_bx_cycles=8, initial_core_cycles=32)
+    case.hit_mode = "random"
+    case.occupancy = 0.04
+    points = 32
+    case.reply_bound = 12
+    case.settle()
+    case.write(model.REGISTER_LATENCY, 8)
+    case.finish_commands(20)
+    case.triggers(4, spacing=8)
+    case.idle(30)
+    for kind in ("bx", "core", "both"):
+        if kind == "core":
+            # The core reset brings back latency 100, so k must be past its warm-up
+            case.until(case.epoch_start + 110)
+        for point in range(points):
+            case.crossing(trigger=True)
+            case.reset(bx=kind != "core", core=kind != "bx", anchor=point, index=case.now - 1)
+            case.idle(12)
+            if kind == "bx":
+                case.until(case.epoch_start + 12)
+            elif kind == "core":
+                case.settle()
+            else:
+                case.until(case.epoch_start + 1)
+                case.write(model.REGISTER_LATENCY, 8)
+                case.finish_commands(14)
+            case.triggers(2, spacing=5)
+            case.idle(45)
+    case.idle(20)
+    return case
+
+
+def reset_sweep_config():
+    """Minimum-length resets asserted in each clk_core cycle of a configuration handshake."""
+    case = Case("reset_sweep_config", 404, initial_bx_cycles=8, initial_core_cycles=32)
+    case.hit_mode = "random"
+    case.occupancy = 0.3
+    points = 32
+    base = 0x5a5
+    mask0 = model.REGISTER_STRAW_MASK0
+    case.settle()
+    case.write(mask0, base)
+    case.finish_commands(8)
+    for kind in ("bx", "core", "both"):
+        for point in range(points):
+            value = (0x101 * (point + 1) + (0x40 if kind == "bx" else 0)) & 0xfff
+            end = case.write(mask0, value, reply="optional")
+            case.reset(bx=kind != "core", core=kind != "bx", anchor=point, index=end)
+            case.finish_commands(12)
+            if kind != "core":
+                case.until(case.epoch_start + 1)
+            if kind == "bx":
+                case.read(mask0, reply="linked", alternative=base)
+                case.finish_commands(1)
+                case.write(mask0, base)
+                case.finish_commands(2)
+            else:
+                case.read(mask0)
+                case.finish_commands(2)
+    case.write(mask0, 0x003)
+    case.finish_commands(110)
+    case.triggers(4, spacing=12)
+    case.idle(30)
+    return case
+
+
+def frame_buffer():
+    """Full frame buffer and trigger bursts at latency 8 and 200, full occupancy."""
+    case = Case("frame_buffer", 505, drain_ns=5000)
+    case.settle()
+    case.write(model.REGISTER_LATENCY, 8)
+    case.finish_commands(30)
+
+    # Fill the frame buffer faster than the uplink drains it
+    case.ambiguity_back = 3000
+    case.current_burst = 1
+    case.triggers(80, spacing=7)
+    case.current_burst = 2
+    case.triggers(16)
+    case.current_burst = 0
+    case.idle(30)
+
+    # Latency 200 while the buffer is still full, then a burst
+    case.write(model.REGISTER_LATENCY, 200)
+    case.finish_commands(120)
+    case.current_burst = 3
+    case.triggers(16)
+    case.current_burst = 0
+    case.idle(1500)
+
+    # The same burst into an empty buffer
+    case.ambiguity_back = LIGHT_AMBIGUITY
+    case.current_burst = 4
+    case.triggers(16)
+    case.current_burst = 0
+    case.idle(40)
+    return case
+
+
+def counter_reset():
+    """Crossing-counter resets in mid-traffic at latency 200, triggers on both sides."""
+    case = Case("counter_reset", 606)
+    case.hit_mode = "random"
+    case.occupancy = 0.04
+    case.settle()
+    case.write(model.REGISTER_LATENCY, 200)
+    case.finish_commands(215)
+    for period in range(10):
+        end = case.command(model.COMMAND_COUNTER_RESET, period, 0x1234 * period & 0xffff)
+        case.triggers(3, spacing=9)
+        case.until(end - 1)
+        case.triggers(4)
+        case.idle(case.rng.randrange(40, 70))
+        if period == 3:
+            case.command(model.COMMAND_COUNTER_RESET, 0, 0, bad_crc=True)
+        if period == 6:
+            case.command(model.COMMAND_RESERVED, 0, 0x00ff)
+        if period == 8:
+            # A write, then a counter reset back to back while the uplink is busy
+            case.hit_mode = "full"
+            case.triggers(6)
+            case.hit_mode = "random"
+            case.write(model.REGISTER_STRAW_MASK0 + 2, 0x0f0)
+            end = case.command(model.COMMAND_COUNTER_RESET, 1, 0)
+            case.until(end - 2)
+            case.triggers(4)
+        case.finish_commands(case.rng.randrange(10, 30))
+    case.idle(40)
+    return case
+
+
+def burst():
+    """A burst of one trigger per crossing at full occupancy, paced by the merger."""
+    case = Case("burst", 707, drain_ns=3000)
+    case.idle(120)
+    case.current_burst = 1
+    length = 100
+    case.triggers(length)
+    case.current_burst = 0
+    # Sixteen fill the FIFO, then the merger frees an entry at least every 32 clk_core cycles
+    minimum = 16 + (length * BX_PERIOD_PS - 300000) // (32 * CORE_PERIOD_PS)
+    case.mark(MARK_BURST_CHECK, burst=1, minimum=minimum)
+    case.idle(40)
+    case.current_burst = 2
+    case.triggers(24, spacing=3)
+    case.current_burst = 0
+    case.idle(40)
+    return case
+
+
+def config():
+    """Writes and reads with replies, rejected values, bad packets, writes with windows in flight."""
+    case = Case("config", 808, drain_ns=3000)
+    case.hit_mode = "random"
+    case.occupancy = 0.5
+    mask0 = model.REGISTER_STRAW_MASK0
+    case.settle()
+    for address in range(6):
+        case.read(address)
+    case.finish_commands(20)
+    case.write(model.REGISTER_LATENCY, 57)
+    case.finish_commands(110)
+    case.triggers(4, spacing=10)
+
+    # Rejected latency values keep 57
+    for value in (7, 201, 0x0108, 0xffff):
+        case.write(model.REGISTER_LATENCY, value)
+        case.finish_commands(10)
+    case.triggers(3, spacing=10)
+
+    # Unmapped addresses, a bad CRC, a reserved command
+    case.read(0x06)
+    case.write(0x3f, 0x1234)
+    case.write(model.REGISTER_LATENCY, 120, bad_crc=True)
+    case.finish_commands(2)
+    case.command(model.COMMAND_RESERVED, model.REGISTER_LATENCY, 150)
+    case.finish_commands(8)
+    case.read(model.REGISTER_LATENCY)
+    case.finish_commands(110)
+    case.triggers(3, spacing=10)
+
+    # Every format, with masks and unused bits set
+    case.write(mask0, 0xf0a5)
+    case.finish_commands(2)
+    case.write(mask0 + 3, 0x800)
+    case.finish_commands(110)
+    for form in (1, 2, 3, 0):
+        case.write(model.REGISTER_FORMAT, form | 0xfffc)
+        case.finish_commands(110)
+        for occupancy in (0.0, 0.1, 0.3, 0.6, 1.0):
+            case.occupancy = occupancy
+            case.triggers(2, spacing=14)
+    case.occupancy = 0.5
+
+    # Back to back packets with the uplink idle
+    case.write(mask0 + 1, 0x3c3)
+    case.read(mask0 + 1)
+    case.finish_commands(110)
+
+    # Writes while windows are in flight and frames wait
+    case.ambiguity_back = 400
+    case.hit_mode = "full"
+    case.current_burst = 1
+    case.triggers(24)
+    case.current_burst = 0
+    case.hit_mode = "random"
+    case.write(model.REGISTER_LATENCY, 9)
+    case.idle(3)
+    case.triggers(12, spacing=3)
+    case.finish_commands(45)
+    case.write(mask0 + 2, 0x777)
+    case.triggers(10, spacing=2)
+    case.finish_commands(45)
+    case.write(model.REGISTER_FORMAT, 1)
+    case.triggers(10, spacing=2)
+    case.finish_commands(200)
+    case.ambiguity_back = LIGHT_AMBIGUITY
+    case.triggers(6, spacing=12)
+
+    # A read while a backlog of full frames waits
+    case.hit_mode = "full"
+    case.current_burst = 2
+    case.triggers(20)
+    case.current_burst = 0
+    case.read(mask0 + 2)
+    case.finish_commands(40)
+    case.read(model.REGISTER_FORMAT)
+    case.finish_commands(60)
+    return case
+
+
+def numbers():
+    """Trigger numbers past 8191 and a lost count past 255, in header-only frames."""
+    case = Case("numbers", 909, drain_ns=3000)
+    case.settle()
+    case.write(model.REGISTER_FORMAT, 2)
+    case.finish_commands(110)
+    case.hit_mode = "constant"
+    case.constant_hits = sum(0x003 << (9 * straw) for straw in range(48))
+    case.triggers(8600)
+    case.idle(1400)
+
+    # A bx reset, then a long core reset while triggers keep coming
+    case.reset(bx=True, bx_cycles=10)
+    case.until(case.epoch_start + 2)
+    assert_ps = case.reset(core=True, core_cycles=1000)
+    case.triggers(320)
+    release_index = first_rise_after(assert_ps + CORE_PERIOD_PS * 1000)
+    assert case.now > release_index + CORE_SHADOW_CROSSINGS
+    case.idle(80)
+    case.hit_mode = "random"
+    case.occupancy = 0.3
+    case.triggers(6, spacing=12)
+    case.idle(40)
+    return case
+
+
+RUNS = [workload, resets, reset_sweep_trigger, reset_sweep_config, frame_buffer, counter_reset, burst, config,
+        numbers]
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    directory = os.path.join(root, "tests", "cases")
+    os.makedirs(directory, exist_ok=True)
+    names = sys.argv[1:]
+    for run in RUNS:
+        if names and run.__name__ not in names:
+            continue
+        case = run()
+        path = case.write_file(directory)
+        print("%s: %d crossings, %d triggers, %d bytes" % (os.path.relpath(path, root), len(case.hits),
+                                                          sum(case.trigger), os.path.getsize(path)))
+
+
+if __name__ == "__main__":
+    main()
