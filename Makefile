@@ -92,5 +92,11 @@ ci-flow: $(BUILD)/$(GROUP)/place_global.odb flow/check.tcl flow/$(GROUP)/shift.s
 	$(call stage,$(GROUP),flow/check.tcl,MODE=func,_func)
 	$(call stage,$(GROUP),flow/check.tcl,MODE=shift,_shift)
 
+# CONTINUOUS INTEGRATION
+include ci.mk
+
+# TOP LEVEL BACK END
+-include flow/jodhpur_src/backend.mk
+
 clean-flow:
 	rm -rf $(BUILD)
