@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/jodhpur_src/config.mk",
     "sdc": [
-      "flow/jodhpur_src/func.sdc",
-      "flow/jodhpur_src/shift.sdc"
+      "flow/jodhpur_src/func.sdc"
     ]
   },
   "goal": null,

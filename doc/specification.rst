@@ -459,23 +459,31 @@ No chain hops between trees and no chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The outline is about 6,175 x 1,025 um (6.0:1). The four partitions stand side by
-side along the south edge, 25 um apart. The top's logic and its frame buffer
-form a band along the north edge.
+The outline is 6,173.76 x 718.20 um (8.6:1). The four partitions stand side
+by side along the south edge, about 25 um apart. The top's logic and its frame
+buffer form a band along the north edge.
 
 ========================= ========================================================
 item                      size and place
 ========================= ========================================================
-partition                 1,520 um wide, about 740 um high (52% starting
-                          utilization)
-channels                  25 um between partitions, top routing only
-top band                  full width, about 240 um, frame buffer row at the north
+partition                 1,519.68 x 464.94 um
+channels                  24.96 um between partitions, top routing only
+top band                  full width, 241.9 um, frame buffer row at the north
                           edge, top logic below it
 ========================= ========================================================
 
+The partition's width is set by two 256x32 macros side by side
+(2 x 702.83 um, a 74 um gap and two 20 um halos). Its height follows from
+the starting utilization of 52%. The first synthesis of the partition gave
+about 5,100 cells (110,441 um2 once the flip-flops are counted at the area of
+their scan equivalents), well under the plan's estimate of 14,000, with
+``STRAWS_PER_GROUP`` at its largest value of 12. The core above the macro rows
+is therefore only a band of about 130 um, and the partition is 465 um high
+rather than the 740 um of the first estimate.
+
 In a partition two 256x32 macros (702.83 x 136.97 um) stand along the north
 edge in R0 with a 74 um gap. The third 256x32 (west) and the 256x16 (east) form
-a south row in MX, with a gap of about 300 um for ``hit_capture``. The south
+a south row in MX, with a gap of 356.5 um for ``hit_capture``. The south
 row stands 40 um above the south edge. That strip holds no cells, so that hit
 inputs under a macro run east or west to the gap on Metal3 and Metal5. All
 macro pins are on one long edge, and every macro turns that edge to the central

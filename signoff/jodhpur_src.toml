@@ -19,6 +19,19 @@ sdc = ["flow/jodhpur_src/func.sdc"]
 name = "shift"
 sdc = ["flow/jodhpur_src/shift.sdc"]
 
+# SCAN PORTS, FUNCTIONAL MODE
+# The chains are idle in functional mode, and the scan ports keep the budget
+# of a port between the levels.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [1.0, 3.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -73,16 +73,25 @@ name = "group_*"
 modes = ["func"]
 output_ns = [-0.2, 3.6]
 
-# PORT BUDGETS, SCAN SHIFT
+# SCAN PORTS, FUNCTIONAL MODE
+# The chains are stitched but idle, so the scan ports keep the budget of any
+# other port between the levels.
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 12.0]
+modes = ["func"]
+input_ns = [0.2, 3.6]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.2, 3.6]
+
+# PORT BUDGETS, SCAN SHIFT
+[[timing.port]]
+name = "*"
 modes = ["shift"]
-output_ns = [0.0, 12.0]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 10.0]
 
 # DRIVERS AND LOADS
 [[timing.port]]
