@@ -4,22 +4,26 @@ Jodhpur-SRC design review
 The plan of Jodhpur-SRC was reviewed before design work by working concrete
 cases through it: traffic at full occupancy, the limits of the latency and the
 buffers, resets and mode changes, and the timing and power budgets across the
-levels. A second review followed once the specification was written. Every
-fault below was shown with a failing case. The specification now holds the
-fix, and the last column names the testbench run or flow run that covers it.
-A run marked *planned* does not exist yet. Whether a run passes is shown by
-the sign-off report, not here.
+levels. A second review followed once the specification was written, and the
+implementation added a few findings of its own. Every fault below was shown
+with a failing case, and the specification now holds the fix.
 
-Top-level runs are runs of ``tb/jodhpur_src_tb.sv`` (top bench) and partition
-runs are runs of ``tb/straw_group_tb.sv`` (partition bench), both started by
-``signoff run --only bench`` with the plusargs shown.
+The last column names the run that covers each finding and what that run
+checks. Top runs are runs of ``tb/jodhpur_src_tb.sv`` (top bench) and
+partition runs are runs of ``tb/straw_group_tb.sv`` (partition bench), both
+started by ``signoff run --only bench`` with the ``+test`` shown. Every top run
+compares each event frame with the reference model, word by word, and accepts
+a lost trigger only with a cause (warm-up, reset, full FIFO or age). Every
+partition run compares each group block with the model. All of these benches
+pass on the current RTL. A physical run marked *not run yet* is planned but has
+no result, and a case marked *not covered yet* has no run.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 28 7 28 32
 
    * - id
      - failing case
@@ -35,9 +39,10 @@ First review
        dispatches only when every group has 6 unreserved words, so a
        dispatched group never waits. The bound is taken at the partition's
        ``group_last``.
-     - Partition bench ``+test=workload``, ``FIGURE dispatch_latency_cycles``
-       at most 19. Top bench ``+test=burst`` with an assertion that
-       no receive FIFO overflows (planned).
+     - Partition ``workload``, where ``FIGURE dispatch_latency_cycles`` is 13
+       (limit 19). The assertion ``receive_fifo_overflow`` in
+       ``rtl/top/receive_fifo.sv`` is live in every top run, among them
+       ``burst`` (one trigger per crossing at full occupancy).
    * - R2
      - Latency 200 with the frame buffer nearly full, or one trigger per
        crossing. Dispatch is paced by the merger or the uplink, a trigger waits
@@ -48,10 +53,11 @@ First review
        is also brought into clk_core as a Gray count, and a trigger whose
        window would be rewritten before its third read is discarded and
        counted. This also keeps port A and port B off the same row.
-     - Top bench ``+test=latency_limits``, with a full frame buffer and
-       trigger bursts at latency 8 and 200. Every frame's hits are checked
-       against the model, and every discarded trigger must show in the lost
-       count and as a gap (planned).
+     - Top ``frame_buffer``. The frame buffer is filled at latency 8, then
+       bursts come at latency 200 with the buffer full and into an empty
+       buffer. Every delivered frame must match the model for its own
+       crossing, and every discarded trigger must show as a gap and in the
+       next lost count.
    * - R3
      - Crossing-counter reset every 3,564 crossings. An 8-bit ring row that
        jumped from 235 to 0 made every trigger of the next L crossings read
@@ -61,29 +67,32 @@ First review
        only ``bx_reset_n`` clears. The command clears only the 12-bit crossing
        number. After ``bx_reset_n`` triggers are discarded for L + 3
        crossings.
-     - Top bench ``+test=counter_reset``, with periodic crossing-counter
-       resets in mid-traffic and triggers on both sides of each reset, checked
-       against the model (planned).
+     - Top ``counter_reset`` has ten crossing-counter resets at latency 200,
+       with triggers in the crossings just before, at and after the last CRC
+       bit. It checks the crossing number and the hits of every frame. Top
+       ``resets`` checks that triggers at k = L + 2 are discarded and at
+       k = L + 3 are taken.
    * - R4
      - Hit inputs under the south macro row. Metal1 to Metal4 are blocked over
        the macros and Metal5 is horizontal and carries straps, so about 84 of
        the 108 hit bits had no path to the logic band.
      - high
-     - The south row is one 256x32 (west) and the 256x16 (east) with a 300 um
-       gap for ``hit_capture``. The row stands 40 um above the partition edge,
-       and that strip is kept free for east-west hit routing. The outline
-       grows to about 6,175 x 1,025 um.
-     - Partition flow run to global route with no overflow in the south
-       strip, its congestion map and layout picture kept under ``runs/``
-       (planned).
+     - The south row is one 256x32 (west) and the 256x16 (east) with a gap for
+       ``hit_capture``. The row stands 40 um above the partition edge, and
+       that strip is kept free for east-west hit routing.
+     - Partition global route with its congestion map, with no overflow in
+       the south strip. Not run yet (run ``group_place_01`` stops at
+       placement).
    * - R5
      - An idle word after every frame made a full frame 27 word slots, 78.5%
        of the uplink at 1 MHz instead of 75.6%.
      - medium
      - Idle words are sent only when no complete frame is waiting. Frames go
        out back to back, delimited by the header's type and word count.
-     - Top bench ``+test=workload``, ``FIGURE uplink_load_pct`` between 74 and
-       78 (planned).
+     - Top ``workload``, where ``FIGURE uplink_load_pct`` is 75.64 (limit 74
+       to 78). In ``burst``, ``frame_buffer``, ``resets`` and ``config`` the
+       bench fails on any idle word in front of a frame that was already
+       waiting.
    * - R6
      - Core reset alone with 5 triggers queued. Both FIFO pointers cleared,
        the trigger number restarted in the sequencer and the lost triggers
@@ -92,9 +101,10 @@ First review
      - The 13-bit trigger number is assigned at arrival on the clk_bx side,
        cleared only by ``bx_reset_n`` and carried through the FIFO, so every
        loss is a gap.
-     - Top bench ``+test=core_reset`` and ``+test=bx_reset``, each reset alone
-       in mid-traffic, with the trigger numbers after the reset accounting for
-       every trigger sent (planned).
+     - Top ``resets`` (each reset alone in mid-traffic, then both) and
+       ``numbers`` (numbers past 8,191, a lost count past 255, triggers
+       during a long core reset). Each checks status bits 17 and 18, the lost
+       count and the gaps of every frame.
    * - R7
      - Back-to-back triggers at full occupancy. One merger word per cycle and
        the uplink cannot take a window every 6 cycles at the top (26 cycles a
@@ -104,9 +114,10 @@ First review
        group accepts a window every 6 cycles, the receive FIFOs take two
        windows per group at that rate, and then the merger sets the pace. Full
        frames are sustained up to 1.32 MHz by the uplink.
-     - Partition bench ``+test=workload``, ``FIGURE window_interval_cycles``
-       at most 6. Top bench ``+test=burst``, dispatch paced by the
-       merger with no loss until the trigger FIFO fills (planned).
+     - Partition ``workload``, where ``FIGURE window_interval_cycles`` is 6
+       (limit 6). Top ``burst`` sends 100 triggers one per crossing and
+       requires at least 25 frames (``FIGURE burst1_frames`` is 31), sent
+       back to back.
    * - R8
      - TopMetal2 is horizontal in the kit and TopMetal1 vertical, so
        north-south TopMetal2 straps fed at the north and south edges would not
@@ -114,9 +125,9 @@ First review
      - medium
      - TopMetal2 straps run east-west across the partitions' TopMetal1 pins
        and are fed at the east and west ends, which are the IR-drop sources.
-     - Top power grid with ``check_power_grid`` clean, and the ``grid`` and
-       ``ir`` checks of ``signoff run signoff/jodhpur_src.toml`` within 1.0%
-       with those sources (planned).
+     - Top IR-drop run with sources at the east and west ends, and the
+       ``grid`` and ``ir`` checks of ``signoff/jodhpur_src.toml`` (1.0%).
+       Not run yet.
    * - R9
      - 2.4 ns to the partition pin plus 2.7 ns inside equals the 5.1 ns limit
        exactly, so the 5% late derate at the slow corner takes insertion to
@@ -124,15 +135,15 @@ First review
      - medium
      - Budget 2.0 ns to the partition pin and 2.5 ns inside, which leaves
        0.6 ns.
-     - Insertion-delay script at the slow corner, for each level and flat
-       (planned).
+     - ``scripts/clock_tree.sh`` at the slow corner, for each level and flat.
+       Not run yet.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 28 7 28 32
 
    * - id
      - failing case
@@ -147,16 +158,21 @@ Second review
        at dispatch at 12 bits against the synchronized 12-bit count. This is
        exact for waits under 3,840 crossings, while the buffers bound the wait
        to about 490.
-     - Top bench ``+test=latency_limits`` at latency 200 with the frame buffer
-       full, so that triggers wait longer than 256 crossings (planned).
+     - Top ``frame_buffer``, in part. Triggers queued at latency 8 behind a
+       full frame buffer reach the age check at ages of about 280 to 440
+       crossings once the latency is written to 200. They must not come out
+       and the next frame must count them (lost count 36). No run holds one
+       trigger in the FIFO for more than 256 crossings and checks that it is
+       discarded.
    * - S2
      - The dense record cannot tell an empty straw from a straw hit in bin 0.
      - high
      - A straw that is not hit has first = 31 and last = 31 in the dense
        format, and the hit map in the group header names every hit straw.
-     - Partition bench ``+test=formats``, and top bench ``+test=formats``
-       (planned), with dense blocks that hold empty straws and straws hit in
-       bin 0 only.
+     - Not covered yet. Partition ``formats`` and ``masks`` and top
+       ``config`` check every dense record, but such a block arises only by
+       chance (9 of the 992 dense windows in the ``formats`` table) and no
+       run selects one.
    * - S3
      - ``bx_reset_n`` clears core-side FIFO logic asynchronously, so a pointer
        can jump under logic that is still reading it.
@@ -165,10 +181,10 @@ Second review
        synchronizer and holds itself in clear. A pointer is cleared only a
        fixed number of its own cycles after its reset asserts, once the other
        side has stopped using it.
-     - Top bench ``+test=bx_reset``, ``+test=core_reset`` and
-       ``+test=both_resets``, with resets of minimum length in each cycle of a
-       trigger transfer (planned). The ``crossings`` check of
-       ``signoff run signoff/jodhpur_src.toml`` (planned).
+     - Top ``reset_sweep_trigger`` asserts minimum-length resets (bx, core,
+       both) in each of 32 clk_core cycles of a trigger's way in, from a
+       random start state. ``reset_sweep_config`` does the same over a
+       configuration handshake. The ``crossings`` check is not run yet.
    * - S4
      - ``core_reset_n`` acting as a reset of the divider can cut a high phase
        of clk_up and put a runt pulse on ``uplink_clk``.
@@ -176,9 +192,12 @@ Second review
      - The divider's run signal is a synchronous two-flop copy of
        ``core_reset_n`` applied at the divider's D input, so every high phase
        lasts one full clk_core period and the clock stops low.
-     - Top bench ``+test=core_reset`` measures every high phase of
-       ``uplink_clk`` (planned). Pulse-width slack in the ``slack`` check at
-       the top (planned).
+     - Top ``resets``, ``reset_sweep_trigger``, ``reset_sweep_config`` and
+       ``numbers``. After the first release the bench measures every high
+       phase of ``uplink_clk``, those that end in a core reset included, to
+       one clk_core period within 10 ps, and fails on a rising edge later
+       than 4 cycles into the reset. Pulse width in the ``slack`` check is
+       not run yet.
    * - S5
      - The partition's hit inputs were timed with the block's input delays
        only, so hold inside the partition had no room for the top's clk_bx
@@ -187,8 +206,57 @@ Second review
      - The partition's input delays are the block's less the trunk latency at
        each corner, and hold is repaired inside the partition.
      - Hold at every corner in the ``slack`` check of
-       ``signoff run signoff/straw_group.toml``, and the flat timing script
-       across both levels (planned).
+       ``signoff/straw_group.toml``, and ``scripts/flat_timing.sh`` across
+       both levels. Not run yet.
+
+Implementation findings
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 32
+
+   * - id
+     - finding
+     - severity
+     - change
+     - covered by
+   * - I1
+     - The partition synthesized to about 5,100 cells against the plan's
+       14,000, with ``STRAWS_PER_GROUP`` at its largest value of 12. At 52%
+       the partition was far too tall.
+     - medium
+     - The partition is 465 um high instead of 740 um, and the outline
+       shrinks to 718.20 um.
+     - Partition run ``group_place_01`` (starting utilization 52.5%,
+       target 52 +/- 2).
+   * - I2
+     - The planned residual-word loop of the packer was a known timing risk,
+       a variable shift and OR in one cycle.
+     - medium
+     - Every sparse entry is moved to its final position in the compaction
+       stage, and each output word is a fixed slice of the block register.
+       The risk is removed.
+     - Partition ``formats`` (blocks of 0 to 5 data words in every format),
+       ``masks`` and ``workload``.
+   * - I3
+     - At integration no dispatch ever happened. The sequencer was written
+       for a ``trigger_ready`` that pulses once in 6 cycles, while the
+       partition holds it as a level.
+     - high
+     - The sequencer holds ``trigger_valid`` until all four groups take it.
+       An assertion checks that the four ``trigger_ready`` agree.
+     - Every top run (no frame would come out). Partition ``workload``
+       checks that ``trigger_ready`` stays low for five cycles after an
+       accept and that a held offer is taken at the sixth.
+   * - I4
+     - Status bit 18 was lost when a core reset overlapped a bx reset, found
+       by top ``resets`` and ``numbers``.
+     - medium
+     - The pending flag of bit 18 has no reset, so a core reset no longer
+       clears it.
+     - Top ``resets`` (both resets together), ``reset_sweep_trigger`` and
+       ``numbers`` (a core reset just after a bx reset).
 
 Cases that were worked through and hold as planned:
 
@@ -198,7 +266,6 @@ Cases that were worked through and hold as planned:
 * the margin between write and read at latency 8
 * the SRAM read path (5.25 to 5.57 ns clock to output at the slow corner)
 * SRAM input hold of about 1 ns against the 10% hold-buffer budget
-* the partition area at 52% utilization
 * the north pin count against the 74 um gap and the 25 um channels
 * the split of the IR drop and the TopMetal2 spacing rule
 * scan shift with every chain on one tree

@@ -1,7 +1,7 @@
 Jodhpur-SRC integration notes
 =============================
 
-Jodhpur-SRC is a hard block of about 6,175 x 1,025 um that stands between the
+Jodhpur-SRC is a hard block of 6,173.76 x 718.20 um that stands between the
 TDC strip on its south edge and the serializer on its north edge, both at full
 width. It takes its hits from the TDC strip on 432 south pins, its clocks,
 resets and downlink from the north, and returns event and reply frames to the

@@ -249,7 +249,7 @@ of their own domain.
      - out
      - 1
      - clk_core
-     - 1 when the partition can take a dispatch
+     - 1 while the partition can take a dispatch (a level)
    * - ``config_straw_mask``
      - in
      - 12
@@ -293,17 +293,20 @@ section Window processing), and ``trigger_row``, ``config_straw_mask`` and
 ``config_format`` are taken at it. They are not read at any other edge.
 
 ``trigger_ready`` is 0 while ``core_reset_n`` is 0 and becomes 1 within two
-clk_core edges after the release. After a dispatch it is 0 at the next five
-edges and 1 again at the sixth, so ``trigger_valid`` held at 1 gives a dispatch
-every 6 cycles. ``trigger_valid`` while ``trigger_ready`` is 0 has no effect and
-need not be held. The top raises ``trigger_valid`` for one cycle, and only when
-all four groups are ready.
+clk_core edges after the release. It is a level, not a pulse. After a dispatch
+it is 0 at the next five edges, 1 again at the sixth, and stays 1 until the
+next dispatch, so ``trigger_valid`` held at 1 gives a dispatch every 6 cycles.
+``trigger_valid`` while ``trigger_ready`` is 0 has no effect. The top raises
+``trigger_valid`` after its own dispatch and holds it until the edge at which
+all four groups have ``trigger_ready`` at 1, so it is taken by all four at
+the same edge, at most 5 cycles after it rose.
 
 Every dispatch gives one group block of 1 to 6 words, in dispatch order. Its
 words come in consecutive cycles with ``group_valid`` at 1, the group header
 first, and ``group_last`` is 1 with the last word only. A header-only block has
 ``group_valid`` and ``group_last`` at 1 in the same cycle. The last word is on
-the port by cycle 16, and the verified bound is 19. While ``group_valid`` is 0,
+the port 13 cycles after the dispatch edge at the latest (specification,
+section Window processing). While ``group_valid`` is 0,
 ``group_last`` and ``group_data`` are 0. There is no flow control on the output,
 because the top reserved room for the block at dispatch.
 
@@ -330,8 +333,9 @@ Requests that meet
        bounded by the reply frame as described under Configuration registers.
    * - Read and write on one ring row
      - Never at the same time. The age rule leaves at least 2 crossings
-       between the dispatch and the next write of row t, and the three reads
-       end within 3 clk_core cycles.
+       (50 ns) between the top's dispatch and the next write of row t, and
+       row t is read at most 6 clk_core cycles (44 ns) after it. Rows t+1 and
+       t+2 are read in the next two cycles and are rewritten later than row t.
    * - Read and write on one frame-buffer row
      - Never. A row is written only into space that the uplink has already
        read, and is read only after its frame is complete.
@@ -430,13 +434,17 @@ holds for a reset of that length or longer.
    * - first event frame afterwards
      - status bit 18, lost count = own trigger number
      - status bit 17, lost count 0
-     - status bits 17 and 18, lost count = own trigger number
+     - status bits 17 and 18, lost count = own trigger number, also when the
+       bx reset lies wholly inside the core reset
 
 After a release the ports take new transfers as follows:
 
 * ``bx_reset_n``. Crossing 0 is the first rising edge of clk_bx after the pin
-  rises. The trigger bit of crossing 0 is numbered 0, and a start bit at
-  crossing 0 begins a packet. Triggers in the warm-up are discarded as above.
+  rises. The trigger bit of crossing 0 is numbered 0 and refused, because the
+  write side of the trigger FIFO is still in its clear. From crossing 1 on
+  triggers are taken. A start bit at crossing 0 begins a packet. The hits of
+  crossings 0 and 1 are not written to the rings, which the warm-up rule
+  never reads. Triggers in the warm-up are discarded as above.
 * ``core_reset_n``. ``uplink_clk`` starts again within 4 clk_core cycles, and
   the first half is the high half of an idle word or a frame. A trigger, or
   the last CRC bit of a write or read packet, in the first 4 crossings after

@@ -69,10 +69,23 @@ Trigger path
 ~~~~~~~~~~~~
 
 A trigger enters a 16-entry asynchronous FIFO with Gray pointers (clk_bx to
-clk_core). Each entry carries the trigger number, the crossing number and the
-12-bit crossing count k. A trigger is refused when the FIFO is full or while
-the FIFO's write side is being cleared by a reset. A refused trigger still uses
-up its trigger number. The write side counts an entry as free two to three
+clk_core). An entry is 39 bits:
+
+======= ================ ==================================================
+bits    field            meaning
+======= ================ ==================================================
+38      early            k < 256 since the release of ``bx_reset_n``
+37:25   trigger number
+24:13   crossing number  N(k)
+12      spare            always 0
+11:0    crossing count   k
+======= ================ ==================================================
+
+A trigger is refused when the FIFO is full or while the FIFO's write side is
+being cleared by a reset. A refused trigger still uses up its trigger number.
+The trigger of crossing 0 is always refused in this way, because the write
+side leaves its clear only after it, and it is numbered 0. The warm-up rule
+would discard it anyway. The write side counts an entry as free two to three
 crossings after the read side has popped it, because the read pointer reaches
 it through a two-flop synchronizer.
 
@@ -83,17 +96,29 @@ with the latency L present at that moment:
   ``bx_reset_n``, before the crossing count first wraps) is discarded, because
   its window holds rows from before the reset.
 * Age. The crossing count is also brought into clk_core as a 12-bit Gray count
-  w (two-flop synchronizer). The trigger is discarded when
+  w (two-flop synchronizer). The count is that of the crossing whose hits the
+  partitions sample at the next clk_bx edge (``crossing_row``). It runs 3
+  crossings ahead of the crossing whose downlink bits are being numbered,
+  because those bits pass three registers first. The trigger is discarded when
   (w - t) mod 4096 > 251, where t is taken at full 12-bit width (k - L). The
   synchronizer lags the true count by at most 3 crossings, so a trigger whose
-  row t is rewritten before its third read is always discarded. A trigger with a
-  true age of 248 or less is never discarded by this rule. The full 12-bit
-  width is exact as long as a trigger waits less than 3,840 crossings. The
-  FIFO depth and the uplink rate bound the wait to about 490 crossings.
-* Otherwise the trigger is dispatched to all four groups at once, when every
-  group is ready, every receive FIFO has 6 unreserved words and the frame
-  buffer has 26 unreserved words. The words are reserved at dispatch. The words
-  that a group block or a frame leaves unused are released once it is written.
+  row t is rewritten before its third read is always discarded. Counted from
+  crossing t to the crossing now on the downlink, a trigger with an age of 248
+  or less is never discarded by this rule. The full 12-bit width is exact as
+  long as a trigger waits less than 3,840 crossings. The FIFO depth and the
+  uplink rate bound the wait to about 490 crossings.
+* Otherwise the trigger is dispatched once every receive FIFO has 6 unreserved
+  words and the frame buffer has 26 unreserved words. The words are reserved
+  at dispatch. A receive FIFO gets its 6 words back when the merger has read
+  the group block, and the frame buffer its 26 words when the frame is
+  complete, so the words that a short block or frame leaves unused are
+  released then.
+
+At dispatch the sequencer raises ``trigger_valid`` to all four groups and
+holds it until the clk_core edge at which all four have ``trigger_ready``
+high, which is the groups' accept. The four groups are always in step. A
+dispatch made while the groups are still in their 6-cycle window interval
+is therefore accepted at most 5 cycles later.
 
 A discarded trigger produces no frame. A trigger that is refused or discarded
 shows as a gap in the trigger numbers of the frames and in the lost-trigger
@@ -101,10 +126,12 @@ count of the next frame's trailer. Losses caused by a reset are described under
 Resets.
 
 At dispatch the true age of row t is at most 254 crossings, so row t is
-rewritten no sooner than 2 crossings (50 ns) later. The reads of rows t to t+2
-end within 3 clk_core cycles (22 ns) of dispatch, and row t+2 is at least 6
-crossings old because L is at least 8. Port A and port B of a ring macro
-therefore never address the same row at the same time.
+rewritten no sooner than 2 crossings (50 ns) later. Row t is read one cycle
+after the accept, at most 6 clk_core cycles (44 ns) after dispatch. Rows t+1
+and t+2 are read in the next two cycles and are rewritten one and two
+crossings after row t. Row t+2 is at least 6 crossings old because L is at
+least 8. Port A and port B of a ring macro therefore never address the same
+row at the same time.
 
 Partition
 ---------
@@ -162,11 +189,14 @@ final bit position in the compaction stage, where the offset of entry i is
 17i, and dense records sit at fixed positions. Each output word is then a
 fixed 32-bit slice of the block register.
 
-After an accept ``trigger_ready`` is low for the next five cycles, so a group
-takes at most one window in 6 cycles, and with a trigger always offered it
-takes one every 6 clk_core cycles. ``group_last`` is high at most 13 cycles
-after the accept, against the bound of 19 cycles from dispatch that the
-board's trigger throttle relies on.
+``trigger_ready`` is a level. After an accept it is low at the next five
+edges, rises for the sixth and stays high until the next accept. A group
+therefore takes at most one window in 6 cycles, and with a trigger always
+offered it takes one every 6 clk_core cycles. ``trigger_valid`` that arrives
+while ``trigger_ready`` is low is taken at the first edge at which it is high,
+as long as it is held. ``group_last`` is high at most 13 cycles after the
+accept and so at most 18 cycles after dispatch, against the bound of 19
+cycles from dispatch that the board's trigger throttle relies on.
 
 Bins of the window are numbered 0 to 23. Bins 0 to 7 are row t, 8 to 15 row
 t+1 and 16 to 23 row t+2, each with its own bin 0 first. A straw is *hit* when
@@ -323,7 +353,9 @@ Status flags:
 * Bit 18 marks the first event frame whose trigger arrived after a release of
   ``bx_reset_n``. Its lost count is its own trigger number (the triggers
   numbered since that reset), saturated at 255. When bits 17 and 18 are both
-  set, this rule gives the lost count.
+  set, this rule gives the lost count. The bit is decided at dispatch. It goes
+  to the first trigger dispatched after the bx reset has been seen on
+  clk_core, and ``core_reset_n`` does not clear it (see Resets).
 * Bits 23:19 are 0.
 
 The lost count of any other frame is (n - p - 1) mod 8192, saturated at 255,
@@ -382,6 +414,7 @@ Resets
 ------
 
 There are two reset inputs, both active low with asynchronous assertion.
+Both must be asserted at power-up.
 
 ``bx_reset_n`` clears the clk_bx domain: the downlink decoder, the three
 counters, the write side of the trigger FIFO, the request side of the
@@ -407,13 +440,25 @@ every high phase of clk_up lasts one full clk_core period. ``uplink_data`` is 0
 during the reset, and a frame that was being sent is cut off. The clk_bx side
 sees the reset through a two-flop synchronizer on clk_bx. While it is seen, the
 write side of the trigger FIFO is cleared, triggers are refused and
-configuration packets are dropped. Crossing-counter resets still act. Every
-trigger whose frame had not been sent completely is lost. The trigger numbers
-go on, so the loss shows as a gap, while the first frame after the reset
-carries status bit 17 and a lost count of 0.
+configuration packets are dropped. Crossing-counter resets still act. A
+configuration request that is in its handshake when the reset asserts is
+dropped without a reply. Every trigger whose frame had not been sent
+completely is lost, those waiting in the trigger FIFO included. The trigger
+numbers go on, so the loss shows as a gap, while the first frame after the
+reset carries status bit 17 and a lost count of 0.
+
+After the release the write side of the trigger FIFO takes triggers again
+from the third or fourth clk_bx edge, while the read side stays closed until
+about 17 clk_core cycles after the release. Triggers written in between wait
+in the FIFO and are not lost.
 
 The two resets may overlap in any order. Each then does its own part, and the
-first event frame after both carries status bits 17 and 18.
+first event frame after both carries status bits 17 and 18 with the lost count
+of bit 18. This holds also for a bx reset that begins and ends inside a core
+reset, and for a core reset that follows a bx reset before any trigger has
+been dispatched. A frame that already carried bit 18 and is lost to a later
+core reset is not repeated, so the first frame after that core reset carries
+bit 17 only.
 
 A FIFO pointer is cleared only after the other side has stopped using it. Each
 side clears its own pointer a fixed number of its own cycles after its reset
