@@ -56,7 +56,8 @@
       "+test=counter_reset",
       "+test=burst",
       "+test=config",
-      "+test=numbers"
+      "+test=numbers",
+      "+test=crossing_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -179,8 +179,11 @@ value is answered with the latency that stays in force. All registers return to
 their reset values with ``core_reset_n`` and keep their values through
 ``bx_reset_n``.
 
-A setting applies to a trigger at its dispatch, and all four group blocks of
-one frame use the same settings. The frames switch from the old value to the
+The masks and the format apply to a trigger at its dispatch, and all four
+group blocks of one frame use the same settings. The latency is read earlier,
+when the sequencer takes the trigger from the FIFO, because the window row
+and the age check are computed from it before dispatch. A trigger that waits
+across two writes can therefore combine the old latency with a new mask. The frames switch from the old value to the
 new one once, in trigger order. Every event frame that starts on the uplink
 before the write's reply frame uses the old value, and every trigger whose bit
 arrives after the reply frame has started uses the new one. Frames in between
@@ -329,7 +332,8 @@ Requests that meet
        gets N = 0.
    * - Configuration write while windows are in flight or triggers are queued
      - Windows already dispatched finish with their old settings. Queued
-       triggers take the settings present at their dispatch. The switch is
+       triggers take the masks and format present at their dispatch and the
+       latency present when the sequencer took them. The switch is
        bounded by the reply frame as described under Configuration registers.
    * - Read and write on one ring row
      - Never at the same time. The age rule leaves at least 2 crossings

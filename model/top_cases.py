@@ -730,6 +730,21 @@ def config():
     case.finish_commands(40)
     case.read(model.REGISTER_FORMAT)
     case.finish_commands(60)
+
+    # Back to back reads while full frames keep the uplink busy
+    case.hit_mode = "full"
+    start = case.now
+    next_pair = start
+    for pair in range(12):
+        while case.now < next_pair:
+            case.crossing(trigger=(case.now - start) % 20 == 0)
+        case.read(model.REGISTER_FORMAT + pair % 5)
+        case.read(model.REGISTER_FORMAT + (pair + 2) % 5)
+        next_pair = case.now + 2 * model.COMMAND_PACKET_BITS + 8 + 3 * pair
+    while case.command_queue:
+        case.crossing(trigger=(case.now - start) % 20 == 0)
+    case.hit_mode = "random"
+    case.idle(60)
     return case
 
 
@@ -759,8 +774,44 @@ def numbers():
     return case
 
 
+def crossing_count():
+    """Triggers where the crossing count passes 2048 and wraps, then bx_reset_n after a window below the wrap."""
+    case = Case("crossing_count", 1010)
+    case.hit_mode = "random"
+    case.occupancy = 0.3
+    case.settle()
+
+    # A latency write that puts the waiting window inside the warm-up
+    case.write(model.REGISTER_LATENCY, 8)
+    case.finish_commands(10)
+    case.hit_mode = "full"
+    latency = 62
+    case.write(model.REGISTER_LATENCY, latency)
+    case.idle(2)
+    case.triggers(16)
+    case.hit_mode = "random"
+    case.finish_commands(150)
+
+    for boundary in (2048, 4096):
+        case.until(case.epoch_start + boundary - 8)
+        case.triggers(10)
+        case.idle(30)
+        case.triggers(4, spacing=9)
+
+    # The last window before bx_reset_n starts just below the wrap, so it is
+    # young against the cleared count as well
+    last_start = (case.now - 9 - case.epoch_start - latency) % 4096
+    assert 4096 - 200 < last_start < 4096, last_start
+    case.idle(60)
+    case.reset(bx=True, bx_cycles=10)
+    case.until(case.epoch_start + 110)
+    case.triggers(4, spacing=10)
+    case.idle(40)
+    return case
+
+
 RUNS = [workload, resets, reset_sweep_trigger, reset_sweep_config, frame_buffer, counter_reset, burst, config,
-        numbers]
+        numbers, crossing_count]
 
 
 def main():
