@@ -47,7 +47,8 @@
       "+test=masks",
       "+test=core_reset",
       "+test=bx_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=dense_edges"
     ]
   },
   "spec": "doc/specification.rst",

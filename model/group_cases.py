@@ -11,8 +11,10 @@ import jodhpur_model as m
 # The expect file holds the magic word, the crossing count, the config count and
 # the configs ({format, mask}) from word 3, then six words for every config and
 # crossing from word 16: the block of the window at that crossing's row, or all
-# ones where the rows' content is not known.
+# ones where the rows' content is not known. Word 15 counts the directed windows,
+# which follow the table as {config, crossing}, one per word.
 MAGIC = 0x4A534743
+DIRECTED_COUNT_WORD = 15
 TABLE_OFFSET = 16
 BLOCK_STRIDE = 6
 INVALID = 0xFFFFFFFF
@@ -61,6 +63,89 @@ def hits_stream(rng, count, style):
     return rows
 
 
+# DIRECTED WINDOWS
+# Straw -> (bins 0 to 23, HT bits of rows t, t+1, t+2); straws left out are empty.
+# Straw 1 has HT bits and no bin, straw 7 is hit but masked by configs 1 and 2,
+# and the straws with bin 0 alone (no HT) get the all-zero record.
+EDGE_WINDOW = {
+    0: (1 << 0, 0b000),
+    1: (0, 0b111),
+    2: (1 << 23, 0b000),
+    3: ((1 << 17) | (1 << 22), 0b100),
+    4: (1 << 0, 0b000),
+    5: (0x000F00, 0b010),
+    6: ((1 << 7) | (1 << 8), 0b000),
+    7: (1 << 0, 0b001),
+    8: (0xFFFFFF, 0b111),
+    9: ((1 << 0) | (1 << 23), 0b000),
+    10: (1 << 16, 0b000),
+    11: (1 << 0, 0b000),
+}
+
+# The same cases on other straws, so that the empty and the masked record
+# straddle a data word boundary.
+SHIFTED_WINDOW = {
+    0: (1 << 5, 0b001),
+    1: (1 << 0, 0b000),
+    2: (1 << 0, 0b111),
+    3: (1 << 8, 0b000),
+    4: ((1 << 3) | (1 << 20), 0b010),
+    5: (1 << 15, 0b000),
+    6: ((1 << 16) | (1 << 23), 0b100),
+    7: (0, 0b101),
+    8: (1 << 12, 0b011),
+    9: (1 << 0, 0b000),
+    10: (0x00FF00, 0b000),
+    11: (1 << 0, 0b000),
+}
+
+QUIET_WINDOW = {
+    0: (0, 0b001),
+    3: (0, 0b111),
+    6: (0, 0b010),
+    11: (0, 0b100),
+}
+
+TEN_WINDOW = {
+    0: (1 << 0, 0b000),
+    1: (1 << 1, 0b001),
+    2: (1 << 9, 0b000),
+    3: ((1 << 4) | (1 << 19), 0b110),
+    4: (1 << 23, 0b000),
+    5: (1 << 16, 0b000),
+    6: (0x0000FF, 0b000),
+    7: (1 << 6, 0b111),
+    8: (1 << 0, 0b000),
+    9: ((1 << 10) | (1 << 13), 0b000),
+    10: (0, 0b111),
+}
+
+NINE_WINDOW = {
+    0: (1 << 0, 0b000),
+    1: (1 << 2, 0b001),
+    2: (0, 0b010),
+    3: ((1 << 8) | (1 << 15), 0b000),
+    4: (1 << 11, 0b010),
+    5: (1 << 23, 0b000),
+    6: (0x00C000, 0b000),
+    8: (1 << 0, 0b100),
+    10: ((1 << 1) | (1 << 22), 0b000),
+    11: ((1 << 18) | (1 << 20), 0b100),
+}
+
+# configs of the dense_edges case, by index
+DENSE_EDGE_CONFIGS = [(0x000, 0), (0x080, 0), (0x880, 0), (0x004, 3), (0x000, 1), (0x004, 2)]
+
+# (crossing of row t, window, configs it is read with)
+DENSE_EDGE_WINDOWS = [
+    (40, EDGE_WINDOW, (1, 2, 4, 5)),
+    (60, SHIFTED_WINDOW, (3, 0, 4)),
+    (80, QUIET_WINDOW, (4, 0)),
+    (100, TEN_WINDOW, (0, 3)),
+    (254, NINE_WINDOW, (0, 4)),
+]
+
+
 # RING HISTORY
 
 def ring_events(controls):
@@ -93,10 +178,12 @@ def window_content(events, i):
 
 # CASES
 
-def build_case(count, configs, controls, style, seed):
+def build_case(count, configs, controls, style, seed, directed=()):
     rng = random.Random(seed)
     hits = hits_stream(rng, count, style)
     events = ring_events(controls)
+    for crossing, window, _ in directed:
+        hits[crossing:crossing + 3] = m.make_window(window)
 
     stimulus = ["%028x" % ((controls[i] << m.ROW_BITS) | hits[i]) for i in range(count)]
 
@@ -115,6 +202,13 @@ def build_case(count, configs, controls, style, seed):
             key = (config_format, header["format"], header["hit_count"])
             statistics[key] = statistics.get(key, 0) + 1
             table.extend(block + [0] * (BLOCK_STRIDE - len(block)))
+
+    for crossing, _, config_ids in directed:
+        if window_content(events, crossing) != [crossing, crossing + 1, crossing + 2]:
+            raise ValueError("directed window at crossing %d is not readable" % crossing)
+        for config_id in config_ids:
+            table.append((config_id << 16) | crossing)
+            table[DIRECTED_COUNT_WORD] += 1
     return stimulus, table, statistics
 
 
@@ -140,6 +234,8 @@ CASES = {
                      bx_resets=(300, 600, 907)),
     "both_resets": dict(count=1200, configs=[(0x000, 0), (0x3C0, 1)], style="wide", seed=16,
                         bx_resets=(400, 800), core_resets=(400, 800)),
+    "dense_edges": dict(count=300, configs=DENSE_EDGE_CONFIGS, style="wide", seed=17,
+                        directed=DENSE_EDGE_WINDOWS),
 }
 
 
@@ -160,7 +256,7 @@ def main():
     for name, case in CASES.items():
         controls = schedule(case["count"], case.get("bx_resets", ()), case.get("core_resets", ()))
         stimulus, table, statistics = build_case(case["count"], case["configs"], controls,
-                                                 case["style"], case["seed"])
+                                                 case["style"], case["seed"], case.get("directed", ()))
         write_hex(os.path.join(arguments.out, "group_%s_stimulus.hex" % name), stimulus)
         write_hex(os.path.join(arguments.out, "group_%s_expect.hex" % name),
                   ["%08x" % word for word in table])

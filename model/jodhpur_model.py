@@ -109,6 +109,21 @@ def window_bins(rows, straw):
     return bins24, ht3
 
 
+def make_window(straw_fields):
+    """Build the three hit rows of a window from a dict of straw -> (bins24, ht3).
+
+    The inverse of window_bins: bin 8r+b goes to bin b of window row r, bit r
+    of ht3 to the HT bit of window row r.
+    """
+    rows = [0, 0, 0]
+    for straw, (bins24, ht3) in straw_fields.items():
+        for r in range(3):
+            bins = (bins24 >> (BINS_PER_ROW * r)) & 0xFF
+            ht = (ht3 >> r) & 1
+            rows[r] |= (bins | (ht << 8)) << (9 * straw)
+    return rows
+
+
 def straw_record(bins24, ht3):
     """Return the 13-bit straw record {first, last, ht}, or None for a straw with no bin set.
 

@@ -1,3 +1,4 @@
+// Partition testbench, checked against the blocks of the model.
 `timescale 1ns / 1ps
 
 module straw_group_tb;
@@ -21,6 +22,11 @@ module straw_group_tb;
     localparam int DRAIN_CYCLES = 60;
     localparam int MAX_ERRORS = 10;
     localparam int FIRST_TARGET = 100;             // the power-up resets get no targeted window
+    localparam int DIRECTED_COUNT_WORD = 15;
+    localparam int MAX_DIRECTED = 32;
+    localparam int DENSE_STRAWS = 12;
+    localparam int RECORD_BITS = 13;
+    localparam int ENTRY_BITS = 17;
 
     // DUT PORTS
     logic          clk_core = 1'b0;
@@ -82,6 +88,7 @@ module straw_group_tb;
     bit           stimulus_done = 1'b0;
     bit           always_offer = 1'b0;
     bit           config_every_cycle = 1'b0;
+    bit           targets_only = 1'b0;
     int           errors = 0;
     logic [31:0]  random_state = 32'h1234_5678;
 
@@ -91,6 +98,8 @@ module straw_group_tb;
     int           queue_cycle [0:QUEUE_DEPTH-1];
     int           queue_crossing [0:QUEUE_DEPTH-1];
     int           queue_config [0:QUEUE_DEPTH-1];
+    bit           queue_directed [0:QUEUE_DEPTH-1];
+    logic [31:0]  block_seen [0:BLOCK_STRIDE-1];
     int           queue_head = 0;
     int           queue_tail = 0;
     int           queue_fill = 0;
@@ -98,9 +107,20 @@ module straw_group_tb;
 
     // TARGETED WINDOWS
     int           targets [0:TARGET_DEPTH-1];
+    int           target_config [0:TARGET_DEPTH-1];    // -1 for any config
     int           target_head = 0;
     int           target_tail = 0;
     int           targets_hit = 0;
+
+    // DIRECTED WINDOWS
+    int           directed_count = 0;
+    int           directed_crossing [0:MAX_DIRECTED-1];
+    int           directed_config [0:MAX_DIRECTED-1];
+    int           directed_checked = 0;
+    int           directed_dense = 0;
+    int           directed_sparse = 0;
+    int           directed_unhit_records = 0;
+    int           directed_field_errors = 0;
 
     // RESET CONTROL
     int           bx_resets_started = 0;
@@ -164,10 +184,11 @@ module straw_group_tb;
         return stimulus[index][108];
     endfunction
 
-    task automatic add_target(int index);
+    task automatic add_target(int index, int config_id = -1);
         if (target_tail - target_head >= TARGET_DEPTH)
             return;
         targets[target_tail % TARGET_DEPTH] = index;
+        target_config[target_tail % TARGET_DEPTH] = config_id;
         target_tail++;
     endtask
 
@@ -188,6 +209,10 @@ module straw_group_tb;
         end
         if (stimulus[index][109])
             core_reset_request = 1'b1;
+
+        for (int d = 0; d < directed_count; d++)
+            if (directed_crossing[d] == index)
+                add_target(index, directed_config[d]);
 
         // windows on the rows around each reset edge
         if (index < FIRST_TARGET)
@@ -219,6 +244,7 @@ module straw_group_tb;
             "core_reset":  begin always_offer = 1'b1; random_state = 32'h3141_5926; end
             "bx_reset":    begin always_offer = 1'b1; random_state = 32'h2718_2818; end
             "both_resets": begin always_offer = 1'b1; config_every_cycle = 1'b1; random_state = 32'h1618_0339; end
+            "dense_edges": begin targets_only = 1'b1; config_every_cycle = 1'b1; random_state = 32'h0DE5_E0ED; end
             default:       finish_fail({"unknown test ", test_name});
         endcase
 
@@ -234,6 +260,18 @@ module straw_group_tb;
             finish_fail("case table larger than the bench memory");
         if (^stimulus[crossing_count - 1] === 1'bx)
             finish_fail("stimulus shorter than its table");
+
+        directed_count = int'(expected[DIRECTED_COUNT_WORD]);
+        if (directed_count > MAX_DIRECTED || table_index(config_count, directed_count) > MAX_WORDS)
+            finish_fail("directed window list out of range");
+        for (int d = 0; d < directed_count; d++) begin
+            directed_crossing[d] = int'(expected[table_index(config_count, 0) + d][15:0]);
+            directed_config[d] = int'(expected[table_index(config_count, 0) + d][31:16]);
+            if (directed_config[d] >= config_count || !window_known(directed_config[d], directed_crossing[d]))
+                finish_fail($sformatf("directed window %0d has no expected block", d));
+        end
+        if (targets_only && directed_count == 0)
+            finish_fail("no directed windows in the case file");
 
         // both resets fall shortly after time zero, so that every flop sees an edge
         #0.5;
@@ -292,6 +330,65 @@ module straw_group_tb;
         finish_fail("watchdog: run did not end");
     end
 
+    // DIRECTED FIELD CHECK
+    // The words are already compared as they come out. This repeats the
+    // comparison field by field, so that a failing record is named by its straw.
+    task automatic check_directed_fields();
+        logic [31:0]  expected_header;
+        logic [31:0]  seen_header;
+        logic [159:0] expected_stream;
+        logic [159:0] seen_stream;
+        logic [16:0]  expected_field;
+        logic [16:0]  seen_field;
+        int           field_count;
+        int           field_bits;
+        string        where;
+
+        expected_header = queue_words[queue_head][0];
+        seen_header = block_seen[0];
+        for (int w = 1; w < BLOCK_STRIDE; w++) begin
+            expected_stream[191 - 32 * w -: 32] = queue_words[queue_head][w];
+            seen_stream[191 - 32 * w -: 32] = block_seen[w];
+        end
+        where = $sformatf("directed window at crossing %0d (config %0d)", queue_crossing[queue_head],
+                          queue_config[queue_head]);
+
+        if (seen_header[11:0] !== expected_header[11:0])
+            field_error($sformatf("%s: hit map %03h, expected %03h", where, seen_header[11:0], expected_header[11:0]));
+        if (seen_header[23:20] !== expected_header[23:20])
+            field_error($sformatf("%s: hit count %0d, expected %0d", where, seen_header[23:20], expected_header[23:20]));
+        if (seen_header[31:27] !== expected_header[31:27])
+            field_error($sformatf("%s: word count and format %b, expected %b", where, seen_header[31:27],
+                                  expected_header[31:27]));
+
+        case (expected_header[28:27])
+            2'b10: begin field_count = DENSE_STRAWS; field_bits = RECORD_BITS; directed_dense++; end
+            2'b01: begin field_count = int'(expected_header[23:20]); field_bits = ENTRY_BITS; directed_sparse++; end
+            default: field_count = 0;
+        endcase
+        for (int i = 0; i < field_count; i++) begin
+            expected_field = expected_stream[159 - field_bits * i -: ENTRY_BITS] >> (ENTRY_BITS - field_bits);
+            seen_field = seen_stream[159 - field_bits * i -: ENTRY_BITS] >> (ENTRY_BITS - field_bits);
+            if (field_bits == RECORD_BITS && !expected_header[i])
+                directed_unhit_records++;
+            if (seen_field !== expected_field && field_bits == RECORD_BITS)
+                field_error($sformatf("%s: straw %0d record %0d/%0d/%03b, expected %0d/%0d/%03b", where, i,
+                                      seen_field[12:8], seen_field[7:3], seen_field[2:0],
+                                      expected_field[12:8], expected_field[7:3], expected_field[2:0]));
+            else if (seen_field !== expected_field)
+                field_error($sformatf("%s: entry %0d straw %0d record %0d/%0d/%03b, expected straw %0d record %0d/%0d/%03b",
+                                      where, i, seen_field[16:13], seen_field[12:8], seen_field[7:3], seen_field[2:0],
+                                      expected_field[16:13], expected_field[12:8], expected_field[7:3],
+                                      expected_field[2:0]));
+        end
+        directed_checked++;
+    endtask
+
+    task automatic field_error(input string reason);
+        directed_field_errors++;
+        report_error(reason);
+    endtask
+
     // OUTPUT CHECK
     task automatic check_outputs();
         logic [31:0] expected_word;
@@ -333,6 +430,11 @@ module straw_group_tb;
             expected_word = queue_words[queue_head][word_position];
             expected_last = (word_position == queue_length[queue_head] - 1);
             words_checked++;
+            if (word_position == 0)
+                for (int w = 0; w < BLOCK_STRIDE; w++)
+                    block_seen[w] = '0;
+            if (word_position < BLOCK_STRIDE)
+                block_seen[word_position] = group_data;
             if (group_data !== expected_word)
                 report_error($sformatf("window at crossing %0d (row %0d, config %0d) word %0d: expected %08h, seen %08h",
                                        queue_crossing[queue_head], queue_crossing[queue_head] % 256,
@@ -349,6 +451,8 @@ module straw_group_tb;
                     report_error($sformatf("dispatch to group_last took %0d cycles", cycle - queue_cycle[queue_head]));
                 data_words_seen[queue_length[queue_head] - 1]++;
                 windows_checked++;
+                if (queue_directed[queue_head])
+                    check_directed_fields();
                 queue_head = (queue_head + 1) % QUEUE_DEPTH;
                 queue_fill--;
                 word_position = 0;
@@ -371,6 +475,7 @@ module straw_group_tb;
         int index;
         bit offer;
         bit targeted;
+        bit directed;
         logic [31:0] header;
         int base;
 
@@ -382,7 +487,12 @@ module straw_group_tb;
         endcase
         index = crossing - age;
         targeted = 1'b0;
+        directed = 1'b0;
         if (target_head != target_tail && targets[target_head % TARGET_DEPTH] <= crossing - MIN_AGE) begin
+            if (target_config[target_head % TARGET_DEPTH] >= 0) begin
+                config_id = target_config[target_head % TARGET_DEPTH];
+                directed = 1'b1;
+            end
             if (window_known(config_id, targets[target_head % TARGET_DEPTH])) begin
                 index = targets[target_head % TARGET_DEPTH];
                 targeted = 1'b1;
@@ -396,6 +506,8 @@ module straw_group_tb;
 
         if (stimulus_done || !window_known(config_id, index))
             offer = 1'b0;
+        else if (targets_only)
+            offer = targeted;
         else if (always_offer)
             offer = 1'b1;
         else
@@ -458,6 +570,7 @@ module straw_group_tb;
         queue_cycle[queue_tail] = cycle + 1;
         queue_crossing[queue_tail] = index;
         queue_config[queue_tail] = config_id;
+        queue_directed[queue_tail] = targeted && directed;
         queue_tail = (queue_tail + 1) % QUEUE_DEPTH;
         queue_fill++;
     endtask
@@ -492,11 +605,19 @@ module straw_group_tb;
         if (core_resets_done > 1)
             $display("core resets %0d, first windows after release %0d, worst %0d cycles from release to accept",
                      core_resets_done, first_accepts_after_release, worst_release_delay);
+        if (directed_count > 0)
+            $display("directed windows checked %0d of %0d (%0d dense, %0d sparse), %0d unhit records, %0d field errors",
+                     directed_checked, directed_count, directed_dense, directed_sparse, directed_unhit_records,
+                     directed_field_errors);
 
         if (queue_fill != 0)
             report_error($sformatf("%0d accepted windows never came out", queue_fill));
-        if (windows_checked < 200)
+        if (!targets_only && windows_checked < 200)
             report_error($sformatf("only %0d windows checked", windows_checked));
+        if (targets_only && directed_checked == 0)
+            report_error("no directed window checked");
+        if (directed_checked != directed_count)
+            report_error($sformatf("only %0d of %0d directed windows checked", directed_checked, directed_count));
         if (wrap_windows == 0)
             report_error("no window across rows 255 and 0");
         if (targets_hit != target_tail)

@@ -165,6 +165,122 @@ def test_dense_all_straws_hit():
     assert block[0] == (5 << 29) | (2 << 27) | (12 << 20) | 0xFFF
 
 
+# DIRECTED DENSE WINDOWS
+
+import group_cases
+
+
+def pack_records(records, width=13):
+    bits = 0
+    for record in records:
+        bits = (bits << width) | record
+    bits <<= 160 - width * len(records)
+    return [(bits >> (32 * (4 - i))) & 0xFFFFFFFF for i in range(5)]
+
+
+def test_make_window_inverts_window_bins():
+    rows = m.make_window(group_cases.EDGE_WINDOW)
+    for straw, fields in group_cases.EDGE_WINDOW.items():
+        assert m.window_bins(rows, straw) == fields
+    assert m.window_bins(rows, 1) == (0, 0b111)
+
+
+EDGE_RECORDS = [0x0000, None, 0x17B8, 0x11B4, 0x0000, 0x085A, 0x0740, 0x0001, 0x00BF, 0x00B8, 0x1080, 0x0000]
+
+
+def test_edge_window_records():
+    rows = m.make_window(group_cases.EDGE_WINDOW)
+    assert m.window_records(rows) == EDGE_RECORDS
+    assert m.record_fields(EDGE_RECORDS[2]) == (23, 23, 0)
+    assert m.record_fields(EDGE_RECORDS[3]) == (17, 22, 0b100)
+    masked = m.window_records(rows, mask=0x080)
+    assert masked[7] is None
+    assert masked[0] == 0
+
+
+def test_edge_window_ten_hits_dense():
+    rows = m.make_window(group_cases.EDGE_WINDOW)
+    block = m.group_block(rows, 40, mask=0x080)
+    assert block[0] == (5 << 29) | (2 << 27) | (10 << 20) | (40 << 12) | 0xF7D
+    records = [0x1FF8 if s in (1, 7) else record for s, record in enumerate(EDGE_RECORDS)]
+    assert block[1:] == pack_records(records)
+    assert block[1] == 0x0007FE2F
+
+
+def test_edge_window_nine_hits_sparse():
+    rows = m.make_window(group_cases.EDGE_WINDOW)
+    block = m.group_block(rows, 40, mask=0x880)
+    assert block[0] == (5 << 29) | (1 << 27) | (9 << 20) | (40 << 12) | 0x77D
+    straws = [0, 2, 3, 4, 5, 6, 8, 9, 10]
+    assert block[1:] == pack_records([(s << 13) | EDGE_RECORDS[s] for s in straws], width=17)
+    assert block[5] & 0x7F == 0
+
+
+def test_edge_window_dense_forced_and_header_only():
+    rows = m.make_window(group_cases.EDGE_WINDOW)
+    dense = m.group_block(rows, 40, config_format=m.CONFIG_DENSE)
+    assert m.split_group_header(dense[0])["hit_count"] == 11
+    assert dense[1:] == pack_records([0x1FF8 if record is None else record for record in EDGE_RECORDS])
+    header_only = m.group_block(rows, 40, mask=0x004, config_format=m.CONFIG_HEADER_ONLY)
+    assert header_only == [(10 << 20) | (40 << 12) | 0xFF9]
+
+
+def test_shifted_window_unhit_records_straddle_words():
+    rows = m.make_window(group_cases.SHIFTED_WINDOW)
+    block = m.group_block(rows, 60, mask=0x004, config_format=m.CONFIG_AUTO_ALTERNATE)
+    header = m.split_group_header(block[0])
+    assert (header["format"], header["hit_count"], header["hit_map"]) == (m.FORMAT_DENSE, 10, 0xF7B)
+    records = [0x0529, 0x0000, 0x1FF8, 0x0840, 0x03A2, 0x0F78, 0x10BC, 0x1FF8, 0x0C63, 0x0000, 0x0878, 0x0000]
+    assert block[1:] == pack_records(records)
+
+
+def test_quiet_window_ht_only():
+    rows = m.make_window(group_cases.QUIET_WINDOW)
+    assert m.group_block(rows, 80) == [80 << 12]
+    dense = m.group_block(rows, 80, config_format=m.CONFIG_DENSE)
+    assert dense[0] == (5 << 29) | (2 << 27) | (80 << 12)
+    assert dense[1:] == pack_records([0x1FF8] * 12)
+
+
+def test_ten_and_nine_hits_boundary():
+    ten = m.group_block(m.make_window(group_cases.TEN_WINDOW), 100)
+    assert ten[0] == (5 << 29) | (2 << 27) | (10 << 20) | (100 << 12) | 0x3FF
+    assert ten[1] >> 19 == 0
+    assert ten[5] == 0x3FF1FF80
+    nine = m.group_block(m.make_window(group_cases.TEN_WINDOW), 100, mask=0x004,
+                         config_format=m.CONFIG_AUTO_ALTERNATE)
+    assert m.split_group_header(nine[0])["format"] == m.FORMAT_SPARSE
+    assert len(nine) == 6
+
+
+def test_nine_window_across_row_255():
+    rows = m.make_window(group_cases.NINE_WINDOW)
+    block = m.group_block(rows, 254)
+    assert block[0] == (5 << 29) | (1 << 27) | (9 << 20) | (254 << 12) | 0xD7B
+    records = m.window_records(rows)
+    assert records[0] == 0 and records[5] == 0x17B8 and records[11] == 0x12A4
+    straws = [0, 1, 3, 4, 5, 6, 8, 10, 11]
+    assert block[1:] == pack_records([(s << 13) | records[s] for s in straws], width=17)
+
+
+def test_dense_edges_case_lists_its_windows():
+    root = os.path.join(os.path.dirname(__file__), "..")
+    with open(os.path.join(root, "tests", "cases", "group_dense_edges_expect.hex")) as handle:
+        words = [int(line, 16) for line in handle if not line.startswith("//")]
+    count, configs = words[1], words[2]
+    directed = words[16 + 6 * count * configs:]
+    assert words[15] == len(directed) == 13
+    assert [(word & 0xFFFF, word >> 16) for word in directed[:4]] == [(40, 1), (40, 2), (40, 4), (40, 5)]
+    for word in directed:
+        crossing, config_id = word & 0xFFFF, word >> 16
+        mask = words[3 + config_id] & 0xFFF
+        config_format = words[3 + config_id] >> 12
+        window = next(w for c, w, _ in group_cases.DENSE_EDGE_WINDOWS if c == crossing)
+        base = 16 + 6 * (config_id * count + crossing)
+        block = m.group_block(m.make_window(window), crossing % 256, mask, config_format)
+        assert words[base:base + len(block)] == block
+
+
 # FORMAT SELECTION
 
 def test_empty_group_auto_is_header_only():
