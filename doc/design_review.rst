@@ -169,10 +169,11 @@ Second review
      - high
      - A straw that is not hit has first = 31 and last = 31 in the dense
        format, and the hit map in the group header names every hit straw.
-     - Not covered yet. Partition ``formats`` and ``masks`` and top
-       ``config`` check every dense record, but such a block arises only by
-       chance (9 of the 992 dense windows in the ``formats`` table) and no
-       run selects one.
+     - Partition ``dense_edges``: 13 chosen windows with straws hit only in
+       bin 0 beside empty straws that carry HT bits and masked straws with
+       hits, at 9 and 10 hits and with dense forced at no hit. Every record
+       and the hit map are checked. With the unhit record set to zeros in a
+       copy of the RTL the run fails.
    * - S3
      - ``bx_reset_n`` clears core-side FIFO logic asynchronously, so a pointer
        can jump under logic that is still reading it.

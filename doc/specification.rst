@@ -564,8 +564,9 @@ clk_core sinks.
 The partition's ``hit_data`` inputs are timed against the block's clock pin.
 The partition's input delays are the block's (1.0 ns min, 9.0 ns max) less the
 top's clk_bx trunk latency at each corner, so that hold inside the partition
-covers the trunk. With the 2.0 ns trunk budget the partition's maximum input
-delay is at least 7.0 ns, and its minimum is never above 1.0 ns.
+covers the trunk. The clk_bx trunk is held to 1.0 ns at every corner, so the
+partition's hit inputs carry 8.0 ns maximum and 0.0 ns minimum input delay, and
+the partition's own clk_bx tree is kept as short as its sinks allow.
 
 Every other partition port is registered at the partition edge. A path between
 the levels runs from a register, through up to 2.4 mm of wire, to a register.

@@ -25,11 +25,11 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # PORT BUDGETS, FUNCTIONAL MODE
 # The hit inputs are timed from the partition's clk_bx pin, with the block's
-# 1.0 and 9.0 ns less the top's clk_bx trunk of at most 2.0 ns.
+# 1.0 and 9.0 ns less the top's clk_bx trunk of 1.0 ns.
 [[timing.port]]
 name = "hit_data*"
 modes = ["func"]
-input_ns = [1.0, 7.0]
+input_ns = [0.0, 8.0]
 against = "pin"
 driver = "sg13g2_buf_4"
 

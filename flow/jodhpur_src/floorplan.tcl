@@ -95,6 +95,9 @@ puts "outline: [format %.2f $width] x [format %.2f $height] um"
 
 # PINS
 # Each hit pin stands on the south edge right under its partition's pin.
+# A pin's location is its centre, so pins are set in by half their length
+# to stay inside the die.
+set pin_inset 0.5
 foreach inst $groups {
   set group [string index [$inst getName] end]
   lassign [$inst getLocation] origin_x
@@ -104,7 +107,7 @@ foreach inst $groups {
     }
     set box [$mterm getBBox]
     set x [ord::dbu_to_microns [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]]
-    place_pin -pin_name "hit_data\[[expr {108 * $group + $bit}]\]" -layer Metal2 -location [list $x 0] -pin_size {0.2 1.0}
+    place_pin -pin_name "hit_data\[[expr {108 * $group + $bit}]\]" -layer Metal2 -location [list $x $pin_inset] -pin_size {0.2 1.0}
   }
 }
 
@@ -123,7 +126,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 set pin_pitch [expr {2 * $site}]
 set x [expr {round(($centre - ([llength $north_pins] - 1) * $pin_pitch / 2) / $site) * $site}]
 foreach pin $north_pins {
-  place_pin -pin_name $pin -layer Metal2 -location [list $x $height] -pin_size {0.2 1.0}
+  place_pin -pin_name $pin -layer Metal2 -location [list $x [expr {$height - $pin_inset}]] -pin_size {0.2 1.0}
   set x [expr {$x + $pin_pitch}]
 }
 
