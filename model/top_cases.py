@@ -21,6 +21,7 @@ TAG_REPEAT = 0x0a
 MARK_WINDOW_START = 1
 MARK_WINDOW_END = 2
 MARK_BURST_CHECK = 3
+MARK_AGE_CHECK = 4
 
 MAX_VARIANTS = 4
 
@@ -36,6 +37,11 @@ SCAN_PERIOD_PS = 40000
 CORE_SHADOW_CROSSINGS = 4
 REPLY_START_BOUND = 100     # crossings from the last CRC bit to the latest reply start
 LIGHT_AMBIGUITY = 60        # crossings a trigger can wait for its frame with no backlog
+FRAME_CROSSINGS = 26 * 2 * 2 * CORE_PERIOD_PS / BX_PERIOD_PS    # full frame on the uplink
+
+AGE_FILL = 58
+AGE_QUEUE = 10
+AGE_WRITE_DELAY = 30
 
 DEFAULT_CONFIG = {"latency": 100, "format": 0, "masks": (0, 0, 0, 0)}
 
@@ -101,6 +107,7 @@ class Case:
         self.occupancy = 0.5
         self.zero_run = [0] * 48
         self.current_burst = 0
+        self.planned_hits = {}
 
     # HITS
     def straw_bins(self):
@@ -181,7 +188,10 @@ class Case:
         return assert_ps
 
     def mark(self, code, burst=0, minimum=0):
-        self.add_event(self.now, (TAG_MARK << 440) | code | (burst << 8) | (minimum << 16))
+        self.mark_at(self.now, code, burst, minimum)
+
+    def mark_at(self, index, code, burst=0, minimum=0):
+        self.add_event(index, (TAG_MARK << 440) | code | (burst << 8) | (minimum << 16))
 
     # COMMANDS
     def command(self, command, address, data=0, bad_crc=False, reply="required", alternative=None):
@@ -259,7 +269,10 @@ class Case:
             self.eras.append(Era(self.next_generation, self.config_now(), index, index))
             self.next_generation += 1
         bit = self.command_queue.popleft() if self.command_queue else 0
-        self.hits.append(self.next_hits())
+        if index in self.planned_hits:
+            self.hits.append(self.planned_hits.pop(index))
+        else:
+            self.hits.append(self.next_hits())
         self.trigger.append(1 if trigger else 0)
         self.command_bit.append(bit)
         self.counter_reset.append(0)
@@ -278,6 +291,15 @@ class Case:
             self.complete_packet(index, decoded)
         else:
             assert decoded is None, "unplanned packet end at %d" % index
+
+    def window(self, rows, latency):
+        """Drive three planned hit rows from the next crossing on and trigger on them at latency."""
+        first = self.now
+        for r, row in enumerate(rows):
+            self.planned_hits[first + r] = row
+        self.until(first + latency)
+        self.crossing(trigger=True)
+        return first
 
     def settle(self, extra=2):
         """Wait until the last reset has ended and its shadow on clk_bx has passed."""
@@ -390,6 +412,43 @@ def random_trigger_lines(case, start, count, span):
     return sorted(case.rng.sample(range(start, start + span), count))
 
 
+# Straw A has bin 0 of row t only, B no bin, C hits but is masked: (A, B, C) per group
+EMPTY_STRAW_LAYOUT = ((1, 2, 0), (4, 3, 5), (11, 10, 9), (0, 1, 11))
+
+
+def empty_straw_rows(rng):
+    """Three top hit rows with one bin-0 straw, one empty straw and one masked straw in every group."""
+    rows = [0, 0, 0]
+    for group, (straw_a, straw_b, straw_c) in enumerate(EMPTY_STRAW_LAYOUT):
+        fields = {straw_a: (0x000001, 0b101), straw_b: (0, 0b111), straw_c: (rng.randrange(1, 1 << 24), 0b011)}
+        for straw in range(model.STRAWS_PER_GROUP):
+            if straw not in fields:
+                fields[straw] = (rng.randrange(1, 1 << 24), rng.randrange(8))
+        for r, row in enumerate(model.make_window(fields)):
+            rows[r] |= row << (model.ROW_BITS * group)
+    return rows
+
+
+def check_empty_straw_blocks(rows, config_format):
+    """Check the expected dense blocks field by field, apart from the model's packing."""
+    masks = tuple(1 << straw_c for straw_a, straw_b, straw_c in EMPTY_STRAW_LAYOUT)
+    for group, (straw_a, straw_b, straw_c) in enumerate(EMPTY_STRAW_LAYOUT):
+        group_rows = [(row >> (model.ROW_BITS * group)) & ((1 << model.ROW_BITS) - 1) for row in rows]
+        block = model.group_block(group_rows, 0, masks[group], config_format)
+        header = model.split_group_header(block[0])
+        assert header["format"] == model.FORMAT_DENSE and header["word_count"] == 5, header
+        assert header["hit_count"] == 10, header
+        assert header["hit_map"] == 0xfff & ~(1 << straw_b) & ~(1 << straw_c), header
+        packed = 0
+        for word in block[1:]:
+            packed = (packed << 32) | word
+        records = [(packed >> (160 - 13 * (s + 1))) & 0x1fff for s in range(model.STRAWS_PER_GROUP)]
+        assert model.record_fields(records[straw_a]) == (0, 0, 0b101)
+        assert model.record_fields(records[straw_b]) == (31, 31, 0)
+        assert model.record_fields(records[straw_c]) == (31, 31, 0)
+    return masks
+
+
 def workload():
     """Full occupancy, N triggers at random crossings over N microseconds."""
     case = Case("workload", 101)
@@ -497,6 +556,42 @@ def resets():
     case.idle(120)
     case.triggers(6, spacing=10)
     case.idle(60)
+
+    # bx_reset_n asserted and released inside core_reset_n
+    case.triggers(4, spacing=3)
+    assert_ps = case.reset(core=True, core_cycles=300)
+    case.idle(8)
+    case.reset(bx=True, bx_cycles=20)
+    case.until(case.epoch_start + 3)
+    case.triggers(3, spacing=5)
+    assert case.now < first_rise_after(assert_ps + CORE_PERIOD_PS * 300)
+    case.settle()
+    case.until(case.epoch_start + 110)
+    case.triggers(4, spacing=12)
+    case.idle(60)
+
+    # bx_reset_n asserted inside core_reset_n and released after it
+    case.triggers(4, spacing=3)
+    assert_ps = case.reset(core=True, core_cycles=100)
+    case.idle(10)
+    case.reset(bx=True, bx_cycles=40)
+    assert case.epoch_start > first_rise_after(assert_ps + CORE_PERIOD_PS * 100)
+    case.settle()
+    case.until(case.epoch_start + 110)
+    case.triggers(4, spacing=12)
+    case.idle(60)
+
+    # The frame that carries bit 18 is lost to a core reset
+    case.reset(bx=True, bx_cycles=10)
+    case.until(case.epoch_start + 110)
+    case.hit_mode = "full"
+    case.crossing(trigger=True)
+    case.idle(12)
+    case.reset(core=True, core_cycles=40)
+    case.hit_mode = "random"
+    case.settle()
+    case.triggers(4, spacing=12)
+    case.idle(60)
     return case
 
 
@@ -597,6 +692,34 @@ def frame_buffer():
     case.current_burst = 4
     case.triggers(16)
     case.current_burst = 0
+    case.idle(600)
+
+    # Fill the buffer at latency 8 with triggers spaced wider than the merger
+    # needs, so that the FIFO holds entries only while the buffer is full
+    case.write(model.REGISTER_LATENCY, 8)
+    case.finish_commands(110)
+    case.ambiguity_back = 3000
+    case.current_burst = 5
+    case.triggers(AGE_FILL, spacing=9)
+
+    # A queue waits behind the full buffer while latency 200 is written. Every
+    # entry taken after the write is older than 256 crossings, and at most one
+    # entry leaves per full frame on the uplink before that.
+    case.current_burst = 6
+    start = case.now
+    queued = AGE_QUEUE
+    case.triggers(queued, spacing=2)
+    case.current_burst = 0
+    case.idle(AGE_WRITE_DELAY)
+    end = case.write(model.REGISTER_LATENCY, 200)
+    latest_take = end + 3 + 2 * FRAME_CROSSINGS
+    assert latest_take - (start + 2 * queued) + 200 < 500
+    assert end + 3 - (start + 2 * queued) + 200 > 256
+    taken_before = 2 + int((latest_take - start) // FRAME_CROSSINGS)
+    case.mark_at(start, MARK_AGE_CHECK, burst=6, minimum=queued - taken_before)
+    case.finish_commands(1400)
+    case.ambiguity_back = LIGHT_AMBIGUITY
+    case.triggers(4, spacing=40)
     case.idle(40)
     return case
 
@@ -744,6 +867,21 @@ def config():
     while case.command_queue:
         case.crossing(trigger=(case.now - start) % 20 == 0)
     case.hit_mode = "random"
+    case.idle(1500)
+
+    # Empty straw against a straw hit only in bin 0, dense and automatic
+    rows = empty_straw_rows(case.rng)
+    masks = check_empty_straw_blocks(rows, model.CONFIG_DENSE)
+    check_empty_straw_blocks(rows, model.CONFIG_AUTO)
+    for group, mask in enumerate(masks):
+        case.write(mask0 + group, mask)
+        case.finish_commands(2)
+    for form in (1, 0, 3):
+        case.write(model.REGISTER_FORMAT, form)
+        case.finish_commands(110)
+        case.window(rows, case.config_now()["latency"])
+        case.idle(20)
+        case.window(empty_straw_rows(case.rng), case.config_now()["latency"])
     case.idle(60)
     return case
 
