@@ -41,8 +41,11 @@ First review
        ``group_last``.
      - Partition ``workload``, where ``FIGURE dispatch_latency_cycles`` is 13
        (limit 19). The assertion ``receive_fifo_overflow`` in
-       ``rtl/top/receive_fifo.sv`` is live in every top run, among them
-       ``burst`` (one trigger per crossing at full occupancy).
+       ``rtl/top/receive_fifo.sv`` is live in every top run, and ``burst``
+       and ``workload`` fill every receive FIFO to its 12 words. The
+       assertion ``dispatch_to_accept`` in the sequencer holds the wait from
+       dispatch to the groups' accept to 6 cycles in every top run, which
+       with the partition's 13 cycles keeps the bound of 19.
    * - R2
      - Latency 200 with the frame buffer nearly full, or one trigger per
        crossing. Dispatch is paced by the merger or the uplink, a trigger waits

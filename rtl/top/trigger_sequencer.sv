@@ -172,6 +172,24 @@ module trigger_sequencer
     groups_in_step: assert property (@(posedge clk_core)
         trigger_valid |-> (&group_ready) == (|group_ready))
         else $error("straw groups disagree on trigger_ready");
+
+    // The groups take a window at most 13 cycles before its last word, so an
+    // accept within 6 cycles of dispatch keeps the 19-cycle bound.
+    logic [2:0] accept_wait;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            accept_wait <= '0;
+        end else if (trigger_valid & ~(&group_ready)) begin
+            accept_wait <= accept_wait + 3'd1;
+        end else begin
+            accept_wait <= '0;
+        end
+    end
+
+    dispatch_to_accept: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+        accept_wait <= 3'd5)
+        else $error("trigger_valid waited more than 6 cycles for the groups");
 `endif
 
 endmodule
