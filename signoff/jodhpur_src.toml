@@ -103,6 +103,47 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the chains are stitched after global placement"
 
 # POWER
+# The chip's grid feeds the block only at the east and west ends of its
+# TopMetal2 straps, so every strap end is a source.
 [power]
 mode = "func"
 workload = "test=workload"
+sources.VDD = [
+  ["TopMetal2", 2.00, 37.34], ["TopMetal2", 6171.76, 37.34],
+  ["TopMetal2", 2.00, 77.34], ["TopMetal2", 6171.76, 77.34],
+  ["TopMetal2", 2.00, 117.34], ["TopMetal2", 6171.76, 117.34],
+  ["TopMetal2", 2.00, 157.34], ["TopMetal2", 6171.76, 157.34],
+  ["TopMetal2", 2.00, 197.34], ["TopMetal2", 6171.76, 197.34],
+  ["TopMetal2", 2.00, 237.34], ["TopMetal2", 6171.76, 237.34],
+  ["TopMetal2", 2.00, 277.34], ["TopMetal2", 6171.76, 277.34],
+  ["TopMetal2", 2.00, 317.34], ["TopMetal2", 6171.76, 317.34],
+  ["TopMetal2", 2.00, 357.34], ["TopMetal2", 6171.76, 357.34],
+  ["TopMetal2", 2.00, 397.34], ["TopMetal2", 6171.76, 397.34],
+  ["TopMetal2", 2.00, 437.34], ["TopMetal2", 6171.76, 437.34],
+  ["TopMetal2", 2.00, 477.34], ["TopMetal2", 6171.76, 477.34],
+  ["TopMetal2", 2.00, 517.34], ["TopMetal2", 6171.76, 517.34],
+  ["TopMetal2", 2.00, 557.34], ["TopMetal2", 6171.76, 557.34],
+  ["TopMetal2", 2.00, 597.34], ["TopMetal2", 6171.76, 597.34],
+  ["TopMetal2", 2.00, 637.34], ["TopMetal2", 6171.76, 637.34],
+  ["TopMetal2", 2.00, 677.34], ["TopMetal2", 6171.76, 677.34],
+]
+sources.VSS = [
+  ["TopMetal2", 2.00, 21.34], ["TopMetal2", 6171.76, 21.34],
+  ["TopMetal2", 2.00, 61.34], ["TopMetal2", 6171.76, 61.34],
+  ["TopMetal2", 2.00, 101.34], ["TopMetal2", 6171.76, 101.34],
+  ["TopMetal2", 2.00, 141.34], ["TopMetal2", 6171.76, 141.34],
+  ["TopMetal2", 2.00, 181.34], ["TopMetal2", 6171.76, 181.34],
+  ["TopMetal2", 2.00, 221.34], ["TopMetal2", 6171.76, 221.34],
+  ["TopMetal2", 2.00, 261.34], ["TopMetal2", 6171.76, 261.34],
+  ["TopMetal2", 2.00, 301.34], ["TopMetal2", 6171.76, 301.34],
+  ["TopMetal2", 2.00, 341.34], ["TopMetal2", 6171.76, 341.34],
+  ["TopMetal2", 2.00, 381.34], ["TopMetal2", 6171.76, 381.34],
+  ["TopMetal2", 2.00, 421.34], ["TopMetal2", 6171.76, 421.34],
+  ["TopMetal2", 2.00, 461.34], ["TopMetal2", 6171.76, 461.34],
+  ["TopMetal2", 2.00, 501.34], ["TopMetal2", 6171.76, 501.34],
+  ["TopMetal2", 2.00, 541.34], ["TopMetal2", 6171.76, 541.34],
+  ["TopMetal2", 2.00, 581.34], ["TopMetal2", 6171.76, 581.34],
+  ["TopMetal2", 2.00, 621.34], ["TopMetal2", 6171.76, 621.34],
+  ["TopMetal2", 2.00, 661.34], ["TopMetal2", 6171.76, 661.34],
+  ["TopMetal2", 2.00, 701.34], ["TopMetal2", 6171.76, 701.34],
+]

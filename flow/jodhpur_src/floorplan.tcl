@@ -6,7 +6,13 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $sram_macros {
   read_lef $sram/lef/$macro.lef
 }
-read_lef $group_views/straw_group.lef
+# The routed partition's abstract replaces the one from its placement once
+# it exists.
+set group_lef [file dirname $group_views]/straw_group.lef
+if {![file exists $group_lef]} {
+  set group_lef $group_views/straw_group.lef
+}
+read_lef $group_lef
 read_verilog $build/synth.v
 link_design jodhpur_src
 source $platform/setRC.tcl

@@ -1,0 +1,61 @@
+# TOP LEVEL BACK END
+# The top's tree, routing and views. Each repair mode has a session of its
+# own, and the forwarded uplink clock is judged with one corner loaded.
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_STAGE = $(call stage,$(TOP),$(1),$(2),$(3))
+GROUP_FINAL := $(wildcard $(BUILD)/$(GROUP)/$(GROUP).lef $(BUILD)/$(GROUP)/$(GROUP)_slow.lib \
+	$(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/$(GROUP)/$(GROUP)_fast.lib)
+GROUP_GDS := $(wildcard $(BUILD)/$(GROUP)/final.gds)
+
+.PHONY: cts-top route-top finish-top views-top signoff-top signoff-quick-top checks-top
+
+# The routed partition's abstract replaces its placement view at the floorplan.
+$(TOP_BUILD)/floorplan.odb: $(GROUP_FINAL)
+
+$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb flow/$(TOP)/setup.tcl flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl $(GROUP_FINAL)
+	$(call TOP_STAGE,flow/$(TOP)/cts.tcl)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_tree.odb flow/$(TOP)/repair.tcl flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
+	$(call TOP_STAGE,flow/$(TOP)/repair.tcl,MODE=func INPUT=cts_tree OUTPUT=cts_func,_func)
+	$(call TOP_STAGE,flow/$(TOP)/repair.tcl,MODE=shift INPUT=cts_func OUTPUT=cts_shift,_shift)
+	$(call TOP_STAGE,flow/$(TOP)/repair.tcl,MODE=func CORNERS=fast INPUT=cts_shift OUTPUT=cts,_uplink)
+
+$(TOP_BUILD)/route_global.odb: $(TOP_BUILD)/cts.odb flow/$(TOP)/global_route.tcl
+	$(call TOP_STAGE,flow/$(TOP)/global_route.tcl)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.tcl
+	$(call TOP_STAGE,flow/$(TOP)/detail_route.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/$(TOP)/finish.tcl
+	$(call TOP_STAGE,flow/$(TOP)/finish.tcl)
+
+# GDS
+# The routed top is streamed with the cells', the SRAMs' and the partition's
+# layouts. Until the partition's GDS exists its cell stays empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GROUP_LEF := $(or $(filter %.lef,$(GROUP_FINAL)),$(BUILD)/$(GROUP)/views/$(GROUP).lef)
+
+$(TOP_BUILD)/klayout.lyt: $(GROUP_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $@ --reference-dir $(TOP_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(abspath $(GROUP_LEF))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(GROUP_GDS)
+	GDS_ALLOW_EMPTY="$(if $(GROUP_GDS),,straw_group)" klayout -zz -rd design_name=$(TOP) \
+		-rd in_def=$(TOP_BUILD)/final.def -rd seal_file="" -rd out_file=$@ \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(GROUP_GDS)" \
+		-rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
+
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+finish-top: $(TOP_BUILD)/final.gds
+
+# SIGN-OFF
+signoff-quick-top: $(TOP_BUILD)/final.gds
+	signoff run signoff/$(TOP).toml --only timing,layout --out build/signoff_runs/top_quick
+
+signoff-top: $(TOP_BUILD)/final.gds
+	signoff run signoff/$(TOP).toml

@@ -1,0 +1,17 @@
+source flow/jodhpur_src/setup.tcl
+read_db $build/route_global.odb
+source $platform/setRC.tcl
+
+# FILL
+# Plain fill cells go in before detailed routing. Decap cells break M1.b on
+# this kit.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+  -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
+check_antennas -report_file $build/reports/antenna.rpt
+
+write_db $build/route.odb
