@@ -83,7 +83,7 @@ $(BUILD)/$(TOP)/floorplan.odb: $(BUILD)/$(GROUP)/views/$(GROUP).lef
 GROUP_BUILD := $(BUILD)/$(GROUP)
 GROUP_SDC := flow/$(GROUP)/func.sdc flow/$(GROUP)/shift.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
 $(GROUP_BUILD)/cts.odb: $(GROUP_BUILD)/place.odb flow/cts.tcl $(GROUP_SDC)

@@ -19,14 +19,14 @@ estimate_parasitics -global_routing
 report_corners $build/reports/global_route_before.rpt
 
 # REPAIR
-# Long nets carried 25 to 50% more load once extracted than this estimate
+# Long nets carried 25 to 40% more load once extracted than this estimate
 # gives, and sign-off's slow corner adds 12%. The edge finder's hit count
-# read 0.12 ns short where the estimate had 0.71 ns to spare, and one hit
+# read 0.12 ns short where the estimate had 0.9 ns to spare, and one hit
 # flop, whose output runs 420 um west to a parity gate and 730 um east to
 # the next flop of its chain, carried 0.31 pF against the kit's 0.30 pF.
 # Electrical and setup repair therefore see the wire capacitance raised by
-# half, which put that path within 0.01 ns of sign-off. Hold is repaired on
-# the platform's values.
+# half, which brings that path's estimate close to sign-off's figure. Hold
+# is repaired on the platform's values.
 set scene [sta::find_scene slow]
 foreach name {Metal2 Metal3 Metal4 Metal5} {
   set layer [[ord::get_db_tech] findLayer $name]

@@ -16,7 +16,7 @@ Cause
 -----
 
 The path is the hit count of the edge finder, 25 gates deep. The flow's own
-report on the nominal extraction gave it +0.264 ns, global route +0.711 ns.
+report on the nominal extraction gave it +0.264 ns, global route +0.90 ns.
 Sign-off reads the kit's nominal rules with the capacitance 12% higher at
 the slow corner. The gap is in a few ``nand2_1`` and ``nor2_1`` gates that
 drive long nets:
@@ -31,10 +31,10 @@ net driver                placement      extracted      sign-off slow
 
 Repair with a larger margin did not help, because the estimate put the
 path far from any margin worth using. A setup margin of 0.7 ns at global
-route resized one gate and moved the path to +0.711 ns, with no change
-after extraction. Timing global route with the wire capacitance of Metal2 to
-Metal5 scaled put the same path at +0.90 ns (factor 1.0), +0.01 ns (1.4) and
--0.43 ns (1.6).
+route resized one gate and moved the estimated WNS from +0.537 to
++0.711 ns, but the path still read +0.264 ns once extracted. Timing
+global route with the wire capacitance of Metal2 to Metal5 scaled put the
+same path at +0.90 ns (factor 1.0), +0.01 ns (1.4) and -0.43 ns (1.6).
 
 Fix
 ---

@@ -13,6 +13,11 @@ routed.
 run              level         stage      WNS (ns) TNS (ns) hold (ns) overflow  DRC   cells    cell area   utilization
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 group_place_01   straw_group   placement  +1.003   0.000    -0.907    not run   n/a   7,136    115,015 um2 54.6%
+group_cts_01     straw_group   clock tree +0.898   0.000    +0.090    not run   n/a   not read 132,170 um2 62.8%
+group_route_01   straw_group   routed     +0.371   0.000    +0.010    0         0     7,833    132,731 um2 63.1%
+group_route_02   straw_group   routed     -0.121   -0.270   +0.097    0         0     8,062    134,844 um2 64.1%
+group_route_03   straw_group   routed     +0.387   0.000    +0.098    0         0     8,066    134,892 um2 64.1%
+group_route_04   straw_group   routed     +0.421   0.000    +0.096    0         0     8,083    135,184 um2 64.2%
 top_place_01     jodhpur_src   placement  -0.431   -2.391   not read  not run   n/a   23,839   388,474 um2 45.5%
 top_place_02     jodhpur_src   placement  -0.015   -0.015   -0.248    not run   n/a   23,869   387,706 um2 45.4%
 top_place_03     jodhpur_src   placement  +0.016   0.000    -0.225    not run   n/a   23,630   383,165 um2 44.9%
@@ -22,9 +27,24 @@ Utilization is the cell area over the area of the rows, that is the core
 less macros, partitions and their 20 um halos, after placement repair. The
 partition started at 52.5% (110,441 um2 of cells with scan flops).
 
+From the clock tree on, the partition's rows are timed with propagated
+clocks. The tree row is on estimated parasitics after hold repair. The
+routed rows are sign-off's figures (worst setup at the slow corner, worst
+hold over every mode and corner), except group_route_01, which is the
+flow's own report on the nominal extraction. Their DRC is the router's
+count, and the kit's deck where a whole sign-off ran (group_route_02 and
+group_route_04). Cells and cell area leave out fill.
+
 Records:
 
 * :doc:`group_place_01`, the partition at full size through placement.
+* :doc:`group_cts_01`, the partition's clock trees and one mode a repair
+  session.
+* :doc:`group_route_01`, the first routed partition, its scan enable net
+  and hold at the ring pins after extraction.
+* :doc:`group_route_02`, setup at sign-off's slow corner (runs
+  group_route_02 and group_route_03).
+* :doc:`group_route_04`, the capacitance limit and the partition's sign-off.
 * :doc:`top_place_01`, the top with the partitions as abstracts, the
   placement density of its band (runs top_place_01 and top_place_02) and
   the channel width (top_place_03).

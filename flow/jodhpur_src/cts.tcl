@@ -128,6 +128,16 @@ clock_tree_synthesis -clk_nets $top_nets \
   -distance_between_buffers 300 -apply_ndr none
 detailed_placement
 
+# The tree builder moves each head to the middle of its sinks, up to 1 mm
+# from the mux. A buf_8 at the root drives the wire out to it, so that the
+# mux keeps a small load of its own.
+foreach clock {clk_core clk_bx clk_up} {
+  set head [dict get $heads $clock]
+  set net [get_name [get_nets -of_objects [get_pins $head/A]]]
+  dict set heads $clock [stage $net [list $head/A] $root_x $root_y ${clock}_top_root sg13g2_buf_8]
+}
+detailed_placement
+
 set ::clock_tree_built 1
 read_sdc flow/jodhpur_src/func.sdc
 estimate_parasitics -placement

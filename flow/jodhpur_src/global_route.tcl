@@ -65,7 +65,7 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 global_connect
 check_antennas -report_file $build/reports/antenna_global.rpt
