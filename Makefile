@@ -156,6 +156,9 @@ ci-flow: $(BUILD)/$(GROUP)/place_global.odb flow/check.tcl flow/$(GROUP)/shift.s
 # CONTINUOUS INTEGRATION
 include ci.mk
 
+# SIGN-OFF AND HAND-OFF
+include signoff.mk
+
 # TOP LEVEL BACK END
 -include flow/jodhpur_src/backend.mk
 

@@ -1,0 +1,61 @@
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, then the project's own
+# checks. The partition is signed off first, since the top's levels check
+# needs its whole run.
+G := $(BUILD)/$(GROUP)
+T := $(BUILD)/$(TOP)
+CHECKS := build/checks
+
+.PHONY: signoff signoff-group checks checks-group checks-top checks-flat handoff
+
+signoff: signoff-group signoff-top checks
+
+signoff-group: $(G)/final.gds $(G)/$(GROUP).lef
+	signoff run signoff/$(GROUP).toml
+
+checks: checks-group checks-top checks-flat
+
+checks-group: $(G)/final.odb $(G)/final.gds
+	scripts/utilization.sh --odb $(G)/pdn.odb --out $(CHECKS)/utilization
+	scripts/clock_tree.sh --odb $(G)/final.odb --spef $(G)/final_CORNER.spef --scope partition \
+		--mode func=flow/$(GROUP)/func.sdc --mode shift=flow/$(GROUP)/shift.sdc --out $(CHECKS)/clock_tree/$(GROUP)
+	scripts/hold_buffers.sh --odb $(G)/final.odb --spef $(G)/final_fast.spef --sdc flow/$(GROUP)/func.sdc \
+		--out $(CHECKS)/hold_buffers/$(GROUP)
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(G)/final.v --top $(GROUP) --chains $(G)/reports/chains.txt \
+		--out $(CHECKS)/scan_shift/$(GROUP)
+	scripts/four_state.sh --group-netlist $(G)/final.v --out $(CHECKS)/four_state_netlist
+	scripts/four_state.sh --out $(CHECKS)/four_state
+
+checks-top: $(T)/final.odb $(T)/final.gds
+	scripts/hold_buffers.sh --odb $(T)/final.odb --spef $(T)/final_fast.spef --sdc flow/$(TOP)/func.sdc \
+		--liberty $(G)/$(GROUP)_fast.lib --out $(CHECKS)/hold_buffers/$(TOP)
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(T)/final.gds --report $(CHECKS)/topmetal2_spacing.txt
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(T)/final.v --netlist $(G)/final.v --top $(TOP) \
+		--chains $(T)/reports/chains.txt --group-chains $(G)/reports/chains.txt --out $(CHECKS)/scan_shift/$(TOP)
+
+FLAT_SPEF := $(T)/final_CORNER.spef u_group0=$(G)/final_CORNER.spef u_group1=$(G)/final_CORNER.spef \
+	u_group2=$(G)/final_CORNER.spef u_group3=$(G)/final_CORNER.spef
+
+checks-flat: $(T)/final.odb $(G)/final.odb
+	scripts/flat_timing.sh --verilog "$(T)/final.v $(G)/final.v" --top $(TOP) --spef "$(FLAT_SPEF)" \
+		--mode func=flow/$(TOP)/func.sdc --mode shift=flow/$(TOP)/shift.sdc --out $(CHECKS)/flat_timing
+	scripts/clock_tree.sh --verilog "$(T)/final.v $(G)/final.v" --top $(TOP) --spef "$(FLAT_SPEF)" --scope flat \
+		--mode func=flow/$(TOP)/func.sdc --mode shift=flow/$(TOP)/shift.sdc --out $(CHECKS)/clock_tree/flat
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlists, parasitics, constraints per mode,
+# pin orders and the hold-buffer reports of both levels, collected in one
+# folder for chip integration.
+HANDOFF := build/handoff
+
+handoff: $(G)/final.gds $(G)/$(GROUP).lef $(T)/final.gds checks-group checks-top
+	mkdir -p $(HANDOFF)/$(GROUP) $(HANDOFF)/$(TOP)
+	cp $(G)/final.gds $(G)/$(GROUP).lef $(G)/$(GROUP)_slow.lib $(G)/$(GROUP)_typ.lib $(G)/$(GROUP)_fast.lib \
+		$(G)/final.v $(G)/final_slow.spef $(G)/final_typ.spef $(G)/final_fast.spef \
+		flow/$(GROUP)/func.sdc flow/$(GROUP)/shift.sdc $(HANDOFF)/$(GROUP)/
+	cp $(T)/final.gds $(T)/final.v flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc $(HANDOFF)/$(TOP)/
+	cp $(T)/final_*.spef $(HANDOFF)/$(TOP)/
+	cp -r $(CHECKS)/hold_buffers $(HANDOFF)/
+	for level in $(GROUP) $(TOP); do \
+		ODB=$(BUILD)/$$level/final.odb $(OPENROAD) -no_splash scripts/pin_order.tcl > $(HANDOFF)/$$level/pin_order.txt; \
+	done
