@@ -49,8 +49,12 @@ After the release the testbench sends triggers to the top from crossing 106,
 just past the warm-up, and keeps dispatches going into the partitions, with
 random hits, masks and formats. Every 0.5 ns up to 4.5 us it samples:
 
-* at the top: ``uplink_data``, ``uplink_clk`` and ``scan_out``
+* at the top: ``uplink_data`` and ``uplink_clk``
 * at each partition: ``trigger_ready``, ``group_valid`` and ``group_last``
+
+``scan_out`` is not sampled. In functional mode it shows the last flop of a
+chain, which can be a datapath register without reset, so it is unknown
+until that register is first loaded (seen on the partition's netlist).
 
 The check fails if any sample is X or Z, or if the partitions sent no
 word. A run in which no frame reaches the uplink is reported with a note,

@@ -145,7 +145,9 @@ module four_state_tb;
   // CHECKS
   // Every control output is sampled every 0.5 ns from the release of its
   // level's core reset to the end of the run.
-  localparam int OUTPUTS = 15;                           // three top ports, then three for each group
+  // scan_out is not sampled: in functional mode it shows the last flop of a
+  // chain, which can be a datapath register without reset.
+  localparam int OUTPUTS = 14;                           // two top ports, then three for each group
   string output_name [OUTPUTS];
   int unknown_count [OUTPUTS];
   real first_unknown [OUTPUTS];
@@ -158,11 +160,10 @@ module four_state_tb;
   initial begin
     output_name[0] = "uplink_data";
     output_name[1] = "uplink_clk";
-    output_name[2] = "scan_out";
     for (int group = 0; group < 4; group++) begin
-      output_name[3 + 3*group] = $sformatf("u_group%0d trigger_ready", group);
-      output_name[4 + 3*group] = $sformatf("u_group%0d group_valid", group);
-      output_name[5 + 3*group] = $sformatf("u_group%0d group_last", group);
+      output_name[2 + 3*group] = $sformatf("u_group%0d trigger_ready", group);
+      output_name[3 + 3*group] = $sformatf("u_group%0d group_valid", group);
+      output_name[4 + 3*group] = $sformatf("u_group%0d group_last", group);
     end
     for (int index = 0; index < OUTPUTS; index++) begin
       unknown_count[index] = 0;
@@ -184,7 +185,6 @@ module four_state_tb;
     forever begin
       sample(0, 64'(uplink_data));
       sample(1, 64'(uplink_clk));
-      sample(2, 64'(scan_out));
       #0.5;
     end
   end
@@ -193,9 +193,9 @@ module four_state_tb;
     @(posedge group_core_reset_n);
     forever begin
       for (int group = 0; group < 4; group++) begin
-        sample(3 + 3*group, 64'(trigger_ready[group]));
-        sample(4 + 3*group, 64'(group_valid[group]));
-        sample(5 + 3*group, 64'(group_last[group]));
+        sample(2 + 3*group, 64'(trigger_ready[group]));
+        sample(3 + 3*group, 64'(group_valid[group]));
+        sample(4 + 3*group, 64'(group_last[group]));
       end
       #0.5;
     end
