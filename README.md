@@ -14,7 +14,7 @@ four two-port ring macros each) under the top level `jodhpur_src`, which holds
 the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 1,024-word frame buffer in four more macros.
 
-![Top level placed with the four partitions as abstracts](runs/top_place_01.png)
+![The routed straw_group partition](runs/group_route_04.png)
 
 ## Targets and results
 
@@ -23,26 +23,31 @@ commit of the sources. "Open" means not yet measured or not met.
 
 | target | limit | measured | run | commit | status |
 |---|---|---|---|---|---|
-| Function, partition (lock, design, bench, coverage, mutants) | pass | pass, 100% lines and branches, 30/30 and 20/20 mutants | `signoff --only ...` on `straw_group` | 1155dd2 | closed |
-| Function, top (lock, design, bench, coverage, mutants) | pass | pass | `signoff --only ...` on `jodhpur_src` | 1155dd2 | closed |
-| Dispatch to a group's last word | at most 19 cycles | 13 cycles | partition bench `+test=workload` | 1155dd2 | closed |
-| Window interval of a group | at most 6 cycles | 6 cycles | partition bench `+test=workload` | 1155dd2 | closed |
-| Uplink load at full occupancy, 1 MHz | 74 to 78% | 75.64% | top bench `+test=workload` | 1155dd2 | closed |
-| Event rate at full occupancy, 1 MHz | at least 1,000 kHz | 1,000 kHz | top bench `+test=workload` | 1155dd2 | closed |
-| Starting utilization of the partition | 52% | 52.5% of the rows | group_place_01 | 1155dd2 | closed |
-| Partition setup WNS at placement, slow, 5% OCV | no worse than -0.36 ns | +1.003 ns (ideal clocks) | group_place_01 | 1155dd2 | closed |
-| Top setup WNS at placement, slow, 5% OCV | none set | +0.016 ns (ideal clocks) | top_place_03 | 1155dd2 | placement only |
-| Setup at slow, routed, both levels | WNS >= 0 | not yet routed | | | open |
-| Hold at slow, typical and fast, both modes, flat | WNS >= 0 | not yet routed | | | open |
-| Clock skew | 0.6 ns in a partition, 0.8 ns flat | no tree yet | | | open |
-| Insertion delay | 2.7 ns in a partition, 5.1 ns from the block pin | no tree yet | | | open |
-| Hold buffers | at most 10% of cell area per level | no repair yet | | | open |
-| Static IR drop | 2.0% partition, 1.0% top | not yet run | | | open |
-| DRC and LVS | clean | no GDS yet | | | open |
-| `signoff` whole run, every level | SIGNOFF PASS | not yet run | | | open |
+| `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | group_route_04 | 9198f19 | closed |
+| `signoff` whole run, top | SIGNOFF PASS | top not routed yet | | | open |
+| Function, top (lock, design, bench, coverage, mutants) | pass | pass; 27 of 30 and 18 of 20 mutants caught | top bench, 10 runs | cd9b0a0 | closed |
+| Dispatch to a group's last word | at most 19 cycles | 13 cycles at the partition, accept within 6 of dispatch asserted at the top | partition bench `+test=workload` | 9198f19 | closed |
+| Window interval of a group | at most 6 cycles | 6 cycles | partition bench `+test=workload` | 9198f19 | closed |
+| Uplink load at full occupancy, 1 MHz | 74 to 78% | 75.64% | top bench `+test=workload` | cd9b0a0 | closed |
+| Event rate at full occupancy, 1 MHz | at least 1,000 kHz | 1,000 kHz | top bench `+test=workload` | cd9b0a0 | closed |
+| Starting utilization of the partition | 52% | 51.22% (`scripts/utilization.sh`, 52 +/- 2) | group_place_01 | 9198f19 | closed |
+| Setup at slow with 5% OCV, partition | WNS >= 0 | +0.421 ns (func), TNS 0 | group_route_04 | 9198f19 | closed |
+| Hold at slow, typical and fast, both modes, partition | WNS >= 0 | +0.096 ns func and +0.121 ns shift at fast | group_route_04 | 9198f19 | closed |
+| Setup and hold, top and flat across the hierarchy | WNS >= 0 | top not routed yet | | | open |
+| Clock skew in the partition | 0.6 ns | 0.10 ns clk_core, 0.08 ns clk_bx (slow) | group_route_04 | 9198f19 | closed |
+| Clock skew flat | 0.8 ns | top not routed yet | | | open |
+| Insertion delay in the partition | 2.7 ns | 1.06 ns clk_core, 0.93 ns clk_bx (slow) | group_route_04 | 9198f19 | closed |
+| Insertion delay from the block pin | 5.1 ns | top not routed yet | | | open |
+| Hold buffers, partition | at most 10% of cell area | 5.48% | group_route_04 | 9198f19 | closed |
+| Hold buffers, top | at most 10% of cell area | top not routed yet | | | open |
+| Static IR drop, partition | 2.0% | 0.13% | group_route_04 | 9198f19 | closed |
+| Static IR drop, top | 1.0% | top not routed yet | | | open |
+| DRC and LVS, partition | clean | clean | group_route_04 | 9198f19 | closed |
+| Four-state reset simulation | no unknown control output | pass on RTL and on the partition netlist | `scripts/four_state.sh` | 9198f19 | closed |
+| Scan shift through every chain | every chain | partition's 3 chains pass; top's 16 not yet | `scripts/scan_shift.py` | 9198f19 | open |
 
-The design is not signed off. Every open check stands in `signoff/pending`
-with its reason.
+The partition is signed off. The top, and with it the design, is not signed
+off yet. Every open check stands in `signoff/pending` with its reason.
 
 ## Tools
 
@@ -65,6 +70,7 @@ constraint, macro and supply checks, the floorplan and scan target check, and
 
     make place            # both levels through placement
     make signoff          # every level to GDS, then signoff and the own checks
+    make handoff          # GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders
 
 `build/` holds every product. The stages save a database each, and a stage is
 rebuilt only when the content of one of its inputs changes.
