@@ -117,6 +117,22 @@ foreach {clock net} [list clk_core $core_root clk_bx $bx_root clk_up $up_root] {
 }
 detailed_placement
 
+# SRAM CLOCK PINS
+# The tree builder gives the frame buffer's clock pins a tree of their own
+# over 3 mm, whose last wire reached a slew of 3.3 ns once routed. The pins
+# are taken off before the tree and hung on it afterwards.
+set sram_clocks {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "direction == input"] {
+  set name [get_property $pin lib_pin_name]
+  if {$name ni {A_CLK B_CLK}} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lappend sram_clocks [list [get_full_name $pin] [$net getName]]
+  $iterm disconnect
+}
+
 # LEAF TREES
 # Liberty allows a fanout of 8, clocks included. The heads are buf_8, which
 # is left out of the tree's buffer list, because the tree builder skips a
@@ -126,6 +142,42 @@ clock_tree_synthesis -clk_nets $top_nets \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -apply_ndr none
+detailed_placement
+
+# Each SRAM clock pin gets a buf_8 right under it, fed from the nearest
+# branch buffer of its tree. A leaf buffer already has its 8 loads.
+foreach entry $sram_clocks {
+  lassign $entry pin head_net
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [$box yMin]
+  set best ""
+  set best_distance 1e12
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match *leaf* $name] || [string first $head_net $name] < 0} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no branch buffer of $head_net for $pin"
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [string map {/ _ . _} $pin]_driver]
+  $driver setLocation $x [expr {$y - [ord::microns_to_dbu 25.0]}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect [[$best findITerm X] getNet]
+  set net [odb::dbNet_create $block [string map {/ _ . _} $pin]_clock]
+  [$driver findITerm X] connect $net
+  $iterm connect $net
+}
+global_connect
 detailed_placement
 
 # The tree builder moves each head to the middle of its sinks, up to 1 mm
@@ -149,8 +201,8 @@ clock_arrivals slow
 # Every target is taken at the slow corner. The top's registers of each
 # clock meet the mean of the partitions' registers (pin arrival plus the
 # partition's own insertion from its view), clk_up meets the top's clk_core
-# registers, and the frame buffer's write clock pins stand 0.25 ns ahead of
-# them. Delay cells go in front of the head buffer or the pin, so that the
+# registers, and the frame buffer's clock pins stand 0.25 ns ahead of the
+# registers of their clock. Delay cells go in front of the head buffer or the pin, so that the
 # clk_up delay also holds in shift mode.
 proc mean_arrival {pins {corner slow}} {
   set sum 0.0
@@ -227,6 +279,10 @@ set forward_input [get_full_name [get_pins -of_objects [get_cells -of_objects [g
 delay_to $forward_input [list $forward] [expr {[mean_arrival [sinks clk_up register]] + 0.8}] uplink_clk
 foreach pin [sinks clk_core sram] {
   delay_to $pin [list $pin] [expr {$core_target - 0.25}] [string map {/ _} [lindex [split $pin /] 1]]_write
+}
+set up_target [mean_arrival [sinks clk_up register]]
+foreach pin [sinks clk_up sram] {
+  delay_to $pin [list $pin] [expr {$up_target - 0.25}] [string map {/ _} [lindex [split $pin /] 1]]_read
 }
 detailed_placement
 estimate_parasitics -placement

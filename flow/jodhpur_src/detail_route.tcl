@@ -10,8 +10,8 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
-  -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
+set_routing_layers -signal $signal_layers -clock Metal4-TopMetal1
+detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
 check_antennas -report_file $build/reports/antenna.rpt
 
 write_db $build/route.odb

@@ -25,11 +25,11 @@ commit of the sources. "Open" means not yet measured or not met.
 |---|---|---|---|---|---|
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | group_route_04 | 9198f19 | closed |
 | `signoff` whole run, top | SIGNOFF PASS | top not routed yet | | | open |
-| Function, top (lock, design, bench, coverage, mutants) | pass | pass; 27 of 30 and 18 of 20 mutants caught | top bench, 10 runs | cd9b0a0 | closed |
+| Function, top (lock, design, bench, coverage, mutants) | pass | pass; 27 of 30 and 18 of 20 mutants caught | top bench, 10 runs | 94925b9 | closed |
 | Dispatch to a group's last word | at most 19 cycles | 13 cycles at the partition, accept within 6 of dispatch asserted at the top | partition bench `+test=workload` | 9198f19 | closed |
 | Window interval of a group | at most 6 cycles | 6 cycles | partition bench `+test=workload` | 9198f19 | closed |
-| Uplink load at full occupancy, 1 MHz | 74 to 78% | 75.64% | top bench `+test=workload` | cd9b0a0 | closed |
-| Event rate at full occupancy, 1 MHz | at least 1,000 kHz | 1,000 kHz | top bench `+test=workload` | cd9b0a0 | closed |
+| Uplink load at full occupancy, 1 MHz | 74 to 78% | 75.64% | top bench `+test=workload` | 94925b9 | closed |
+| Event rate at full occupancy, 1 MHz | at least 1,000 kHz | 1,000 kHz | top bench `+test=workload` | 94925b9 | closed |
 | Starting utilization of the partition | 52% | 51.22% (`scripts/utilization.sh`, 52 +/- 2) | group_place_01 | 9198f19 | closed |
 | Setup at slow with 5% OCV, partition | WNS >= 0 | +0.421 ns (func), TNS 0 | group_route_04 | 9198f19 | closed |
 | Hold at slow, typical and fast, both modes, partition | WNS >= 0 | +0.096 ns func and +0.121 ns shift at fast | group_route_04 | 9198f19 | closed |
