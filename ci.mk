@@ -5,6 +5,7 @@
 .PHONY: ci ci-model ci-function ci-floorplan ci-early
 
 ci: ci-model ci-function ci-flow ci-floorplan ci-early
+	@echo "ci: 5 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py

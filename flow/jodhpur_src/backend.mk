@@ -7,7 +7,7 @@ GROUP_FINAL := $(wildcard $(BUILD)/$(GROUP)/$(GROUP).lef $(BUILD)/$(GROUP)/$(GRO
 	$(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/$(GROUP)/$(GROUP)_fast.lib)
 GROUP_GDS := $(wildcard $(BUILD)/$(GROUP)/final.gds)
 
-.PHONY: cts-top route-top finish-top views-top signoff-top signoff-quick-top checks-top
+.PHONY: cts-top route-top finish-top congestion-top signoff-top signoff-quick-top checks-top
 
 # The routed partition's abstract replaces its placement view at the floorplan.
 $(TOP_BUILD)/floorplan.odb: $(GROUP_FINAL)
@@ -59,3 +59,9 @@ signoff-quick-top: $(TOP_BUILD)/final.gds
 
 signoff-top: $(TOP_BUILD)/final.gds
 	signoff run signoff/$(TOP).toml
+
+# ROUTING CONGESTION MAP
+$(TOP_BUILD)/reports/congestion.png: $(TOP_BUILD)/route_global.odb flow/$(TOP)/congestion.tcl
+	$(call TOP_STAGE,flow/$(TOP)/congestion.tcl)
+
+congestion-top: $(TOP_BUILD)/reports/congestion.png

@@ -12,6 +12,21 @@ global_connect
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock Metal4-TopMetal1
 detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
+
+# ANTENNAS
+# A diode needs room, so the fill is taken out around each repair and put
+# back before the router runs again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  incr rounds
+}
 check_antennas -report_file $build/reports/antenna.rpt
+check_placement -verbose
 
 write_db $build/route.odb

@@ -19,10 +19,4 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $build/final.v
 
 # PICTURE
-gui::set_display_controls "Instances/StdCells" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1600 $build/reports/final.png
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -width 1600 $build/reports/final_congestion.png
+save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $build/reports/final.png
