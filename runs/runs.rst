@@ -37,6 +37,8 @@ group_route_04). Cells and cell area leave out fill.
 
 Records:
 
+* :doc:`function_01`, the testbenches, coverage and mutants on the RTL, and
+  the two integration faults they found.
 * :doc:`group_place_01`, the partition at full size through placement.
 * :doc:`group_cts_01`, the partition's clock trees and one mode a repair
   session.
