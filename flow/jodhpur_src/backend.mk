@@ -41,8 +41,11 @@ $(TOP_BUILD)/klayout.lyt: $(GROUP_LEF)
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(abspath $(GROUP_LEF))
 
+# The SRAM's layout keeps its bit cells as empty LEF cells.
+SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(GROUP_GDS)
-	GDS_ALLOW_EMPTY="$(if $(GROUP_GDS),,straw_group)" klayout -zz -rd design_name=$(TOP) \
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY)$(if $(GROUP_GDS),,|straw_group)' klayout -zz -rd design_name=$(TOP) \
 		-rd in_def=$(TOP_BUILD)/final.def -rd seal_file="" -rd out_file=$@ \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(GROUP_GDS)" \

@@ -117,6 +117,12 @@ foreach {clock net} [list clk_core $core_root clk_bx $bx_root clk_up $up_root] {
 }
 detailed_placement
 
+# New cells and nets get plain names, since brackets and dots in a flat
+# name do not survive the trip through Verilog and SPEF.
+proc safe_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]+} $name _]
+}
+
 # SRAM CLOCK PINS
 # The tree builder gives the frame buffer's clock pins a tree of their own
 # over 3 mm, whose last wire reached a slew of 3.3 ns once routed. The pins
@@ -169,11 +175,11 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no branch buffer of $head_net for $pin"
   }
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [string map {/ _ . _} $pin]_driver]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [safe_name $pin]_driver]
   $driver setLocation $x [expr {$y - [ord::microns_to_dbu 25.0]}]
   $driver setPlacementStatus PLACED
   [$driver findITerm A] connect [[$best findITerm X] getNet]
-  set net [odb::dbNet_create $block [string map {/ _ . _} $pin]_clock]
+  set net [odb::dbNet_create $block [safe_name $pin]_clock]
   [$driver findITerm X] connect $net
   $iterm connect $net
 }
@@ -276,13 +282,13 @@ delay_to [dict get $heads clk_up]/A [sinks clk_up register] $core_target clk_up_
 # divider, and it must not change before the mean scan_clk arrival.
 set forward [get_full_name [get_pins -of_objects [get_nets uplink_clk] -filter "direction == output"]]
 set forward_input [get_full_name [get_pins -of_objects [get_cells -of_objects [get_pins $forward]] -filter "direction == input"]]
-delay_to $forward_input [list $forward] [expr {[mean_arrival [sinks clk_up register]] + 0.8}] uplink_clk
+delay_to $forward_input [list $forward] [expr {[mean_arrival [sinks clk_up register]] + 1.2}] uplink_clk
 foreach pin [sinks clk_core sram] {
-  delay_to $pin [list $pin] [expr {$core_target - 0.25}] [string map {/ _} [lindex [split $pin /] 1]]_write
+  delay_to $pin [list $pin] [expr {$core_target - 0.25}] [safe_name [lindex [split $pin /] 1]]_write
 }
 set up_target [mean_arrival [sinks clk_up register]]
 foreach pin [sinks clk_up sram] {
-  delay_to $pin [list $pin] [expr {$up_target - 0.25}] [string map {/ _} [lindex [split $pin /] 1]]_read
+  delay_to $pin [list $pin] [expr {$up_target - 0.25}] [safe_name [lindex [split $pin /] 1]]_read
 }
 detailed_placement
 estimate_parasitics -placement

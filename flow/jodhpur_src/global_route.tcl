@@ -64,6 +64,19 @@ global_connect
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# REPAIR
+# Routed wires are longer than placement's estimate, so slew, capacitance,
+# setup and hold are repaired again on the global route. The uplink data
+# are left to the single-corner session after the tree.
+set_false_path -to [get_ports uplink_data*]
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
 check_placement -verbose
