@@ -21,6 +21,7 @@ group_route_04   straw_group   routed     +0.421   0.000    +0.096    0         
 top_place_01     jodhpur_src   placement  -0.431   -2.391   not read  not run   n/a   23,839   388,474 um2 45.5%
 top_place_02     jodhpur_src   placement  -0.015   -0.015   -0.248    not run   n/a   23,869   387,706 um2 45.4%
 top_place_03     jodhpur_src   placement  +0.016   0.000    -0.225    not run   n/a   23,630   383,165 um2 44.9%
+top_route_01     jodhpur_src   routed     -1.504   -59.280  -0.569    62        0     25,181   421,396 um2 49.4%
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -34,6 +35,11 @@ hold over every mode and corner), except group_route_01, which is the
 flow's own report on the nominal extraction. Their DRC is the router's
 count, and the kit's deck where a whole sign-off ran (group_route_02 and
 group_route_04). Cells and cell area leave out fill.
+
+RTL freeze: the RTL is frozen at commit 1d82536 (the last change under
+``rtl/``). The first routed partition (group_route_04, signed off) and the
+first routed top (top_route_01) called for no RTL change; their misses were
+in constraints and in the flow.
 
 Records:
 
@@ -50,3 +56,6 @@ Records:
 * :doc:`top_place_01`, the top with the partitions as abstracts, the
   placement density of its band (runs top_place_01 and top_place_02) and
   the channel width (top_place_03).
+* :doc:`top_route_01`, the top's clock trunks and trees, the hit inputs
+  that crossed the partitions, the SRAM clock pins and the first routed
+  top.

@@ -49,6 +49,13 @@ commit of the sources. "Open" means not yet measured or not met.
 The partition is signed off. The top, and with it the design, is not signed
 off yet. Every open check stands in `signoff/pending` with its reason.
 
+## RTL freeze
+
+The RTL is frozen at commit 1d82536, the last change under `rtl/`, after the
+first routed runs of both levels asked for no change of it (group_route_04,
+top_route_01). From here on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off of
