@@ -80,5 +80,51 @@ repair and repaired for hold in a session with the fast corner alone.
 global route                first       hit inputs  root buffer SRAM pins
 =========================== =========== =========== =========== ===========
 overflow                    44,604      384         280         62
-wire length (m)             4.27        3.29        3.13        RESULT
+wire length (m)             4.27        3.29        3.13        3.12
 =========================== =========== =========== =========== ===========
+
+The 62 left sit in the band under the west frame buffer macro, on Metal5,
+where the east-west wires of the two west partitions pass the macro. The
+estimated congestion (RUDY) of the routed placement shows the same
+corridor:
+
+.. image:: top_route_01_congestion.png
+   :width: 100%
+
+Routed result
+-------------
+
+Detailed routing ended clean after nine passes, and three rounds of
+antenna repair (35, 4 and 0 nets) left no violation. The first sign-off
+run (``--only timing,layout``, ``build/signoff_runs/top_1``) passed
+placement, macros, grid, routing, antenna, clocks, corners, sdc,
+constrained and exceptions, and failed on timing and electrical::
+
+   fail setup/func/slow_1p08V_125C: -1.5043 ns, u_config_registers/straw_mask3[6]$_DFF_PN0_/Q
+        to u_group3/config_straw_mask[6]; 113 of 7398 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.56869 ns, u_trigger_fifo/storage[12][7]$_DFFE_PP_/Q
+        to u_trigger_fifo/storage[8][7]$_DFFE_PP_/SCD; 110 of 7368 endpoints miss
+   fail output_hold/shift/fast_1p32V_m40C: -0.16424 ns, scan_clk to uplink_clk
+   fail capacitance/func/slow_1p08V_125C: 84 pins over; worst input13192/X 822.4 fF (at most 300)
+   fail slow_1p08V_125C: 24 of 25453 loaded nets have no or partial parasitics
+
+The flow had repaired timing and electrical limits only on placement's
+estimate, and routed wires are longer. The parasitic and power misses
+came from the names of the new SRAM clock drivers and delay cells, which
+held brackets and dots and did not match between netlist and SPEF. The
+next run repairs again on the global route and gives new cells plain
+names (:doc:`top_route_02`).
+
+=================== ===================================================
+figure              top_route_01 (sign-off, routed)
+=================== ===================================================
+setup WNS           -1.504 ns func slow, +0.970 typ, +1.769 fast
+hold WNS            -0.569 ns func fast, -0.569 ns shift fast
+clock pin slew      136 ps at typical (limit 150)
+cells, cell area    25,181 placed, 421,396 um2
+wire length         2.56 m (Metal3 1.02 m, Metal5 1.02 m, TopMetal1 1.2 mm)
+router violations   0
+TopMetal2 spacing   35 straps wider than 5 um, none closer than 5 um
+hold buffers        227, 3,707 um2, 0.88% of cell area
+scan shift          16 chains, 0 wrong bits (netlist of this run)
+=================== ===================================================

@@ -84,6 +84,14 @@ scheme = "synchroniser"
 from = ["*crossing_counter.crossing_count_gray"]
 reason = "Gray-coded crossing count for the age check at dispatch"
 
+# GRAY MOST SIGNIFICANT BITS
+# The top bit of a Gray count equals that of its binary count, and synthesis
+# keeps one register for both, under the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["*crossing_counter.crossing_count[11]", "*trigger_fifo.read_address[4]", "*trigger_fifo.write_address[4]"]
+reason = "most significant bit of a Gray-coded count, shared with its binary count"
+
 # CONFIGURATION HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"

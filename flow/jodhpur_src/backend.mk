@@ -7,7 +7,7 @@ GROUP_FINAL := $(wildcard $(BUILD)/$(GROUP)/$(GROUP).lef $(BUILD)/$(GROUP)/$(GRO
 	$(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/$(GROUP)/$(GROUP)_fast.lib)
 GROUP_GDS := $(wildcard $(BUILD)/$(GROUP)/final.gds)
 
-.PHONY: cts-top route-top finish-top congestion-top signoff-top signoff-quick-top checks-top
+.PHONY: cts-top route-top finish-top congestion-top signoff-top signoff-quick-top
 
 # The routed partition's abstract replaces its placement view at the floorplan.
 $(TOP_BUILD)/floorplan.odb: $(GROUP_FINAL)
@@ -52,9 +52,16 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(GROUP_
 		-rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
 
+# PARASITICS
+# For the project's own checks. Sign-off extracts its own.
+$(TOP_BUILD)/final_typ.spef: $(TOP_BUILD)/final.odb flow/$(TOP)/parasitics.tcl
+	$(call TOP_STAGE,flow/$(TOP)/parasitics.tcl)
+
+$(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef: $(TOP_BUILD)/final_typ.spef
+
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
-finish-top: $(TOP_BUILD)/final.gds
+finish-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final_typ.spef
 
 # SIGN-OFF
 signoff-quick-top: $(TOP_BUILD)/final.gds
@@ -68,3 +75,4 @@ $(TOP_BUILD)/reports/congestion.png: $(TOP_BUILD)/route_global.odb flow/$(TOP)/c
 	$(call TOP_STAGE,flow/$(TOP)/congestion.tcl)
 
 congestion-top: $(TOP_BUILD)/reports/congestion.png
+
