@@ -52,7 +52,12 @@ for entry in "${modes[@]}"; do
     export CHECK_CORNER=$corner CHECK_SPEF=${spef_pattern//CORNER/$corner}
     log=$out/${CHECK_MODE}_$corner.log
     status=0
-    timeout 3600 openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > "$log" 2>&1 || status=$?
+    # A netlist without a LEF stops OpenROAD (ORD-2010), so netlists go to sta.
+    if [ -n "$CHECK_ODB" ]; then
+      timeout 3600 openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > "$log" 2>&1 || status=$?
+    else
+      timeout 3600 sta -no_init -no_splash -exit scripts/clock_tree.tcl > "$log" 2>&1 || status=$?
+    fi
     grep -E '^(clock_tree|note):' "$log" || true
     case $status in
       0) ;;
