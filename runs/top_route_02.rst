@@ -6,9 +6,12 @@ two changes. Cells and nets that the clock stage creates get plain names,
 and the global route stage repairs slew, capacitance, setup and hold once
 more on the routed wires (repair_design, 45 buffers, setup on 2
 endpoints, 65 hold buffers), followed by an incremental route. Global
-route ended with 62 overflow, detailed routing with no violation after
+route ended with 58 overflow, detailed routing with no violation after
 eight passes, and three rounds of antenna repair (22, 3 and 0 nets). The
-whole sign-off run is in ``build/signoff/jodhpur_src``.
+whole sign-off run is in ``build/signoff/jodhpur_src`` and ended
+``SIGNOFF FAIL`` on slack, electrical, clock pin slew and three
+unlisted crossings, which were listed afterwards (the other failures
+there are pending rows that no longer fail).
 
 .. image:: top_route_02.png
    :width: 100%
@@ -32,12 +35,14 @@ trigger FIFO's chain to the configuration handshake::
         to u_trigger_sequencer.u_crossing_count_sync.meta[11] (clk_core), ...
 
 Placement, macros, grid, routing, antenna, parasitics, power, IR drop
-(VDD 0.55%, VSS 0.46% against 1.0%, fed at the 70 strap ends), LVS, the
-bench, gate simulation, equivalence and mutants passed. The main DRC deck
-is clean. The extra rules flag one Metal3 shape of 0.11 um2 (M3.d, at
-least 0.144 um2) at (5431.7, 475.4) um, on the north edge of u_group3,
-and their first part had not finished when this record was written. The
-three crossings are the top bits of the Gray pointers, which synthesis
+(VDD 0.55%, VSS 0.46% against 1.0%, fed at the 70 strap ends, at
+120.95 mW of which 87.98 mW are the partitions'), DRC (main and extra
+rules, density not checked), LVS, levels, the bench, gate simulation,
+equivalence and mutants passed. One extra-rule marker (M3.d, a Metal3
+shape of 0.11 um2 at 5431.7, 475.4 um) lies inside u_group3's outline
+and was not counted, since the partition is checked as a black box. The
+record check could not run, because ``runs/signoff.csv`` has no row for
+the top until a whole run with ``--record``. The three crossings are the top bits of the Gray pointers, which synthesis
 keeps in the binary count's register. They got a [[crossing]] entry of
 their own, and ``--only crossings`` then passed
 (``build/signoff_runs/top_crossings``).

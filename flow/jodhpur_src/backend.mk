@@ -7,7 +7,7 @@ GROUP_FINAL := $(wildcard $(BUILD)/$(GROUP)/$(GROUP).lef $(BUILD)/$(GROUP)/$(GRO
 	$(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/$(GROUP)/$(GROUP)_fast.lib)
 GROUP_GDS := $(wildcard $(BUILD)/$(GROUP)/final.gds)
 
-.PHONY: cts-top route-top finish-top congestion-top signoff-top signoff-quick-top
+.PHONY: cts-top route-top eco-top finish-top congestion-top signoff-top signoff-quick-top
 
 # The routed partition's abstract replaces its placement view at the floorplan.
 $(TOP_BUILD)/floorplan.odb: $(GROUP_FINAL)
@@ -26,8 +26,17 @@ $(TOP_BUILD)/route_global.odb: $(TOP_BUILD)/cts.odb flow/$(TOP)/global_route.tcl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.tcl
 	$(call TOP_STAGE,flow/$(TOP)/detail_route.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/$(TOP)/finish.tcl
-	$(call TOP_STAGE,flow/$(TOP)/finish.tcl)
+# ECO
+# Slew, capacitance, setup and hold are repaired once more on the extracted
+# routed layout, one mode a session, and the last session routes the changes
+# and writes the final database, layout and netlist.
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb flow/$(TOP)/eco.tcl flow/$(TOP)/func.sdc
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=route OUTPUT=eco_func,_func)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_func.odb flow/$(TOP)/shift.sdc
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=shift INPUT=eco_func OUTPUT=eco_shift FINISH=1,_shift)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
 # GDS
 # The routed top is streamed with the cells', the SRAMs' and the partition's
@@ -61,6 +70,7 @@ $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef: $(TOP_BUILD)/final_ty
 
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/final.odb
 finish-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final_typ.spef
 
 # SIGN-OFF
