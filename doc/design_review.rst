@@ -83,9 +83,9 @@ First review
      - The south row is one 256x32 (west) and the 256x16 (east) with a gap for
        ``hit_capture``. The row stands 40 um above the partition edge, and
        that strip is kept free for east-west hit routing.
-     - Partition global route with its congestion map, with no overflow in
-       the south strip. Not run yet (run ``group_place_01`` stops at
-       placement).
+     - Run ``group_route_04``: global route with no overflow anywhere
+       (27.4% of the resources), detailed route with no marker, and the hit
+       nets in the south strip visible in ``runs/group_route_04.png``.
    * - R5
      - An idle word after every frame made a full frame 27 word slots, 78.5%
        of the uplink at 1 MHz instead of 75.6%.
@@ -128,9 +128,9 @@ First review
      - medium
      - TopMetal2 straps run east-west across the partitions' TopMetal1 pins
        and are fed at the east and west ends, which are the IR-drop sources.
-     - Top IR-drop run with sources at the east and west ends, and the
-       ``grid`` and ``ir`` checks of ``signoff/jodhpur_src.toml`` (1.0%).
-       Not run yet.
+     - Run ``top_route_02``: the ``grid`` and ``ir`` checks pass with the 70
+       strap ends at the east and west edges as the only sources, 0.55% on
+       VDD and 0.46% on VSS against 1.0%.
    * - R9
      - 2.4 ns to the partition pin plus 2.7 ns inside equals the 5.1 ns limit
        exactly, so the 5% late derate at the slow corner takes insertion to
@@ -138,8 +138,10 @@ First review
      - medium
      - Budget 2.0 ns to the partition pin and 2.5 ns inside, which leaves
        0.6 ns.
-     - ``scripts/clock_tree.sh`` at the slow corner, for each level and flat.
-       Not run yet.
+     - ``scripts/clock_tree.sh`` at the slow corner: 1.06 ns inside the
+       partition (``group_route_04``), 1.00 to 1.16 ns from the block pin to
+       the partition pins and 3.85 ns flat to the latest register
+       (``top_route_02``), against 2.7 and 5.1 ns.
 
 Second review
 -------------
@@ -188,7 +190,9 @@ Second review
      - Top ``reset_sweep_trigger`` asserts minimum-length resets (bx, core,
        both) in each of 32 clk_core cycles of a trigger's way in, from a
        random start state. ``reset_sweep_config`` does the same over a
-       configuration handshake. The ``crossings`` check is not run yet.
+       configuration handshake. The ``crossings`` check of the top passes
+       once the top bits of the Gray pointers, which synthesis keeps in the
+       binary counts' registers, are listed (``top_route_02``).
    * - S4
      - ``core_reset_n`` acting as a reset of the divider can cut a high phase
        of clk_up and put a runt pulse on ``uplink_clk``.
@@ -200,8 +204,8 @@ Second review
        ``numbers``. After the first release the bench measures every high
        phase of ``uplink_clk``, those that end in a core reset included, to
        one clk_core period within 10 ps, and fails on a rising edge later
-       than 4 cycles into the reset. Pulse width in the ``slack`` check is
-       not run yet.
+       than 4 cycles into the reset. Pulse width in the ``slack`` check of
+       the top is met in ``top_route_02``.
    * - S5
      - The partition's hit inputs were timed with the block's input delays
        only, so hold inside the partition had no room for the top's clk_bx
@@ -209,9 +213,11 @@ Second review
      - high
      - The partition's input delays are the block's less the trunk latency at
        each corner, and hold is repaired inside the partition.
-     - Hold at every corner in the ``slack`` check of
-       ``signoff/straw_group.toml``, and ``scripts/flat_timing.sh`` across
-       both levels. Not run yet.
+     - Hold at every corner in the ``slack`` check of the partition's whole
+       run (``group_route_04``, +0.096 ns at fast), with the top's clk_bx
+       trunk at 0.85 to 0.93 ns against the 1.0 ns taken off the window.
+       ``scripts/flat_timing.sh`` on ``top_route_02`` shows no hit input among
+       its hold misses, which all lie inside the top.
 
 Implementation findings
 -----------------------
