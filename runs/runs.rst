@@ -23,6 +23,7 @@ top_place_02     jodhpur_src   placement  -0.015   -0.015   -0.248    not run   
 top_place_03     jodhpur_src   placement  +0.016   0.000    -0.225    not run   n/a   23,630   383,165 um2 44.9%
 top_route_01     jodhpur_src   routed     -1.504   -59.280  -0.569    62        0     25,181   421,396 um2 49.4%
 top_route_02     jodhpur_src   routed     -1.773   -61.840  -0.512    58        0     25,343   424,724 um2 49.8%
+top_eco_01       jodhpur_src   routed ECO -1.723   -39.970  +0.032    not read  0     25,604   428,514 um2 50.2%
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core

@@ -28,13 +28,19 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.t
 
 # ECO
 # Slew, capacitance, setup and hold are repaired once more on the extracted
-# routed layout, one mode a session, and the last session routes the changes
-# and writes the final database, layout and netlist.
-$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb flow/$(TOP)/eco.tcl flow/$(TOP)/func.sdc
+# routed layout, one mode a session. The shift session routes the changes,
+# and a last one repairs antennas and writes the database, layout and netlist.
+$(TOP_BUILD)/route.spef $(TOP_BUILD)/eco_func.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/$(TOP)/eco.tcl
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=$* EXTRACT=1,_$*_extract)
+
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/$(TOP)/func.sdc
 	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=route OUTPUT=eco_func,_func)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_func.odb flow/$(TOP)/shift.sdc
+$(TOP_BUILD)/eco_routed.odb: $(TOP_BUILD)/eco_func.odb $(TOP_BUILD)/eco_func.spef flow/$(TOP)/shift.sdc
 	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=shift INPUT=eco_func OUTPUT=eco_shift FINISH=1,_shift)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_routed.odb
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=eco_routed ANTENNA=1,_antenna)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 

@@ -1,0 +1,267 @@
+source flow/jodhpur_src/setup.tcl
+set mode $::env(MODE)
+read_db $build/$::env(INPUT).odb
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+read_sdc flow/jodhpur_src/$mode.sdc
+set block [ord::get_db_block]
+
+if {[info exists ::env(ANTENNA)]} {
+  # ANTENNAS
+  # Rerouted long nets can break the antenna rule again.
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    incr rounds
+  }
+  check_antennas -report_file $build/reports/antenna_eco.rpt
+  check_placement -verbose
+
+  # DATABASE, LAYOUT AND NETLIST
+  global_connect
+  write_db $build/final.odb
+  write_def $build/final.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isFiller]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build/final.v
+  exit
+}
+
+# PARASITICS
+# Extracted as sign-off does it: nominal rules, its via resistances, and
+# the same SPEF for every corner. Extraction rewrites the routed wires in a
+# form the detailed router rejects (DRT-1010), so it runs in a session of its
+# own that writes nothing else.
+if {[info exists ::env(EXTRACT)]} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build/$::env(INPUT).spef
+  exit
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/$::env(INPUT).spef
+}
+
+proc report_state {label} {
+  global corners mode
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s %s setup %.3f ns hold %.3f ns" $label $mode $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+  puts [format "%s %s slew misses %d capacitance misses %d" $label $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+if {$mode eq "func"} {
+  set_false_path -to [get_ports uplink_data*]
+}
+report_state before
+
+# SNAPSHOT
+proc cell_state {} {
+  global block
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+proc net_pins {} {
+  global block
+  set nets [dict create]
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [llength [$net getITerms]]
+  }
+  return $nets
+}
+
+# INCREMENTAL GLOBAL ROUTE
+remove_fillers
+set_routing_layers -signal $signal_layers -clock Metal4-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+global_route -start_incremental -allow_congestion
+set cells_before [cell_state]
+set nets_before [net_pins]
+
+# CLOCK PIN SLEW
+# The slow pin sits at the far end of a full leaf whose buffer is a buf_16
+# already, and the leaf's parent has its 8 loads. The pin moves to the
+# nearest other leaf of its tree that has room, if one is close by.
+if {$mode eq "func"} {
+  foreach sink {u_frame_buffer/captured_data[0]$_DFF_P_/CLK} {
+    set iterm [sta::sta_to_db_pin [get_pins $sink]]
+    set leaf_net [$iterm getNet]
+    set tree [regsub {^clkbuf_leaf_[0-9]+_} [[[$leaf_net getFirstOutput] getInst] getName] {}]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e12
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match clkbuf_leaf_*_$tree $name]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || [$net getName] eq [$leaf_net getName] || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      lassign [$inst getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > [ord::microns_to_dbu 150.0]} {
+      puts "clock pin $sink kept, no leaf of $tree with room within 150 um"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "clock pin %s moved to %s, %.1f um from its buffer" $sink [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+
+# REPAIR
+# Pin swaps are left out, because a swapped pin keeps its old wire and no
+# net would be marked for rerouting. The uplink data stay with their own
+# single-corner repair from the tree stage, since two corners in one session
+# give the forwarded uplink_clk a latency that mixes them.
+#
+# New nets have no extracted parasitics, so a long wire buffered at its
+# driver looks mended. The design is repaired a second time on placement's
+# estimate, and the extraction is read back for timing.
+#
+# Shift hold misses sit on the configuration handshake, whose data paths are
+# bounded in func by a max delay that repair in this mode does not see. Each
+# gets delay cells in front of its own endpoint only.
+if {$mode eq "func"} {
+  repair_design
+  estimate_parasitics -placement
+  repair_design
+  foreach corner $corners {
+    read_spef -corner $corner $build/$::env(INPUT).spef
+  }
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -skip_pin_swap
+} else {
+  set delays 0
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0.05] {
+    get_full_name [$path pin]
+  }]
+  foreach pin $endpoints {
+    set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set count 0} {$count < 4} {incr count} {
+      set slack [[lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0] slack]
+      if {$slack >= 0.05e-9} {
+        break
+      }
+      insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
+        -buffer_name shift_hold_$delays -net_name shift_hold_$delays
+      incr delays
+    }
+  }
+  puts "shift hold delay cells: $delays"
+}
+
+# LEGALIZATION
+# Untouched cells are locked, so that only new and resized cells move.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    $inst setPlacementStatus [lindex [dict get $cells_before $name] 2]
+  }
+}
+check_placement -verbose
+
+# STALE WIRES
+# Every net with a new, resized or moved cell on it, or with a changed pin
+# count, loses its detailed wire and is routed again.
+set stale {}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set stale [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set stale [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    dict set stale $name $net
+  }
+}
+set added [llength [lmap inst $changed_cells {expr {[dict exists $cells_before [$inst getName]] ? [continue] : 1}}]]
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+puts [format "eco %s: %d cells added, %d resized, %d removed, %d nets to reroute" $mode \
+  $added [expr {[llength $changed_cells] - $added}] $removed [dict size $stale]]
+dict for {name net} $stale {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco_$mode.rpt
+
+report_state repaired
+write_db $build/$::env(OUTPUT).odb
+if {![info exists ::env(FINISH)]} {
+  exit
+}
+
+# DETAILED ROUTE
+# Antenna repair follows in a session of its own. In this one the router
+# stops on the incremental global route's guides (DRT-0352).
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
+write_db $build/eco_routed.odb
