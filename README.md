@@ -24,7 +24,7 @@ commit of the sources. "Open" means not yet measured or not met.
 | target | limit | measured | run | commit | status |
 |---|---|---|---|---|---|
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | group_route_04 | 9198f19 | closed |
-| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical and clock pin slew; every other check passes | top_route_02 | 6ab482f | open |
+| `signoff` whole run, top | SIGNOFF PASS | open on slack, electrical and one clock pin slew; lock, function, gate simulation, equivalence, crossings, LVS, routing, power and IR pass | top_eco_01 | ea6684e | open |
 | Function, top (lock, design, bench, coverage, mutants) | pass | pass; 27 of 30 and 18 of 20 mutants caught | top bench, 10 runs | 94925b9 | closed |
 | Dispatch to a group's last word | at most 19 cycles | 13 cycles at the partition, accept within 6 of dispatch asserted at the top | partition bench `+test=workload` | 9198f19 | closed |
 | Window interval of a group | at most 6 cycles | 6 cycles | partition bench `+test=workload` | 9198f19 | closed |
@@ -33,22 +33,22 @@ commit of the sources. "Open" means not yet measured or not met.
 | Starting utilization of the partition | 52% | 51.22% (`scripts/utilization.sh`, 52 +/- 2) | group_place_01 | 9198f19 | closed |
 | Setup at slow with 5% OCV, partition | WNS >= 0 | +0.421 ns (func), TNS 0 | group_route_04 | 9198f19 | closed |
 | Hold at slow, typical and fast, both modes, partition | WNS >= 0 | +0.096 ns func and +0.121 ns shift at fast | group_route_04 | 9198f19 | closed |
-| Setup at slow, top | WNS >= 0 | -1.773 ns (83 endpoints, long routed nets) | top_route_02 | 6ab482f | open |
-| Hold, top, both modes | WNS >= 0 | -0.069 ns func fast, -0.512 ns shift fast | top_route_02 | 6ab482f | open |
-| Setup and hold flat across the hierarchy | WNS >= 0 | setup -1.841 ns, hold -0.115 ns func and -0.570 ns shift (`scripts/flat_timing.sh`) | top_route_02 | 350512f | open |
+| Setup at slow, top | WNS >= 0 | -1.723 ns (72 endpoints, long routed nets) | top_eco_01 | ea6684e | open |
+| Hold, top, both modes | WNS >= 0 | +0.087 ns func, +0.032 ns shift (fast) | top_eco_01 | ea6684e | closed |
+| Setup and hold flat across the hierarchy | WNS >= 0 | setup -1.809 ns func slow, hold -0.008 ns shift fast, other pairs met (`scripts/flat_timing.sh`) | top_eco_01 | ea6684e | open |
 | Clock skew in the partition | 0.6 ns | 0.10 ns clk_core, 0.08 ns clk_bx (slow) | group_route_04 | 9198f19 | closed |
-| Clock skew flat | 0.8 ns | clk_core 3.40 ns, clk_bx 1.41 ns, clk_up 0.79 ns (slow) | top_route_02 | 350512f | open |
+| Clock skew flat | 0.8 ns | clk_core 3.23 ns, clk_bx 1.41 ns, clk_up 0.78 ns (slow) | top_eco_01 | ea6684e | open |
 | Insertion delay in the partition | 2.7 ns | 1.06 ns clk_core, 0.93 ns clk_bx (slow) | group_route_04 | 9198f19 | closed |
-| Insertion delay from the block pin | 5.1 ns | 3.85 ns clk_core, 3.45 ns clk_bx, 3.40 ns clk_up (slow) | top_route_02 | 350512f | closed |
+| Insertion delay from the block pin | 5.1 ns | 3.69 ns clk_core, 3.45 ns clk_bx, 3.36 ns clk_up (slow) | top_eco_01 | ea6684e | closed |
 | Hold buffers, partition | at most 10% of cell area | 5.48% | group_route_04 | 9198f19 | closed |
-| Hold buffers, top | at most 10% of cell area | 1.47% | top_route_02 | 6ab482f | closed |
+| Hold buffers, top | at most 10% of cell area | 1.79% | top_eco_01 | ea6684e | closed |
 | Static IR drop, partition | 2.0% | 0.13% | group_route_04 | 9198f19 | closed |
 | Static IR drop, top | 1.0% | 0.55% VDD, 0.46% VSS, fed at the strap ends | top_route_02 | 6ab482f | closed |
 | DRC and LVS, top | clean | clean (main deck; the extra rules are not run above 10,000 cells) | top_route_02 | 6ab482f | closed |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | top_route_02 | 6ab482f | closed |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | top_eco_01 | ea6684e | closed |
 | DRC and LVS, partition | clean | clean | group_route_04 | 9198f19 | closed |
 | Four-state reset simulation | no unknown control output | pass on RTL and on the partition netlist | `scripts/four_state.sh` | 9198f19 | closed |
-| Scan shift through every chain | every chain | 16 chains, no wrong bit | `scripts/scan_shift.py` on top_route_02 | 6ab482f | closed |
+| Scan shift through every chain | every chain | 16 chains, no wrong bit | `scripts/scan_shift.py` on top_eco_01 | ea6684e | closed |
 
 The partition is signed off. The top, and with it the design, is not signed
 off yet. Every open check stands in `signoff/pending` with its reason.
