@@ -24,7 +24,7 @@ commit of the sources. "Open" means not yet measured or not met.
 | target | limit | measured | run | commit | status |
 |---|---|---|---|---|---|
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | group_route_04 | 9198f19 | closed |
-| `signoff` whole run, top | SIGNOFF PASS | open on slack, electrical and one clock pin slew; lock, function, gate simulation, equivalence, crossings, LVS, routing, power and IR pass | top_eco_01 | ea6684e | open |
+| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, open on slack, electrical, one clock pin slew and record | top_eco_01 | ea6684e | open |
 | Function, top (lock, design, bench, coverage, mutants) | pass | pass; 27 of 30 and 18 of 20 mutants caught | top bench, 10 runs | 94925b9 | closed |
 | Dispatch to a group's last word | at most 19 cycles | 13 cycles at the partition, accept within 6 of dispatch asserted at the top | partition bench `+test=workload` | 9198f19 | closed |
 | Window interval of a group | at most 6 cycles | 6 cycles | partition bench `+test=workload` | 9198f19 | closed |
@@ -43,8 +43,8 @@ commit of the sources. "Open" means not yet measured or not met.
 | Hold buffers, partition | at most 10% of cell area | 5.48% | group_route_04 | 9198f19 | closed |
 | Hold buffers, top | at most 10% of cell area | 1.79% | top_eco_01 | ea6684e | closed |
 | Static IR drop, partition | 2.0% | 0.13% | group_route_04 | 9198f19 | closed |
-| Static IR drop, top | 1.0% | 0.55% VDD, 0.46% VSS, fed at the strap ends | top_route_02 | 6ab482f | closed |
-| DRC and LVS, top | clean | clean (main deck; the extra rules are not run above 10,000 cells) | top_route_02 | 6ab482f | closed |
+| Static IR drop, top | 1.0% | 0.55%, fed at the strap ends | top_eco_01 | ea6684e | closed |
+| DRC and LVS, top | clean | clean (main deck; the extra rules are not run above 10,000 cells) | top_eco_01 | ea6684e | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | top_eco_01 | ea6684e | closed |
 | DRC and LVS, partition | clean | clean | group_route_04 | 9198f19 | closed |
 | Four-state reset simulation | no unknown control output | pass on RTL and on the partition netlist | `scripts/four_state.sh` | 9198f19 | closed |
