@@ -347,7 +347,7 @@ module event_merger
         end
     end
 
-    metadata_overflow: assert property (@(posedge clk_core)
+    metadata_overflow: assert property (@(posedge clk_core) disable iff (!core_rst_n)
         dispatch_valid |-> (metadata_count < 2'd2) || metadata_pop)
         else $error("frame metadata queue overflow");
 `endif
