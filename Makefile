@@ -56,6 +56,15 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/setup.tcl flow/%/floorplan.tcl
 
 $(BUILD)/$(TOP)/floorplan.odb: flow/$(TOP)/func.sdc
 
+# The top places its units by region and its port buffers by script.
+$(BUILD)/$(TOP)/place_global.odb: $(BUILD)/$(TOP)/pdn.odb flow/$(TOP)/global_place.tcl flow/$(TOP)/regions.tcl \
+		flow/$(TOP)/wire_rc.tcl flow/stitch.tcl
+	$(call stage,$(TOP),flow/$(TOP)/global_place.tcl)
+
+$(BUILD)/$(TOP)/place.odb: $(BUILD)/$(TOP)/place_global.odb flow/$(TOP)/place.tcl flow/$(TOP)/port_buffers.tcl \
+		flow/$(TOP)/wire_rc.tcl
+	$(call stage,$(TOP),flow/$(TOP)/place.tcl)
+
 $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb flow/scan.tcl
 	$(call stage,$*,flow/scan.tcl)
 

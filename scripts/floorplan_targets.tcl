@@ -23,10 +23,12 @@ set core [ord::get_db_core]
 set dbu [$block getDbUnitsPerMicron]
 
 # TARGETS
-# Sizes are the floorplan's own: a 20 um halo around every macro, the 40 um
-# cell-free strip along the partition's south edge, and the layers of the
-# routing plan.
+# Sizes are the floorplan's own: a 20 um halo around every macro, one row
+# north and south of a partition at the top, whose strip under each
+# partition holds the hit buffers, the 40 um cell-free strip along the
+# partition's south edge, and the layers of the routing plan.
 set halo [expr {round(19.9 * $dbu)}]
+set partition_halo_y [expr {round(3.7 * $dbu)}]
 if {$level eq "straw_group"} {
   set strip [expr {round(40.0 * $dbu)}]
   set top_layer Metal5
@@ -74,10 +76,11 @@ foreach inst $macros {
   } elseif {$orient ne "R0"} {
     fail "$name stands in $orient, not R0"
   }
+  set halo_y [expr {$master eq "straw_group" ? $partition_halo_y : $halo}]
   set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo_y}]
   set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo_y}]
   set inside 0
   foreach cell $cells {
     set cbox [$cell getBBox]

@@ -117,41 +117,42 @@ reason = "scan flip-flops are swapped in after synthesis and the chains are stit
 mode = "func"
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2", 2.00, 37.34], ["TopMetal2", 6171.76, 37.34],
-  ["TopMetal2", 2.00, 77.34], ["TopMetal2", 6171.76, 77.34],
-  ["TopMetal2", 2.00, 117.34], ["TopMetal2", 6171.76, 117.34],
-  ["TopMetal2", 2.00, 157.34], ["TopMetal2", 6171.76, 157.34],
-  ["TopMetal2", 2.00, 197.34], ["TopMetal2", 6171.76, 197.34],
-  ["TopMetal2", 2.00, 237.34], ["TopMetal2", 6171.76, 237.34],
-  ["TopMetal2", 2.00, 277.34], ["TopMetal2", 6171.76, 277.34],
-  ["TopMetal2", 2.00, 317.34], ["TopMetal2", 6171.76, 317.34],
-  ["TopMetal2", 2.00, 357.34], ["TopMetal2", 6171.76, 357.34],
-  ["TopMetal2", 2.00, 397.34], ["TopMetal2", 6171.76, 397.34],
-  ["TopMetal2", 2.00, 437.34], ["TopMetal2", 6171.76, 437.34],
-  ["TopMetal2", 2.00, 477.34], ["TopMetal2", 6171.76, 477.34],
-  ["TopMetal2", 2.00, 517.34], ["TopMetal2", 6171.76, 517.34],
-  ["TopMetal2", 2.00, 557.34], ["TopMetal2", 6171.76, 557.34],
-  ["TopMetal2", 2.00, 597.34], ["TopMetal2", 6171.76, 597.34],
-  ["TopMetal2", 2.00, 637.34], ["TopMetal2", 6171.76, 637.34],
-  ["TopMetal2", 2.00, 677.34], ["TopMetal2", 6171.76, 677.34],
+  ["TopMetal2", 2.00, 24.78], ["TopMetal2", 6171.76, 24.78],
+  ["TopMetal2", 2.00, 64.78], ["TopMetal2", 6171.76, 64.78],
+  ["TopMetal2", 2.00, 104.78], ["TopMetal2", 6171.76, 104.78],
+  ["TopMetal2", 2.00, 144.78], ["TopMetal2", 6171.76, 144.78],
+  ["TopMetal2", 2.00, 184.78], ["TopMetal2", 6171.76, 184.78],
+  ["TopMetal2", 2.00, 224.78], ["TopMetal2", 6171.76, 224.78],
+  ["TopMetal2", 2.00, 264.78], ["TopMetal2", 6171.76, 264.78],
+  ["TopMetal2", 2.00, 304.78], ["TopMetal2", 6171.76, 304.78],
+  ["TopMetal2", 2.00, 344.78], ["TopMetal2", 6171.76, 344.78],
+  ["TopMetal2", 2.00, 384.78], ["TopMetal2", 6171.76, 384.78],
+  ["TopMetal2", 2.00, 424.78], ["TopMetal2", 6171.76, 424.78],
+  ["TopMetal2", 2.00, 464.78], ["TopMetal2", 6171.76, 464.78],
+  ["TopMetal2", 2.00, 504.78], ["TopMetal2", 6171.76, 504.78],
+  ["TopMetal2", 2.00, 544.78], ["TopMetal2", 6171.76, 544.78],
+  ["TopMetal2", 2.00, 584.78], ["TopMetal2", 6171.76, 584.78],
+  ["TopMetal2", 2.00, 624.78], ["TopMetal2", 6171.76, 624.78],
+  ["TopMetal2", 2.00, 664.78], ["TopMetal2", 6171.76, 664.78],
+  ["TopMetal2", 2.00, 704.78], ["TopMetal2", 6171.76, 704.78],
 ]
 sources.VSS = [
-  ["TopMetal2", 2.00, 21.34], ["TopMetal2", 6171.76, 21.34],
-  ["TopMetal2", 2.00, 61.34], ["TopMetal2", 6171.76, 61.34],
-  ["TopMetal2", 2.00, 101.34], ["TopMetal2", 6171.76, 101.34],
-  ["TopMetal2", 2.00, 141.34], ["TopMetal2", 6171.76, 141.34],
-  ["TopMetal2", 2.00, 181.34], ["TopMetal2", 6171.76, 181.34],
-  ["TopMetal2", 2.00, 221.34], ["TopMetal2", 6171.76, 221.34],
-  ["TopMetal2", 2.00, 261.34], ["TopMetal2", 6171.76, 261.34],
-  ["TopMetal2", 2.00, 301.34], ["TopMetal2", 6171.76, 301.34],
-  ["TopMetal2", 2.00, 341.34], ["TopMetal2", 6171.76, 341.34],
-  ["TopMetal2", 2.00, 381.34], ["TopMetal2", 6171.76, 381.34],
-  ["TopMetal2", 2.00, 421.34], ["TopMetal2", 6171.76, 421.34],
-  ["TopMetal2", 2.00, 461.34], ["TopMetal2", 6171.76, 461.34],
-  ["TopMetal2", 2.00, 501.34], ["TopMetal2", 6171.76, 501.34],
-  ["TopMetal2", 2.00, 541.34], ["TopMetal2", 6171.76, 541.34],
-  ["TopMetal2", 2.00, 581.34], ["TopMetal2", 6171.76, 581.34],
-  ["TopMetal2", 2.00, 621.34], ["TopMetal2", 6171.76, 621.34],
-  ["TopMetal2", 2.00, 661.34], ["TopMetal2", 6171.76, 661.34],
-  ["TopMetal2", 2.00, 701.34], ["TopMetal2", 6171.76, 701.34],
+  ["TopMetal2", 2.00, 8.78], ["TopMetal2", 6171.76, 8.78],
+  ["TopMetal2", 2.00, 48.78], ["TopMetal2", 6171.76, 48.78],
+  ["TopMetal2", 2.00, 88.78], ["TopMetal2", 6171.76, 88.78],
+  ["TopMetal2", 2.00, 128.78], ["TopMetal2", 6171.76, 128.78],
+  ["TopMetal2", 2.00, 168.78], ["TopMetal2", 6171.76, 168.78],
+  ["TopMetal2", 2.00, 208.78], ["TopMetal2", 6171.76, 208.78],
+  ["TopMetal2", 2.00, 248.78], ["TopMetal2", 6171.76, 248.78],
+  ["TopMetal2", 2.00, 288.78], ["TopMetal2", 6171.76, 288.78],
+  ["TopMetal2", 2.00, 328.78], ["TopMetal2", 6171.76, 328.78],
+  ["TopMetal2", 2.00, 368.78], ["TopMetal2", 6171.76, 368.78],
+  ["TopMetal2", 2.00, 408.78], ["TopMetal2", 6171.76, 408.78],
+  ["TopMetal2", 2.00, 448.78], ["TopMetal2", 6171.76, 448.78],
+  ["TopMetal2", 2.00, 488.78], ["TopMetal2", 6171.76, 488.78],
+  ["TopMetal2", 2.00, 528.78], ["TopMetal2", 6171.76, 528.78],
+  ["TopMetal2", 2.00, 568.78], ["TopMetal2", 6171.76, 568.78],
+  ["TopMetal2", 2.00, 608.78], ["TopMetal2", 6171.76, 608.78],
+  ["TopMetal2", 2.00, 648.78], ["TopMetal2", 6171.76, 648.78],
+  ["TopMetal2", 2.00, 688.78], ["TopMetal2", 6171.76, 688.78],
 ]

@@ -3,19 +3,24 @@
 # own, and the forwarded uplink clock is judged with one corner loaded.
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_STAGE = $(call stage,$(TOP),$(1),$(2),$(3))
-GROUP_FINAL := $(wildcard $(BUILD)/$(GROUP)/$(GROUP).lef $(BUILD)/$(GROUP)/$(GROUP)_slow.lib \
-	$(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/$(GROUP)/$(GROUP)_fast.lib)
-GROUP_GDS := $(wildcard $(BUILD)/$(GROUP)/final.gds)
+GROUP_FINAL := $(BUILD)/$(GROUP)/$(GROUP).lef $(BUILD)/$(GROUP)/$(GROUP)_slow.lib \
+	$(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/$(GROUP)/$(GROUP)_fast.lib
+GROUP_GDS := $(BUILD)/$(GROUP)/final.gds
+
+# The partition's views are written together with its abstract.
+$(BUILD)/$(GROUP)/$(GROUP)_slow.lib $(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/$(GROUP)/$(GROUP)_fast.lib: \
+		$(BUILD)/$(GROUP)/$(GROUP).lef
 
 .PHONY: cts-top route-top eco-top finish-top congestion-top signoff-top signoff-quick-top
 
-# The routed partition's abstract replaces its placement view at the floorplan.
+# The top is floorplanned on the routed partition's abstract and views.
 $(TOP_BUILD)/floorplan.odb: $(GROUP_FINAL)
 
-$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb flow/$(TOP)/setup.tcl flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl $(GROUP_FINAL)
+$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb flow/$(TOP)/setup.tcl flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl \
+		flow/$(TOP)/balance.tcl flow/$(TOP)/wire_rc.tcl $(GROUP_FINAL)
 	$(call TOP_STAGE,flow/$(TOP)/cts.tcl)
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_tree.odb flow/$(TOP)/repair.tcl flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_tree.odb flow/$(TOP)/repair.tcl flow/$(TOP)/wire_rc.tcl flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
 	$(call TOP_STAGE,flow/$(TOP)/repair.tcl,MODE=func INPUT=cts_tree OUTPUT=cts_func,_func)
 	$(call TOP_STAGE,flow/$(TOP)/repair.tcl,MODE=shift INPUT=cts_func OUTPUT=cts_shift,_shift)
 	$(call TOP_STAGE,flow/$(TOP)/repair.tcl,MODE=func CORNERS=fast INPUT=cts_shift OUTPUT=cts,_uplink)
@@ -27,28 +32,34 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.t
 	$(call TOP_STAGE,flow/$(TOP)/detail_route.tcl)
 
 # ECO
-# Slew, capacitance, setup and hold are repaired once more on the extracted
-# routed layout, one mode a session. The shift session routes the changes,
-# and a last one repairs antennas and writes the database, layout and netlist.
-$(TOP_BUILD)/route.spef $(TOP_BUILD)/eco_func.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/$(TOP)/eco.tcl
-	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=$* EXTRACT=1,_$*_extract)
+# Slew, capacitance, setup, hold and the clock taps' balance are repaired on
+# the extracted routed layout, in a fixed number of rounds. Each round
+# extracts the previous round's routed output, repairs func with the slow and
+# fast corners loaded, adds shift hold cells, and routes the changed nets, so
+# that every buffer a round adds is sized on its routed wire in the next. A
+# last session repairs antennas and writes the database, layout and netlist.
+ECO_SOURCES := flow/$(TOP)/eco.tcl flow/$(TOP)/balance.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
 
-$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/$(TOP)/func.sdc
-	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=route OUTPUT=eco_func,_func)
+define eco_round
+$$(TOP_BUILD)/eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(ECO_SOURCES)
+	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func INPUT=$(2) EXTRACT=1,_$(1)_extract)
+	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func INPUT=$(2) OUTPUT=eco_$(1)_func,_$(1)_func)
+	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=shift INPUT=eco_$(1)_func SPEF=$(2) OUTPUT=eco_$(1)_shift FINISH=eco_$(1),_$(1)_shift)
+endef
+$(eval $(call eco_round,1,route))
+$(eval $(call eco_round,2,eco_1))
+$(eval $(call eco_round,3,eco_2))
 
-$(TOP_BUILD)/eco_routed.odb: $(TOP_BUILD)/eco_func.odb $(TOP_BUILD)/eco_func.spef flow/$(TOP)/shift.sdc
-	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=shift INPUT=eco_func OUTPUT=eco_shift FINISH=1,_shift)
-
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_routed.odb
-	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=eco_routed ANTENNA=1,_antenna)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_3.odb
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=eco_3 ANTENNA=1,_antenna)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
 # GDS
 # The routed top is streamed with the cells', the SRAMs' and the partition's
-# layouts. Until the partition's GDS exists its cell stays empty.
+# layouts.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-GROUP_LEF := $(or $(filter %.lef,$(GROUP_FINAL)),$(BUILD)/$(GROUP)/views/$(GROUP).lef)
+GROUP_LEF := $(BUILD)/$(GROUP)/$(GROUP).lef
 
 $(TOP_BUILD)/klayout.lyt: $(GROUP_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -60,7 +71,7 @@ $(TOP_BUILD)/klayout.lyt: $(GROUP_LEF)
 SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(GROUP_GDS)
-	GDS_ALLOW_EMPTY='$(SRAM_EMPTY)$(if $(GROUP_GDS),,|straw_group)' klayout -zz -rd design_name=$(TOP) \
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY)' klayout -zz -rd design_name=$(TOP) \
 		-rd in_def=$(TOP_BUILD)/final.def -rd seal_file="" -rd out_file=$@ \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(GROUP_GDS)" \

@@ -5,9 +5,7 @@ read_sdc flow/jodhpur_src/func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers -clock Metal4-TopMetal1
 
-# Clock nets are kept on Metal4 and above, so the trunks run east to west on
-# Metal5 and are estimated on it.
-set_wire_rc -clock -layer Metal5
+source flow/jodhpur_src/wire_rc.tcl
 
 set block [ord::get_db_block]
 set groups [lsort [lmap inst [$block getInsts] {
@@ -19,37 +17,6 @@ proc root_net {mux} {
 set core_root [root_net u_clock_control/u_clk_core_mux/u_mux]
 set bx_root [root_net u_clock_control/u_clk_bx_mux/u_mux]
 set up_root [root_net u_clock_control/u_clk_up_mux/u_mux]
-
-# HIT INPUTS
-# Placement buffers every input port, and with no rows in the strip under
-# the partitions each hit buffer ended up in the band above them, so that
-# every hit net crossed its partition twice on TopMetal1 alone. The buffers
-# are taken out again and each hit port drives its partition pin over 11 um
-# of Metal2. The partition's own input cell stands right at that pin.
-set removed 0
-foreach bterm [$block getBTerms] {
-  if {![string match hit_data* [$bterm getName]]} {
-    continue
-  }
-  set port_net [$bterm getNet]
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set buffered [[$inst findITerm X] getNet]
-    foreach load [$buffered getITerms] {
-      if {[$load getInst] ne $inst} {
-        $load disconnect
-        $load connect $port_net
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $buffered
-    incr removed
-  }
-}
-puts "hit input buffers removed: $removed"
 
 # SCAN CONTROLS
 # scan_enable and scan_mode are held constant in both modes, so placement
@@ -70,7 +37,7 @@ detailed_placement
 # built from the pins upwards, each insert_buffer taking its loads off the
 # root net. Two stages are the fewest that keep the clk_bx trunk inside its
 # 1.0 ns.
-set trunk_y 540.0
+set trunk_y [expr {[ord::dbu_to_microns [[[$block findInst [lindex $groups 0]] getBBox] yMax]] + 12.0}]
 set centre [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2}]
 set pin_x {}
 foreach group $groups {
@@ -91,31 +58,33 @@ proc stage {net loads x y name {cell sg13g2_buf_16}} {
 
 proc trunk {clock root_net pin} {
   global groups west_mid east_mid root_x root_y trunk_y
-  set mid_inputs {}
+  set mids {}
   foreach index {0 1 2 3} mid [list $west_mid $west_mid $east_mid $east_mid] {
-    lappend mid_inputs [stage $root_net [lindex $groups $index]/$pin $mid $trunk_y ${clock}_trunk_g$index]/A
+    lappend mids [stage $root_net [lindex $groups $index]/$pin $mid $trunk_y ${clock}_trunk_g$index]
   }
-  stage $root_net $mid_inputs $root_x $root_y ${clock}_trunk_head
+  set head [stage $root_net [lmap mid $mids {string cat $mid /A}] $root_x $root_y ${clock}_trunk_head]
+  return [list $head $mids]
 }
 
-trunk clk_core $core_root clk_core
-trunk clk_bx $bx_root clk_bx
+set trunks [dict create]
+dict set trunks clk_core [trunk clk_core $core_root clk_core]
+dict set trunks clk_bx [trunk clk_bx $bx_root clk_bx]
 
-# TOP TREES
-# The top's own sinks hang on a head buffer of their own, which is later
-# delayed to meet the partitions' registers. The clk_up divider is clocked
-# from a tap of its own at the root, ahead of the other clk_core registers,
-# because its clock-to-output and the clk_up mux come on top of the clk_up
-# tree.
+source flow/jodhpur_src/balance.tcl
+
+# TOP TAPS
+# The top's own sinks of each clock are cut into clusters no wider than
+# 450 um along the band, and each cluster gets a tap buffer at its centre.
+# A tap within 1 mm of the root hangs on the trunk's head, a farther one on
+# the trunk buffer of its half, and clk_up, which has no trunk, on a head of
+# its own. Every SRAM clock pin gets a tap of its own right under it. The
+# tree builder then builds each cluster's leaves, and the taps take the delay
+# cells that balance them. The clk_up divider is clocked from a tap of its
+# own at the root, ahead of the other clk_core registers, because its
+# clock-to-output and the clk_up mux come on top of the clk_up tree.
 set divider_tap [stage $core_root [list u_clock_control/clk_up_divider\$_DFF_P_/CLK] $root_x $root_y clk_core_divider_tap sg13g2_buf_4]
-set heads [dict create]
-foreach {clock net} [list clk_core $core_root clk_bx $bx_root clk_up $up_root] {
-  set loads [lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {get_full_name $pin}]
-  set loads [lsearch -all -inline -not -glob $loads *_trunk_head*]
-  set loads [lsearch -all -inline -not -glob $loads *clk_core_divider_tap*]
-  dict set heads $clock [stage $net $loads $root_x $root_y ${clock}_top_head sg13g2_buf_8]
-}
-detailed_placement
+set up_head [stage $up_root [lmap pin [get_pins -of_objects [get_nets $up_root] -filter "direction == input"] {get_full_name $pin}] \
+  $root_x $root_y clk_up_head sg13g2_buf_16]
 
 # New cells and nets get plain names, since brackets and dots in a flat
 # name do not survive the trip through Verilog and SPEF.
@@ -123,77 +92,135 @@ proc safe_name {name} {
   return [regsub -all {[^A-Za-z0-9_]+} $name _]
 }
 
-# SRAM CLOCK PINS
-# The tree builder gives the frame buffer's clock pins a tree of their own
-# over 3 mm, whose last wire reached a slew of 3.3 ns once routed. The pins
-# are taken off before the tree and hung on it afterwards.
-set sram_clocks {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_*"] -filter "direction == input"] {
-  set name [get_property $pin lib_pin_name]
-  if {$name ni {A_CLK B_CLK}} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  lappend sram_clocks [list [get_full_name $pin] [$net getName]]
-  $iterm disconnect
-}
-
-# LEAF TREES
-# Liberty allows a fanout of 8, clocks included. The heads are buf_8, which
-# is left out of the tree's buffer list, because the tree builder skips a
-# net whose driver is one of its own buffers.
-set top_nets [lmap head [dict values $heads] {get_name [get_nets -of_objects [get_pins $head/X]]}]
-clock_tree_synthesis -clk_nets $top_nets \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 300 -apply_ndr none
-detailed_placement
-
-# Each SRAM clock pin gets a buf_8 right under it, fed from the nearest
-# branch buffer of its tree. A leaf buffer already has its 8 loads.
-foreach entry $sram_clocks {
-  lassign $entry pin head_net
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [$box yMin]
-  set best ""
-  set best_distance 1e12
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_* $name] || [string match *leaf* $name] || [string first $head_net $name] < 0} {
+proc top_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq "straw_group" || ![get_property $pin is_register_clock]
+        || [string match *clk_up_divider* [get_full_name $cell]]} {
       continue
     }
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    lappend sinks [get_full_name $pin]
+  }
+  return $sinks
+}
+
+proc is_sram_pin {pin} {
+  return [string match RM_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]
+}
+
+set taps [dict create]
+set sram_taps {}
+set up_head_net [get_name [get_nets -of_objects [get_pins $up_head/X]]]
+proc output_net {inst} {
+  return [get_name [get_nets -of_objects [get_pins $inst/X]]]
+}
+foreach {clock net parent_net} [list clk_core $core_root [output_net [lindex [dict get $trunks clk_core] 0]] \
+    clk_bx $bx_root [output_net [lindex [dict get $trunks clk_bx] 0]] \
+    clk_up $up_head_net $up_head_net] {
+  set registers {}
+  foreach pin [top_sinks $net] {
+    if {[is_sram_pin $pin]} {
+      lassign [pin_location $pin] x y
+      set name [safe_name [lindex [split $pin /] 1]]_[string tolower [get_property [get_pins $pin] lib_pin_name]]
+      lappend sram_taps [stage $net [list $pin] $x [expr {$y - 25.0}] ${name}_tap sg13g2_buf_8]
+      dict lappend taps $clock [lindex $sram_taps end]
+    } else {
+      lappend registers [list [lindex [pin_location $pin] 0] $pin]
     }
   }
-  if {$best eq ""} {
-    error "no branch buffer of $head_net for $pin"
+  set cluster {}
+  set start 0.0
+  set index 0
+  foreach entry [concat [lsort -real -index 0 $registers] {{1e9 {}}}] {
+    lassign $entry x pin
+    if {[llength $cluster] > 0 && $x - $start > 450.0} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $cluster {
+        lassign [pin_location $member] member_x member_y
+        set sum_x [expr {$sum_x + $member_x}]
+        set sum_y [expr {$sum_y + $member_y}]
+      }
+      set count [llength $cluster]
+      dict lappend taps $clock [stage $net $cluster [expr {$sum_x / $count}] [expr {$sum_y / $count}] ${clock}_tap$index sg13g2_buf_8]
+      incr index
+      set cluster {}
+    }
+    if {[llength $cluster] == 0} {
+      set start $x
+    }
+    lappend cluster $pin
   }
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [safe_name $pin]_driver]
-  $driver setLocation $x [expr {$y - [ord::microns_to_dbu 25.0]}]
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect [[$best findITerm X] getNet]
-  set net [odb::dbNet_create $block [safe_name $pin]_clock]
-  [$driver findITerm X] connect $net
-  $iterm connect $net
+
+  # Each tap moves from the root net to its parent on the trunk.
+  set far [dict create 0 {} 3 {}]
+  foreach tap [dict get $taps $clock] {
+    set inst [sta::sta_to_db_inst [get_cells $tap]]
+    set tap_x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    set parent $parent_net
+    set side [expr {$tap_x < $root_x ? 0 : 3}]
+    if {abs($tap_x - $root_x) > 1000.0} {
+      if {$clock eq "clk_up"} {
+        dict lappend far $side $tap/A
+      } else {
+        set parent [output_net [lindex [dict get $trunks $clock] 1 $side]]
+      }
+    }
+    set iterm [$inst findITerm A]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net [get_nets $parent]]
+  }
+
+  # clk_up has no trunk of its own, so its far taps get a branch buffer in
+  # each half where the other clocks have their trunk buffers.
+  dict for {side loads} $far {
+    if {[llength $loads] > 0} {
+      stage $parent_net $loads [expr {$side == 0 ? $west_mid : $east_mid}] $trunk_y ${clock}_trunk_g$side
+    }
+  }
 }
-global_connect
 detailed_placement
 
-# The tree builder moves each head to the middle of its sinks, up to 1 mm
-# from the mux. A buf_8 at the root drives the wire out to it, so that the
-# mux keeps a small load of its own.
-foreach clock {clk_core clk_bx clk_up} {
-  set head [dict get $heads $clock]
-  set net [get_name [get_nets -of_objects [get_pins $head/A]]]
-  dict set heads $clock [stage $net [list $head/A] $root_x $root_y ${clock}_top_root sg13g2_buf_8]
+# TRUNK RULE
+# Trunk and tap nets run wide and far from their neighbours, so that their
+# routed delay is what the estimate gives.
+create_ndr -name clock_trunk -spacing {Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28} \
+  -width {Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 1.64}
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {_(trunk_|tap[0-9]*$|tap$|head$)} [$inst getName]]} {
+    foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] ni $trunk_nets} {
+        lappend trunk_nets [$net getName]
+      }
+    }
+  }
 }
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+puts "clock trunk nets with the wide rule: [llength $trunk_nets]"
+
+# LEAF TREES
+# Liberty allows a fanout of 8, clocks included. The taps are buf_8, which
+# is left out of the tree's buffer list, because the tree builder skips a
+# net whose driver is one of its own buffers.
+set leaf_roots {}
+dict for {clock names} $taps {
+  foreach tap $names {
+    if {$tap ni $sram_taps} {
+      lappend leaf_roots [get_name [get_nets -of_objects [get_pins $tap/X]]]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $leaf_roots \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 150 -apply_ndr none
+global_connect
 detailed_placement
 
 set ::clock_tree_built 1
@@ -204,92 +231,15 @@ puts "BEFORE BALANCING"
 clock_arrivals slow
 
 # BALANCING
-# Every target is taken at the slow corner. The top's registers of each
-# clock meet the mean of the partitions' registers (pin arrival plus the
-# partition's own insertion from its view), clk_up meets the top's clk_core
-# registers, and the frame buffer's clock pins stand 0.25 ns ahead of the
-# registers of their clock. Delay cells go in front of the head buffer or the pin, so that the
-# clk_up delay also holds in shift mode.
-proc mean_arrival {pins {corner slow}} {
-  set sum 0.0
-  foreach pin $pins {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq "straw_group"} {
-      set arrival [expr {$arrival + [group_insertion $corner [get_property [get_pins $pin] lib_pin_name]]}]
-    }
-    set sum [expr {$sum + $arrival}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc delay_to {load pins target name {at {}}} {
-  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-  set tolerance 0.05
-  set level 0
-  set box [[sta::sta_to_db_pin [get_pins $load]] getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$at ne ""} {
-    lassign $at x y
-  }
-  set added 0
-  while {$added < 16} {
-    set mean [mean_arrival $pins]
-    if {$mean > $target - $tolerance} {
-      break
-    }
-    set inst [insert_buffer -load_pins [list $load] -buffer_cell [lindex $cells $level] \
-      -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delay]
-    incr added
-    estimate_parasitics -placement
-    while {[mean_arrival $pins] > $target + $tolerance && $level < [llength $cells] - 1} {
-      incr level
-      replace_cell $inst [lindex $cells $level]
-      estimate_parasitics -placement
-    }
-  }
-  puts [format "delay %-28s %2d cells, mean %.3f ns against %.3f ns" $name $added [mean_arrival $pins] $target]
-}
-
-proc sinks {clock kind} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */*] {
-    if {![get_property $pin is_register_clock] || [get_property $pin clocks] eq ""
-        || [get_name [get_property $pin clocks]] ne $clock} {
-      continue
-    }
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    set is_kind [expr {$master eq "straw_group" ? "partition" : [string match RM_* $master] ? "sram" : "register"}]
-    if {$is_kind eq $kind && ![string match *clk_up_divider* [get_full_name $pin]]} {
-      lappend pins [get_full_name $pin]
-    }
-  }
-  return $pins
-}
-
-# clk_up comes through the divider and cannot be made earlier, so the top's
-# clk_core registers wait for it where it is late.
-set root [list $root_x $root_y]
-set bx_target [mean_arrival [sinks clk_bx partition]]
-delay_to [dict get $heads clk_bx]/A [sinks clk_bx register] $bx_target clk_bx_top $root
-set core_target [expr {max([mean_arrival [sinks clk_core partition]], [mean_arrival [sinks clk_up register]] - 0.15)}]
-delay_to [dict get $heads clk_core]/A [sinks clk_core register] $core_target clk_core_top $root
-set core_target [mean_arrival [sinks clk_core register]]
-delay_to [dict get $heads clk_up]/A [sinks clk_up register] $core_target clk_up_top $root
+set delay_cells [balance_taps $taps slow]
+puts "tap delay cells: $delay_cells"
 
 # The forwarded uplink_clk leaves on its own buffer, which is delayed past
 # the clk_up registers. In shift mode the port sees scan_clk without the
 # divider, and it must not change before the mean scan_clk arrival.
 set forward [get_full_name [get_pins -of_objects [get_nets uplink_clk] -filter "direction == output"]]
 set forward_input [get_full_name [get_pins -of_objects [get_cells -of_objects [get_pins $forward]] -filter "direction == input"]]
-delay_to $forward_input [list $forward] [expr {[mean_arrival [sinks clk_up register]] + 1.2}] uplink_clk
-foreach pin [sinks clk_core sram] {
-  delay_to $pin [list $pin] [expr {$core_target - 0.25}] [safe_name [lindex [split $pin /] 1]]_write
-}
-set up_target [mean_arrival [sinks clk_up register]]
-foreach pin [sinks clk_up sram] {
-  delay_to $pin [list $pin] [expr {$up_target - 0.25}] [safe_name [lindex [split $pin /] 1]]_read
-}
+delay_to $forward_input [list $forward] [expr {[mean_arrival [sinks clk_up register] slow] + 1.2}] uplink_clk slow
 detailed_placement
 estimate_parasitics -placement
 puts "AFTER BALANCING"

@@ -54,19 +54,29 @@ if {[info exists ::env(EXTRACT)]} {
   write_spef $build/$::env(INPUT).spef
   exit
 }
+set spef $build/[expr {[info exists ::env(SPEF)] ? $::env(SPEF) : $::env(INPUT)}].spef
 foreach corner $corners {
-  read_spef -corner $corner $build/$::env(INPUT).spef
+  read_spef -corner $corner $spef
 }
 
+# Each session logs its figures in a report of its own.
+set log_access w
 proc report_state {label} {
-  global corners mode
+  global corners mode build log_access
+  set log [open $build/reports/$::env(OUTPUT).rpt $log_access]
+  set log_access a
   foreach corner $corners {
     set scene [sta::find_scene $corner]
-    puts [format "%s %s %s setup %.3f ns hold %.3f ns" $label $mode $corner \
+    set line [format "%s %s %s %s setup %.3f ns hold %.3f ns" $::env(OUTPUT) $label $mode $corner \
       [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    puts $line
+    puts $log $line
   }
-  puts [format "%s %s slew misses %d capacitance misses %d" $label $mode \
+  set line [format "%s %s %s slew misses %d capacitance misses %d" $::env(OUTPUT) $label $mode \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  puts $log $line
+  close $log
 }
 if {$mode eq "func"} {
   set_false_path -to [get_ports uplink_data*]
@@ -101,44 +111,25 @@ global_route -start_incremental -allow_congestion
 set cells_before [cell_state]
 set nets_before [net_pins]
 
-# CLOCK PIN SLEW
-# The slow pin sits at the far end of a full leaf whose buffer is a buf_16
-# already, and the leaf's parent has its 8 loads. The pin moves to the
-# nearest other leaf of its tree that has room, if one is close by.
+# CLOCK BALANCE
+# Each tap's cluster is held to its target on the extracted clock nets. Delay
+# cells come off a tap that arrives late and go on one that arrives early.
+# New nets have no parasitics until the next round extracts them.
 if {$mode eq "func"} {
-  foreach sink {u_frame_buffer/captured_data[0]$_DFF_P_/CLK} {
-    set iterm [sta::sta_to_db_pin [get_pins $sink]]
-    set leaf_net [$iterm getNet]
-    set tree [regsub {^clkbuf_leaf_[0-9]+_} [[[$leaf_net getFirstOutput] getInst] getName] {}]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 1e12
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![string match clkbuf_leaf_*_$tree $name]} {
-        continue
-      }
-      set net [[$inst findITerm X] getNet]
-      if {$net eq "NULL" || [$net getName] eq [$leaf_net getName] || [llength [$net getITerms]] > 8} {
-        continue
-      }
-      lassign [$inst getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  source flow/jodhpur_src/clock_report.tcl
+  source flow/jodhpur_src/balance.tcl
+  proc estimate_clock_parasitics {} {}
+  puts "CLOCKS BEFORE"
+  clock_arrivals slow
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {_tap[0-9]*$} $name] && ![string match *divider_tap* $name]} {
+      set clock [get_name [get_property [get_pins [lindex [tap_sinks $name] 0]] clocks]]
+      dict lappend taps $clock $name
     }
-    if {$best eq "" || $best_distance > [ord::microns_to_dbu 150.0]} {
-      puts "clock pin $sink kept, no leaf of $tree with room within 150 um"
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    puts [format "clock pin %s moved to %s, %.1f um from its buffer" $sink [$best getName] [ord::dbu_to_microns $best_distance]]
   }
+  puts "tap delay cells changed: [balance_taps $taps slow]"
 }
 
 # REPAIR
@@ -159,7 +150,7 @@ if {$mode eq "func"} {
   estimate_parasitics -placement
   repair_design
   foreach corner $corners {
-    read_spef -corner $corner $build/$::env(INPUT).spef
+    read_spef -corner $corner $spef
   }
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -skip_pin_swap
@@ -239,8 +230,12 @@ foreach net [$block getNets] {
 }
 set added [llength [lmap inst $changed_cells {expr {[dict exists $cells_before [$inst getName]] ? [continue] : 1}}]]
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-puts [format "eco %s: %d cells added, %d resized, %d removed, %d nets to reroute" $mode \
+set line [format "%s eco %s: %d cells added, %d resized, %d removed, %d nets to reroute" $::env(OUTPUT) $mode \
   $added [expr {[llength $changed_cells] - $added}] $removed [dict size $stale]]
+puts $line
+set log [open $build/reports/$::env(OUTPUT).rpt a]
+puts $log $line
+close $log
 dict for {name net} $stale {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -264,4 +259,4 @@ check_placement -verbose
 global_connect
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
-write_db $build/eco_routed.odb
+write_db $build/$::env(FINISH).odb

@@ -47,9 +47,8 @@ set row_height 3.78
 set halo 20.0
 set margin 10.08
 set channel 25.0                 ;# at most, on the site grid
-set south_gap [expr {3 * $row_height}]
-set band 240.0
-set centre_gap 160.0
+set south_gap [expr {8 * $row_height}]
+set band 223.02                   ;# keeps the outline at 718.20 um
 set ram_gap 40.0
 set group_master [[lindex $groups 0] getMaster]
 set group_width [ord::dbu_to_microns [$group_master getWidth]]
@@ -59,12 +58,15 @@ set ram_height [ord::dbu_to_microns [[[lindex $frame_rams 0] getMaster] getHeigh
 
 set pitch [expr {floor(($group_width + $channel) / $site) * $site}]
 set width [expr {2 * $margin + 3 * $pitch + $group_width}]
-set height [expr {ceil(($south_gap + $group_height + $band) / $row_height) * $row_height}]
+set height [expr {round(($south_gap + $group_height + $band) / $row_height) * $row_height}]
 
 # CORE
 # The core spans the whole outline, so that the TopMetal2 straps cross the
-# partitions. Rows under the partitions and in the channels are cut away.
-initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] -core_area [list $margin $south_gap [expr {$width - $margin}] [expr {$height - $row_height}]]
+# partitions. Its rows start one row above the south edge, so that each hit
+# port gets its buffer in the strip under its partition, and a TopMetal2
+# pair crosses that strip to feed it. Rows under the partitions and in the
+# channels are cut away.
+initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] -core_area [list $margin $row_height [expr {$width - $margin}] [expr {$height - $row_height}]]
 
 # The platform's tracks miss the cells' grid of 0.48 x 0.42 um.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -86,17 +88,40 @@ foreach inst $groups {
 }
 
 # FRAME BUFFER
-# Two macros stand on each side of the centre gap along the north edge, with
-# their pins facing the top's logic below them.
+# The top's logic needs the band's full height along the middle, where the
+# trigger path and the merger meet the north pins. The frame buffer macros
+# stand in pairs at the west and east ends of the band, flush with the north
+# edge and their pins facing down. Their write bus and read data are timed on
+# clk_core and clk_up registers, so the distance costs no more than wire.
 set ram_y [expr {$height - $row_height - $ram_height}]
-set centre [expr {$width / 2}]
-set west_start [expr {$centre - $centre_gap / 2 - 2 * $ram_width - $ram_gap}]
-set places [list $west_start [expr {$west_start + $ram_width + $ram_gap}] [expr {$centre + $centre_gap / 2}] [expr {$centre + $centre_gap / 2 + $ram_width + $ram_gap}]]
+set places [list $margin [expr {$margin + $ram_width + $ram_gap}] \
+  [expr {$width - $margin - 2 * $ram_width - $ram_gap}] [expr {$width - $margin - $ram_width}]]
 foreach inst $frame_rams place $places {
-  place_macro -macro_name [$inst getName] -location [list [expr {round($place / $site) * $site}] $ram_y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list [expr {floor($place / $site) * $site}] $ram_y] -orientation R0
   $inst setPlacementStatus FIRM
 }
-cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# ROWS
+# Rows keep a halo of 20 um beside every block and one row above and below.
+# Above the partitions two more rows stay free for access to their north
+# pins, and under the macros 20 um for theirs. The strip under the
+# partitions keeps six rows for the hit buffers.
+cut_rows -halo_width_x $halo -halo_width_y $row_height
+set block_box {}
+foreach inst [concat $groups $frame_rams] {
+  set box [$inst getBBox]
+  if {$inst in $groups} {
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + [ord::microns_to_dbu [expr {2 * $row_height}]]}]
+  } else {
+    set y0 [expr {[$box yMin] - [ord::microns_to_dbu $halo]}]
+    set y1 [$box yMin]
+  }
+  set x0 [expr {[$box xMin] - [ord::microns_to_dbu $halo]}]
+  set x1 [expr {[$box xMax] + [ord::microns_to_dbu $halo]}]
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+}
+set centre [expr {$width / 2}]
 puts "outline: [format %.2f $width] x [format %.2f $height] um"
 
 # PINS

@@ -17,10 +17,9 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 # The partition's abstract carries no antenna values, so a net that crosses
 # its edge is not judged by the router. A diode goes beside every partition
 # input and beside every gate that a partition drives. A hit input comes
-# straight from its port over 11 um of Metal2 and gets none.
+# from its port buffer over 10 um of Metal2 and gets none.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set row_floor [expr {[ord::microns_to_dbu 500.0]}]
 set diodes 0
 proc add_diode {net x y} {
   global block diode diodes
@@ -40,11 +39,11 @@ foreach inst [$block getInsts] {
       continue
     }
     if {[$iterm isInputSignal]} {
-      if {[llength [$net getBTerms]] > 0 && [llength [$net getITerms]] == 1} {
+      if {[string match hit_data* [[$iterm getMTerm] getName]]} {
         continue
       }
       set box [$iterm getBBox]
-      add_diode $net [$box xMin] [expr {max([$box yMin], $row_floor)}]
+      add_diode $net [$box xMin] [expr {[$box yMin] + [ord::microns_to_dbu 8.0]}]
     } else {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {

@@ -14,11 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CELL GRID
 # TopMetal2 runs east to west over the whole block in pairs 10 um wide, fed
 # only at the two ends. TM2.bR asks for 5 um between lines wider than 5 um,
-# so the pair stands 6 um apart.
+# so the pair stands 6 um apart. The first pair lies over the strip under the
+# partitions, whose rows it feeds through short TopMetal1 stubs.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 40.0 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -2,7 +2,7 @@ source flow/jodhpur_src/setup.tcl
 set mode $::env(MODE)
 read_db $build/$::env(INPUT).odb
 source $platform/setRC.tcl
-set_wire_rc -clock -layer Metal5
+source flow/jodhpur_src/wire_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers -clock Metal4-TopMetal1
 set ::clock_tree_built 1

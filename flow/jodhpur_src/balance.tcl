@@ -1,0 +1,140 @@
+# CLOCK BALANCING
+# Targets are taken at one corner. A partition's registers arrive at its pin
+# arrival plus the partition's own insertion from its view. Each partition
+# pin and each tap's cluster of top registers is delayed to its clock's
+# target, clk_up meets the clk_core registers, and the frame buffer's clock
+# pins stand 0.25 ns ahead of the registers of their clock.
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq "straw_group"} {
+      set arrival [expr {$arrival + [group_insertion $corner [get_property [get_pins $pin] lib_pin_name]]}]
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc sinks {clock kind} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */*] {
+    if {![get_property $pin is_register_clock] || [get_property $pin clocks] eq ""
+        || [get_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set is_kind [expr {$master eq "straw_group" ? "partition" : [string match RM_* $master] ? "sram" : "register"}]
+    if {$is_kind eq $kind && ![string match *clk_up_divider* [get_full_name $pin]]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# The sinks below a tap, found through the buffers of its tree.
+proc tap_sinks {tap} {
+  set sinks {}
+  set nets [list [[[sta::sta_to_db_inst [get_cells $tap]] findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {![string match sg13g2_antenna* $master]} {
+        lappend sinks [get_full_name [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc delay_to {load pins target name corner {at {}}} {
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set tolerance 0.04
+  set level 0
+  lassign [pin_location $load] x y
+  if {$at ne ""} {
+    lassign $at x y
+  }
+  set added 0
+  set index 0
+
+  while {$added < 16} {
+    set mean [mean_arrival $pins $corner]
+    if {$mean > $target - $tolerance} {
+      break
+    }
+    while {[get_cells -quiet ${name}_delay$index] ne ""} {
+      incr index
+    }
+    set inst [insert_buffer -load_pins [list $load] -buffer_cell [lindex $cells $level] \
+      -location [list $x $y] -buffer_name ${name}_delay$index -net_name ${name}_delay$index]
+    incr added
+    estimate_clock_parasitics
+    while {[mean_arrival $pins $corner] > $target + $tolerance && $level < [llength $cells] - 1} {
+      incr level
+      replace_cell $inst [lindex $cells $level]
+      estimate_clock_parasitics
+    }
+  }
+  puts [format "delay %-34s %2d cells, mean %.3f ns against %.3f ns" $name $added [mean_arrival $pins $corner] $target]
+  return $added
+}
+
+proc balance_taps {taps corner} {
+  set means [dict create]
+  foreach clock {clk_bx clk_core clk_up} {
+    set latest 0.0
+    foreach tap [dict get $taps $clock] {
+      set pins [tap_sinks $tap]
+      if {[llength $pins] == 0} {
+        error "tap $tap has no sinks"
+      }
+      set sram [string match RM_* [get_property [get_cells -of_objects [get_pins [lindex $pins 0]]] ref_name]]
+      dict set means $tap [list $pins $sram]
+      if {!$sram} {
+        set latest [expr {max($latest, [mean_arrival $pins $corner])}]
+      }
+    }
+    dict set latest_tap $clock $latest
+  }
+
+  # Delay cells only ever add delay, so each clock's target is the latest of
+  # its partitions' mean and its own clusters. clk_up follows the divider and
+  # cannot come earlier, so clk_core waits for it where it is late.
+  set bx_target [expr {max([mean_arrival [sinks clk_bx partition] $corner], [dict get $latest_tap clk_bx])}]
+  set core_target [expr {max([mean_arrival [sinks clk_core partition] $corner], [dict get $latest_tap clk_core],
+    [dict get $latest_tap clk_up] - 0.15)}]
+  set up_target [expr {max($core_target, [dict get $latest_tap clk_up])}]
+  puts [format "targets at %s: clk_bx %.3f ns, clk_core %.3f ns, clk_up %.3f ns" $corner $bx_target $core_target $up_target]
+
+  set added 0
+  foreach clock {clk_bx clk_core} target [list $bx_target $core_target] {
+    foreach pin [sinks $clock partition] {
+      lassign [pin_location $pin] x y
+      incr added [delay_to $pin [list $pin] $target [regsub -all {[^A-Za-z0-9_]} $pin _] $corner [list $x [expr {$y + 10.0}]]]
+    }
+  }
+  foreach clock {clk_bx clk_core clk_up} target [list $bx_target $core_target $up_target] {
+    foreach tap [dict get $taps $clock] {
+      lassign [dict get $means $tap] pins sram
+      incr added [delay_to $tap/A $pins [expr {$target - ($sram ? 0.25 : 0.0)}] $tap $corner]
+    }
+  }
+  return $added
+}
