@@ -43,19 +43,9 @@ checks-flat: $(T)/final.odb $(G)/final.odb
 		--mode func=flow/$(TOP)/func.sdc --mode shift=flow/$(TOP)/shift.sdc --out $(CHECKS)/clock_tree/flat
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing views, netlists, parasitics, constraints per mode,
-# pin orders and the hold-buffer reports of both levels, collected in one
-# folder for chip integration.
+# GDS, abstracts, timing models, netlists, parasitics, constraints per mode,
+# pin orders and hold-buffer reports of both levels, for chip integration.
 HANDOFF := build/handoff
 
-handoff: $(G)/final.gds $(G)/$(GROUP).lef $(T)/final.gds checks-group checks-top
-	mkdir -p $(HANDOFF)/$(GROUP) $(HANDOFF)/$(TOP)
-	cp $(G)/final.gds $(G)/$(GROUP).lef $(G)/$(GROUP)_slow.lib $(G)/$(GROUP)_typ.lib $(G)/$(GROUP)_fast.lib \
-		$(G)/final.v $(G)/final_slow.spef $(G)/final_typ.spef $(G)/final_fast.spef \
-		flow/$(GROUP)/func.sdc flow/$(GROUP)/shift.sdc $(HANDOFF)/$(GROUP)/
-	cp $(T)/final.gds $(T)/final.v flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc $(HANDOFF)/$(TOP)/
-	cp $(T)/final_*.spef $(HANDOFF)/$(TOP)/
-	cp -r $(CHECKS)/hold_buffers $(HANDOFF)/
-	for level in $(GROUP) $(TOP); do \
-		ODB=$(BUILD)/$$level/final.odb $(OPENROAD) -no_splash scripts/pin_order.tcl > $(HANDOFF)/$$level/pin_order.txt; \
-	done
+handoff: $(G)/final.gds $(G)/$(GROUP).lef $(T)/final.gds $(T)/final_typ.spef
+	scripts/handoff.sh --out $(HANDOFF)

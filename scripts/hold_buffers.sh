@@ -24,7 +24,7 @@ if [ -z "$CHECK_ODB" ] || [ -z "$CHECK_SDC" ]; then
   exit 2
 fi
 mkdir -p "$out"
-export CHECK_REPORT=$out/$(basename "$CHECK_ODB" .odb).tsv
+export CHECK_REPORT=$out/$(basename "$CHECK_ODB" .odb).tsv CHECK_SUMMARY=$out/hold_buffers.txt
 
 # The domain pairs come from the functional SDC at the fast corner, where
 # hold binds.

@@ -104,17 +104,66 @@ if {[catch {
     }
     return "[[$term getInst] getName]/[[$term getMTerm] getName]"
   }
-  proc on_macro {term} {
-    return [expr {[string match *dbITerm* $term] && [[[$term getInst] getMaster] isBlock]}]
+  proc bus_name {name} {
+    regsub {\[[0-9]+\]$} $name {[*]} bus
+    return $bus
+  }
+
+  # SCAN HOPS
+  # A hop ends on a flop's shift input (SCD), a partition's scan input or a
+  # scan output port. Each end is named by what it is and, for a flop, by
+  # the clocks that reach it in the mode of the SDC, so that hops between
+  # the clk_bx and clk_core trees stand apart.
+  proc flop_name {inst} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [term_name $iterm]]
+      if {$pin ne "" && [get_property $pin is_register_clock]} {
+        set clocks {}
+        foreach clock [get_property $pin clocks] {
+          lappend clocks [get_name $clock]
+        }
+        return [expr {[llength $clocks] ? "[join [lsort -unique $clocks] +] flop" : "unclocked flop"}]
+      }
+    }
+    return [[$inst getMaster] getName]
+  }
+  proc end_name {term} {
+    if {$term eq "NULL"} {
+      return none
+    }
+    if {[string match *dbBTerm* $term]} {
+      return "port [bus_name [$term getName]]"
+    }
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return "[[$inst getMaster] getName] [bus_name [[$term getMTerm] getName]]"
+    }
+    return [flop_name $inst]
+  }
+  proc shift_input {term} {
+    if {[string match *dbBTerm* $term]} {
+      return [string match scan_out* [$term getName]]
+    }
+    set pin [[$term getMTerm] getName]
+    if {[[[$term getInst] getMaster] isBlock]} {
+      return [string match scan_in* $pin]
+    }
+    return [expr {$pin eq "SCD"}]
   }
 
   # ATTRIBUTION
-  proc add_area {table_name key area} {
+  # Each table keeps a count and an area a key. A buffer whose chain feeds
+  # several macro pins or hops is counted under each of them.
+  proc add_buffer {table_name key area} {
     upvar 1 $table_name table
     if {![dict exists $table $key]} {
-      dict set table $key 0.0
+      dict set table $key {0 0.0}
     }
-    dict set table $key [expr {[dict get $table $key] + $area}]
+    lassign [dict get $table $key] count sum
+    dict set table $key [list [incr count] [expr {$sum + $area}]]
   }
 
   set by_pair [dict create]
@@ -140,27 +189,23 @@ if {[catch {
       set launch [expr {[get_property $path startpoint_clock] eq "NULL" ? "none" : [get_name [get_property $path startpoint_clock]]}]
       set capture [expr {[get_property $path endpoint_clock] eq "NULL" ? "none" : [get_name [get_property $path endpoint_clock]]}]
     }
-    add_area by_pair "$launch -> $capture" $area
+    add_buffer by_pair "$launch -> $capture" $area
 
     set macro_pins {}
-    set scan_hop 0
-    foreach term [concat [list $source] $ends] {
-      if {$term eq "NULL"} {
-        continue
+    set hops {}
+    foreach term $ends {
+      if {[string match *dbITerm* $term] && [[[$term getInst] getMaster] isBlock]} {
+        lappend macro_pins "[[[$term getInst] getMaster] getName]/[bus_name [[$term getMTerm] getName]]"
       }
-      if {[on_macro $term]} {
-        regsub {\[[0-9]+\]$} [[$term getMTerm] getName] {[*]} bus
-        lappend macro_pins "[[[$term getInst] getMaster] getName]/$bus"
-      }
-      if {[string match *dbITerm* $term] && [lsearch -exact {SCD SI} [[$term getMTerm] getName]] >= 0} {
-        set scan_hop 1
+      if {[shift_input $term]} {
+        lappend hops "[end_name $source] -> [end_name $term]"
       }
     }
     foreach key [lsort -unique $macro_pins] {
-      add_area by_macro $key $area
+      add_buffer by_macro $key $area
     }
-    if {$scan_hop} {
-      add_area by_hop "shift input (SCD)" $area
+    foreach key [lsort -unique $hops] {
+      add_buffer by_hop $key $area
     }
 
     set source_name [expr {$source eq "NULL" ? "none" : [term_name $source]}]
@@ -173,21 +218,36 @@ if {[catch {
   close $report
 
   # REPORT
+  # The same lines go to the log and to the summary that the hand-off keeps.
   set share [expr {100.0 * $hold_area / $cell_area}]
-  puts [format "hold_buffers: %d buffers, %.1f um2 of %.1f um2 standard-cell area, %.2f%% (limit %.1f%%)" \
+  set lines {}
+  lappend lines [format "%d buffers, %.1f um2 of %.1f um2 standard-cell area, %.2f%% (limit %.1f%%)" \
     [llength $hold_insts] $hold_area $cell_area $share $limit_pct]
-  foreach {title table} [list "domain pair" $by_pair "macro pin" $by_macro "scan hop" $by_hop] {
+  foreach {title table} [list "domain pair (launch -> capture)" $by_pair "macro pin (SRAM and partition inputs)" $by_macro \
+      "scan hop (source -> shift input)" $by_hop] {
+    lappend lines ""
+    lappend lines [format "%-64s %8s %10s %8s" "by $title" buffers area_um2 share_%]
     if {[dict size $table] == 0} {
-      puts "hold_buffers: by $title: none"
+      lappend lines [format "%-64s %8d %10.1f %8.2f" none 0 0.0 0.0]
     }
-    dict for {key area} $table {
-      puts [format "hold_buffers: by %s: %s %.1f um2 %.2f%%" $title $key $area [expr {100.0 * $area / $cell_area}]]
+    foreach key [lsort [dict keys $table]] {
+      lassign [dict get $table $key] count area
+      lappend lines [format "%-64s %8d %10.1f %8.2f" $key $count $area [expr {100.0 * $area / $cell_area}]]
     }
   }
   set status [expr {$share > $limit_pct}]
   if {$status} {
-    puts [format "hold_buffers: FAIL %.2f%% over %.1f%%" $share $limit_pct]
+    lappend lines "" [format "FAIL %.2f%% over %.1f%%" $share $limit_pct]
   }
+
+  set summary [open $::env(CHECK_SUMMARY) w]
+  puts $summary "# Generated by scripts/hold_buffers.sh from [file tail $::env(CHECK_ODB)] of [$block getName]"
+  puts $summary "# with [file tail $::env(CHECK_SDC)] at the $::env(CHECK_CORNER) corner."
+  foreach line $lines {
+    puts $summary $line
+    puts "hold_buffers: $line"
+  }
+  close $summary
 } message]} {
   puts "hold_buffers: ERROR $message"
   exit 2
