@@ -57,7 +57,9 @@
       "+test=burst",
       "+test=config",
       "+test=numbers",
-      "+test=crossing_count"
+      "+test=crossing_count",
+      "+test=age_limit",
+      "+test=parity"
     ]
   },
   "spec": "doc/specification.rst",

@@ -163,12 +163,18 @@ Second review
        at dispatch at 12 bits against the synchronized 12-bit count. This is
        exact for waits under 3,840 crossings, while the buffers bound the wait
        to about 490.
-     - Top ``frame_buffer``, in part. Triggers queued at latency 8 behind a
-       full frame buffer reach the age check at ages of about 280 to 440
-       crossings once the latency is written to 200. They must not come out
-       and the next frame must count them (lost count 36). No run holds one
-       trigger in the FIFO for more than 256 crossings and checks that it is
-       discarded.
+     - Top ``age_limit`` and ``frame_buffer``. In ``age_limit`` triggers at
+       latency 200 wait behind a full frame buffer, so each is dispatched
+       when the uplink has read the word that frees room for its frame. From
+       that word the bench bounds each trigger's age at dispatch. A trigger
+       of 248 or less must be sent, one of 252 or more must be discarded and
+       counted in the next lost count, and no trigger sent may be older than
+       one discarded. Of 63 triggers checked, one reaches its dispatch at an
+       age of 253 to 264 crossings and must be discarded. In
+       ``frame_buffer`` triggers queued at latency 8 are first examined at
+       ages of about 280 to 440 crossings, past the 8-bit wrap, once the
+       latency is written to 200. They must not come out and the next frame
+       must count them (lost count 36).
    * - S2
      - The dense record cannot tell an empty straw from a straw hit in bin 0.
      - high

@@ -17,11 +17,14 @@ TAG_REPLY = 0x07
 TAG_END = 0x08
 TAG_START = 0x09
 TAG_REPEAT = 0x0a
+TAG_FAULT = 0x0b
 
 MARK_WINDOW_START = 1
 MARK_WINDOW_END = 2
 MARK_BURST_CHECK = 3
 MARK_AGE_CHECK = 4
+MARK_SLOT_CHECK = 5
+MARK_PARITY_CHECK = 6
 
 MAX_VARIANTS = 4
 
@@ -42,6 +45,9 @@ FRAME_CROSSINGS = 26 * 2 * 2 * CORE_PERIOD_PS / BX_PERIOD_PS    # full frame on 
 AGE_FILL = 58
 AGE_QUEUE = 10
 AGE_WRITE_DELAY = 30
+SWEEP_SPACING = 28
+SWEEP_LENGTH = 60
+SWEEP_TARGET_DELAY = 10
 
 DEFAULT_CONFIG = {"latency": 100, "format": 0, "masks": (0, 0, 0, 0)}
 
@@ -108,6 +114,7 @@ class Case:
         self.zero_run = [0] * 48
         self.current_burst = 0
         self.planned_hits = {}
+        self.faults = {}
 
     # HITS
     def straw_bins(self):
@@ -186,6 +193,34 @@ class Case:
             self.core_resets.append((assert_ps, release))
             self.pending_core_resets.append(assert_ps)
         return assert_ps
+
+    def fault(self, index, group, macro, bit):
+        """Invert one stored bit of the ring word that crossing index writes into a macro of a group."""
+        width = 16 if macro == 3 else 32
+        pattern = model.ring_words(model.group_row(self.hits[index], group))[macro]
+        self.faults.setdefault(index, []).append((group, macro, bit))
+        self.add_event(index, (TAG_FAULT << 440) | width | (bit << 8) | (pattern << 32))
+
+    def stored_words(self, index, group):
+        """Return the four ring words of a group as stored for crossing index, faults included."""
+        words = model.ring_words(model.group_row(self.hits[index], group))
+        for fault_group, macro, bit in self.faults.get(index, []):
+            if fault_group == group:
+                words[macro] ^= 1 << bit
+        return words
+
+    def check_faults(self):
+        """Each armed word must be written only by its own crossing, so that the fault lands once."""
+        for index, faults in self.faults.items():
+            for group, macro, bit in faults:
+                pattern = model.ring_words(model.group_row(self.hits[index], group))[macro]
+                for other in range(max(0, index - 4), min(len(self.hits), index + 5)):
+                    for other_group in range(4):
+                        words = model.ring_words(model.group_row(self.hits[other], other_group))
+                        for other_macro, word in enumerate(words):
+                            same_width = (other_macro == 3) == (macro == 3)
+                            if (other, other_group, other_macro) != (index, group, macro) and same_width:
+                                assert word != pattern, "fault pattern at %d is not unique" % index
 
     def mark(self, code, burst=0, minimum=0):
         self.mark_at(self.now, code, burst, minimum)
@@ -343,14 +378,15 @@ class Case:
                 continue
             words = []
             for group in range(4):
-                rows = [(self.hits[index - latency + r] >> (108 * group)) & ((1 << 108) - 1) for r in range(3)]
-                words += model.group_block(rows, 0, era.config["masks"][group], era.config["format"])
+                ring_rows = [self.stored_words(index - latency + r, group) for r in range(3)]
+                words += model.group_block_from_ring(ring_rows, 0, era.config["masks"][group], era.config["format"])
             result.append((era.generation, latency, words))
         return result
 
     # OUTPUT
     def lines(self):
         assert not self.command_queue, "packets still queued at the end"
+        self.check_faults()
         out = []
         crossings = len(self.hits)
         out.append((TAG_START << 440) | self.drain_ns | (crossings << 32) | (self.initial_bx_cycles << 64)
@@ -948,8 +984,69 @@ def crossing_count():
     return case
 
 
+def age_limit():
+    """Triggers held behind a full frame buffer at latency 200, with ages around the limit and one past 256."""
+    case = Case("age_limit", 1111, drain_ns=5000)
+    case.settle()
+    case.write(model.REGISTER_LATENCY, 200)
+    case.finish_commands(110)
+    case.until(case.epoch_start + 200 + 10)
+
+    # Fill the frame buffer with full frames
+    case.current_burst = 1
+    case.triggers(AGE_FILL, spacing=9)
+
+    # Triggers come a little faster than full frames leave, so each waits
+    # longer than the one before until one is discarded. The ages at dispatch
+    # sweep across the limit several times with a different phase each time.
+    case.current_burst = 2
+    start = case.now
+    case.triggers(SWEEP_LENGTH, spacing=SWEEP_SPACING)
+
+    # Two triggers take the next two dispatches, so the one behind them waits
+    # about 63 crossings and reaches its dispatch at an age near 263. The last
+    # comes later and takes that dispatch instead.
+    case.idle(SWEEP_TARGET_DELAY)
+    case.triggers(2, spacing=1)
+    case.idle(24)
+    case.triggers(1)
+    case.current_burst = 0
+    case.mark_at(start, MARK_SLOT_CHECK, burst=2, minimum=SWEEP_LENGTH)
+    case.idle(80)
+    return case
+
+
+def parity():
+    """One stored bit inverted in each ring macro, data and parity bits, at each window row."""
+    case = Case("parity", 1313)
+    case.hit_mode = "random"
+    case.occupancy = 0.3
+    case.settle()
+    latency = DEFAULT_CONFIG["latency"]
+    case.until(case.epoch_start + latency + 10)
+
+    # Group, macro and bit of each fault. Bits 31 and 15 are parity bits.
+    faults = [(0, 0, 5), (1, 1, 31), (2, 2, 17), (3, 3, 15), (1, 3, 2), (2, 0, 31)]
+    for number, (group, macro, bit) in enumerate(faults):
+        index = case.now + 2
+        case.planned_hits[index] = case.rng.getrandbits(432)
+        case.until(index + 1)
+        case.fault(index, group, macro, bit)
+
+        # The faulted row is read as window row 0, 1 or 2 in turn, and a later
+        # trigger reads clean rows
+        case.until(index - number % 3 + latency)
+        case.crossing(trigger=True)
+        case.idle(12)
+        case.triggers(1)
+        case.idle(12)
+    case.mark(MARK_PARITY_CHECK, minimum=len(faults))
+    case.idle(60)
+    return case
+
+
 RUNS = [workload, resets, reset_sweep_trigger, reset_sweep_config, frame_buffer, counter_reset, burst, config,
-        numbers, crossing_count]
+        numbers, crossing_count, age_limit, parity]
 
 
 def main():

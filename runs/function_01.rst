@@ -35,19 +35,32 @@ partition, first bench         30 of 30     20 of 20     none
 top, first bench               26 of 30     16 of 20     8
 top, with ``crossing_count``   27 of 30     18 of 20     5
 partition, with ``dense_edges`` 30 of 30    20 of 20     none
+top, with ``age_limit``        28 of 30     19 of 20     3
 ============================== ============ ============ ============
 
 The ``crossing_count`` run catches three of the eight top survivors: bit 11
 of the crossing count stuck at 0, a checked entry reloaded during a bx
-reset, and the window row reloaded every cycle. Of the five left, four
-change nothing that the specification defines at the ports (a packer flag
-that clears on the first clock of a reset anyway, an address hold path
-that is never used while a request waits, and two merger registers whose
-inputs do not change in the cycles where they differ). The fifth, bit 2
-of the synchronized crossing count stuck at 0, moves the age decision by up
-to 7 crossings. Only a trigger that waits at least 41 crossings can show
-it, and the ports then bound the decision time only to within 3 to 4 times
-that wait, so no port check can see it. It stays a listed survivor.
+reset, and the window row reloaded every cycle. Of the five left, bit 2 of
+the synchronized crossing count stuck at 0 is caught by the ``age_limit``
+run (function_02), which ties each trigger's dispatch to an uplink word.
+In the same sign-off run the merger's ``block_data_words`` mutant was
+proved equivalent by the mutants check itself and replaced.
+
+Three survivors remain, and ``scripts/mutant_proof.sh`` settles two of them
+(function_02):
+
+* The packer flag ``emitting`` without its reset clears on the first clock
+  of a reset anyway. It is proved equal at the ports of ``straw_group``.
+* The merger's ``lost_triggers`` loaded outside ``HEADER`` takes the same
+  value, because its inputs do not change between ``HEADER`` and
+  ``TRAILER``. It is proved equal at the ports of ``event_merger``.
+* ``held_address[4]`` inverted on the hold path is not equal at the ports
+  of ``config_registers``. The held address is used one to three clk_core
+  cycles after it is captured, before the next clk_bx edge, unless the
+  previous reply still waits. At the top that wait is at most one full
+  frame (30.25 crossings), while a second packet completes 33 crossings
+  after the first at the earliest, so by this estimate no port test can
+  show the mutant at the specified clock periods. It stays a listed survivor.
 
 Figures
 -------

@@ -35,9 +35,11 @@ output_ns = [0.0, 3.6]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/ring_macro_model.sv"         # the kit's model with stored bits that a run can flip
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = "tb/ring_macro_model.sv"         # the kit's model with stored bits that a run can flip
 
 [[macro]]
 name = "straw_group"
