@@ -6,7 +6,7 @@ G := $(BUILD)/$(GROUP)
 T := $(BUILD)/$(TOP)
 CHECKS := build/checks
 
-.PHONY: signoff signoff-group checks checks-group checks-top checks-flat handoff
+.PHONY: signoff signoff-group checks checks-group checks-top checks-flat handoff drc-extra-top
 
 signoff: signoff-group signoff-top checks
 
@@ -30,6 +30,7 @@ checks-top: $(T)/final.odb $(T)/final.gds
 	scripts/hold_buffers.sh --odb $(T)/final.odb --spef $(T)/final_fast.spef --sdc flow/$(TOP)/func.sdc \
 		--liberty $(G)/$(GROUP)_fast.lib --out $(CHECKS)/hold_buffers/$(TOP)
 	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(T)/final.gds --report $(CHECKS)/topmetal2_spacing.txt
+	LEVEL=$(TOP) ODB=$(T)/place.odb CHAINS=$(T)/reports/chains.txt $(OPENROAD) scripts/floorplan_targets.tcl
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(T)/final.v --netlist $(G)/final.v --top $(TOP) \
 		--chains $(T)/reports/chains.txt --group-chains $(G)/reports/chains.txt --out $(CHECKS)/scan_shift/$(TOP)
 
@@ -49,3 +50,10 @@ HANDOFF := build/handoff
 
 handoff: $(G)/final.gds $(G)/$(GROUP).lef $(T)/final.gds $(T)/final_typ.spef
 	scripts/handoff.sh --out $(HANDOFF)
+
+# EXTRA DRC RULES
+# The kit's extra rules on the merged top, which sign-off leaves out above
+# 10,000 cells. It takes one to two hours on one thread, so it stays out of
+# the sign-off target.
+drc-extra-top: $(T)/final.gds
+	scripts/drc_extra.sh $(T)/final.gds $(TOP) $(CHECKS)/drc_extra
