@@ -63,9 +63,13 @@ proc tap_sinks {tap} {
   return $sinks
 }
 
+# A group within the tolerance of its target is left alone.
+set balance_tolerance 0.04
+
 proc delay_to {load pins target name corner {at {}}} {
+  global balance_tolerance
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-  set tolerance 0.04
+  set tolerance $balance_tolerance
   set level 0
   lassign [pin_location $load] x y
   if {$at ne ""} {

@@ -129,7 +129,11 @@ if {$mode eq "func"} {
       dict lappend taps $clock $name
     }
   }
-  puts "tap delay cells changed: [balance_taps $taps slow]"
+  # The estimate that the tree was balanced on is gone, and each round adds
+  # cells only where a group lags its target by more than 0.1 ns, so that the
+  # rounds settle instead of chasing the last picosecond.
+  set balance_tolerance 0.1
+  puts "tap delay cells added: [balance_taps $taps slow]"
 }
 
 # REPAIR
@@ -159,16 +163,29 @@ if {$mode eq "func"} {
   set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0.05] {
     get_full_name [$path pin]
   }]
+  # An output port takes its delay cell at its driver.
   foreach pin $endpoints {
-    set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+    set port [get_ports -quiet $pin]
+    if {$port ne ""} {
+      set endpoint $port
+      set box [[$block findBTerm $pin] getBBox]
+    } else {
+      set endpoint [get_pins $pin]
+      set box [[sta::sta_to_db_pin $endpoint] getBBox]
+    }
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     for {set count 0} {$count < 4} {incr count} {
-      set slack [[lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0] slack]
+      set slack [[lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
       if {$slack >= 0.05e-9} {
         break
       }
-      insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
-        -buffer_name shift_hold_$delays -net_name shift_hold_$delays
+      if {$port ne ""} {
+        insert_buffer -net [[[$block findBTerm $pin] getNet] getName] -buffer_cell sg13g2_dlygate4sd3_1 \
+          -location $location -buffer_name shift_hold_$delays -net_name shift_hold_$delays
+      } else {
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
+          -buffer_name shift_hold_$delays -net_name shift_hold_$delays
+      }
       incr delays
     }
   }
