@@ -32,13 +32,17 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.t
 	$(call TOP_STAGE,flow/$(TOP)/detail_route.tcl)
 
 # ECO
-# Slew, capacitance, setup, hold and the clock taps' balance are repaired on
-# the extracted routed layout, in a fixed number of rounds. Each round
-# extracts the previous round's routed output, repairs func with the slow and
-# fast corners loaded, adds shift hold cells, and routes the changed nets, so
-# that every buffer a round adds is sized on its routed wire in the next. A
-# last session repairs antennas and writes the database, layout and netlist.
+# Slew, capacitance, setup, hold and the clock balance are repaired on the
+# extracted routed layout. A round extracts its input, rebalances the clock
+# taps and repairs func with the slow and fast corners loaded, adds shift hold
+# cells, and routes the changed nets. Each session logs its figures in a
+# report of its own, and a further round extracts the previous one's output,
+# so that every buffer is sized on its routed wire. A second round's detailed
+# route broke the wide-rule trunk nets, which it had not touched (DRT-0206),
+# so the stage runs one round. A last session repairs antennas and writes the
+# database, layout and netlist.
 ECO_SOURCES := flow/$(TOP)/eco.tcl flow/$(TOP)/balance.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
+ECO_ROUNDS := 1
 
 define eco_round
 $$(TOP_BUILD)/eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(ECO_SOURCES)
@@ -46,12 +50,10 @@ $$(TOP_BUILD)/eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(ECO_SOURCES)
 	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func INPUT=$(2) OUTPUT=eco_$(1)_func,_$(1)_func)
 	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=shift INPUT=eco_$(1)_func SPEF=$(2) OUTPUT=eco_$(1)_shift FINISH=eco_$(1),_$(1)_shift)
 endef
-$(eval $(call eco_round,1,route))
-$(eval $(call eco_round,2,eco_1))
-$(eval $(call eco_round,3,eco_2))
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),route,eco_$(shell expr $(round) - 1)))))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_3.odb
-	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=eco_3 ANTENNA=1,_antenna)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_$(lastword $(ECO_ROUNDS)).odb
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=eco_$(lastword $(ECO_ROUNDS)) ANTENNA=1,_antenna)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 

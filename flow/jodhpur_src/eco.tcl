@@ -9,15 +9,26 @@ set block [ord::get_db_block]
 
 if {[info exists ::env(ANTENNA)]} {
   # ANTENNAS
-  # Rerouted long nets can break the antenna rule again.
+  # Rerouted long nets can break the antenna rule again. The wide-rule clock
+  # nets come out of the incremental route with pieces that a later detailed
+  # route finds unconnected (DRT-0206), so their wires are routed afresh on
+  # their guides before the first antenna round.
+  set fresh 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr fresh
+    }
+  }
+  puts "wide-rule clock nets routed afresh: $fresh"
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
+  while {($rounds == 0 && $fresh > 0) || ([check_antennas] && $rounds < 3)} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
     incr rounds
   }
   check_antennas -report_file $build/reports/antenna_eco.rpt
@@ -112,10 +123,12 @@ set cells_before [cell_state]
 set nets_before [net_pins]
 
 # CLOCK BALANCE
-# Each tap's cluster is held to its target on the extracted clock nets. Delay
-# cells come off a tap that arrives late and go on one that arrives early.
-# New nets have no parasitics until the next round extracts them.
-if {$mode eq "func"} {
+# The first round holds each partition pin and each tap's cluster to its
+# target on the extracted clock nets. New nets have no parasitics until the
+# next round extracts them. Later rounds leave the clock nets alone: a second
+# round of delay cells on the wide trunk nets stopped the detailed router on
+# them (DRT-0206).
+if {$mode eq "func" && $::env(INPUT) eq "route"} {
   source flow/jodhpur_src/clock_report.tcl
   source flow/jodhpur_src/balance.tcl
   proc estimate_clock_parasitics {} {}
@@ -274,6 +287,6 @@ if {![info exists ::env(FINISH)]} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
 
 write_db $build/$::env(FINISH).odb
