@@ -183,27 +183,6 @@ foreach {clock net parent_net} [list clk_core $core_root [output_net [lindex [di
 }
 detailed_placement
 
-# TRUNK RULE
-# Trunk and tap nets run wide and far from their neighbours, so that their
-# routed delay is what the estimate gives.
-create_ndr -name clock_trunk -spacing {Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28} \
-  -width {Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 1.64}
-set trunk_nets {}
-foreach inst [$block getInsts] {
-  if {[regexp {_(trunk_|tap[0-9]*$|tap$|head$)} [$inst getName]]} {
-    foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getName] ni $trunk_nets} {
-        lappend trunk_nets [$net getName]
-      }
-    }
-  }
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
-}
-puts "clock trunk nets with the wide rule: [llength $trunk_nets]"
-
 # LEAF TREES
 # Liberty allows a fanout of 8, clocks included. The taps are buf_8, which
 # is left out of the tree's buffer list, because the tree builder skips a

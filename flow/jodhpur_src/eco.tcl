@@ -9,20 +9,9 @@ set block [ord::get_db_block]
 
 if {[info exists ::env(ANTENNA)]} {
   # ANTENNAS
-  # Rerouted long nets can break the antenna rule again. The wide-rule clock
-  # nets come out of the incremental route with pieces that a later detailed
-  # route finds unconnected (DRT-0206), so their wires are routed afresh on
-  # their guides before the first antenna round.
-  set fresh 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr fresh
-    }
-  }
-  puts "wide-rule clock nets routed afresh: $fresh"
+  # Rerouted long nets can break the antenna rule again.
   set rounds 0
-  while {($rounds == 0 && $fresh > 0) || ([check_antennas] && $rounds < 3)} {
+  while {[check_antennas] && $rounds < 3} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     detailed_placement
