@@ -23,6 +23,20 @@ if {[info exists ::env(ANTENNA)]} {
   check_antennas -report_file $build/reports/antenna_eco.rpt
   check_placement -verbose
 
+  # NAMES
+  # Delay cells put in front of a tap inside the frame buffer's hierarchy got
+  # names that mix escaped and plain brackets, which SPEF readers take for
+  # different nets. They and their nets get plain names.
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\\\[" $name] >= 0 && [regexp {[^\\]\[} $name]} {
+      $object rename [regsub -all {[^A-Za-z0-9_]+} $name _]
+      incr renamed
+    }
+  }
+  puts "cells and nets renamed: $renamed"
+
   # DATABASE, LAYOUT AND NETLIST
   global_connect
   write_db $build/final.odb
