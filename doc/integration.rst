@@ -6,36 +6,51 @@ TDC strip on its south edge and the serializer on its north edge, both at full
 width. It takes its hits from the TDC strip on 432 south pins, its clocks,
 resets and downlink from the north, and returns event and reply frames to the
 serializer on a 16-bit uplink with a forwarded clock. The function of every
-port is given in ``interface.rst``.
+port is given in ``interface.rst``, and the floorplan behind the figures below
+in the specification, section Floorplan and clocking as built.
 
 Pins
 ----
 
-================================ ====== ===============================================
-pins                             edge   placement
-================================ ====== ===============================================
-``hit_data[431:0]``              south  in straw order, straw 0 at the west end, each
-                                        group's 108 pins under its partition
-``clk_core``, ``clk_bx``,        north  160 um gap at the centre of the frame-buffer
-``scan_clk``                            row, beside the clock roots
-``downlink_data[1:0]``           north  centre gap
-``uplink_data[15:0]``,           north  centre gap, beside ``uplink_framer``
-``uplink_clk``
-``core_reset_n``, ``bx_reset_n`` north  near the centre
-``scan_mode``, ``scan_enable``,  north  near the centre
-``scan_in[15:0]``,
-``scan_out[15:0]``
-================================ ====== ===============================================
+Every signal pin is on Metal2, 0.2 um wide and 1.0 um deep, with its centre
+0.5 um in from the edge. No pin is on the east or west edge.
 
-Signals route up to TopMetal1. The supply is carried on horizontal TopMetal2
-straps, fed at the east and west ends of the block, where the chip's grid
-continues. The supply nets are ``VDD`` and ``VSS``. A TopMetal2 strap is at most
-5 um wide, or 5 um from its neighbour where they run side by side for over
-50 um. The block uses 1.0% of the 3% static drop in its own grid and 2.0%
-inside each partition, measured from the east and west feeds.
+The 432 ``hit_data`` pins are on the south edge in straw order, bit 0 to the
+west. Each stands right under the partition pin that it feeds, so bit b of
+group g (``hit_data[108g+b]``) is at x = 10.08 + 1,544.64 g + x_b um, where x_b
+is the centre of the b-th of 108 equal slots of the partition's 1,519.68 um,
+rounded to the 0.48 um site (x_0 = 7.20 um, spacing about 14.07 um). ``hit_data[0]`` is at 17.28 um and
+``hit_data[431]`` at 6,156.48 um. Between groups the spacing is 39.36 um.
 
-Clocks and resets
------------------
+The other 58 pins are on the north edge, 0.96 um apart and centred on the
+middle of the block, west to east in this order:
+
+========================================= ====================
+pins                                      x (um)
+========================================= ====================
+``scan_in[0]`` to ``scan_in[15]``         3,059.52 to 3,073.92
+``scan_mode``                             3,074.88
+``scan_enable``                           3,075.84
+``downlink_data[0]``                      3,076.80
+``downlink_data[1]``                      3,077.76
+``bx_reset_n``                            3,078.72
+``clk_bx``                                3,079.68
+``clk_core``                              3,080.64
+``scan_clk``                              3,081.60
+``core_reset_n``                          3,082.56
+``uplink_clk``                            3,083.52
+``uplink_data[0]`` to ``uplink_data[15]`` 3,084.48 to 3,098.88
+``scan_out[0]`` to ``scan_out[15]``       3,099.84 to 3,114.24
+========================================= ====================
+
+The pin order file of the hand-off (``jodhpur_src_pins.txt``, and
+``straw_group_pins.txt`` for the partition) is written from the final layout
+by ``scripts/pin_order.tcl``. It gives every signal pin with its edge, layer
+and centre, edge by edge, and is the reference where it differs from this
+table.
+
+Clocks
+------
 
 ================ ========== ================================================
 clock            period     source
@@ -46,19 +61,110 @@ clock            period     source
 ``uplink_clk``   14.545 ns  output, ``clk_core`` divided by 2
 ================ ========== ================================================
 
-Each clock input is taken as driven by a ``sg13g2_buf_8``.
-The insertion delay from a clock pin to the registers is at most 5.1 ns, of
-which 2.7 ns are inside a partition, so that the chip's clock buffer can balance
-the block against the serializer. The skew across the block is at most 0.8 ns.
-The measured latency of each tree is in the block's Liberty view and in its
-sign-off report.
+Each clock input is taken as driven by a ``sg13g2_buf_8``. The insertion delay
+from a clock pin to the registers is limited to 5.1 ns, of which 2.7 ns are
+inside a partition, so that the chip's clock buffer can balance the block
+against the serializer. The skew across the block is at most 0.8 ns. The
+routed layout gives the following mean insertion delays from the pin to the
+registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - pin, tree
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``, partition registers
+     - 2.622
+     - 1.720
+     - 1.206
+   * - ``clk_core``, top registers
+     - 2.553
+     - 1.643
+     - 1.136
+   * - ``clk_bx``, partition registers
+     - 2.135
+     - 1.410
+     - 0.995
+   * - ``clk_bx``, top registers
+     - 2.091
+     - 1.344
+     - 0.929
+   * - ``clk_core``, top clk_up registers
+     - 2.677
+     - 1.709
+     - 1.160
+   * - ``scan_clk``, every tree (shift)
+     - 3.027 (latest)
+     - 1.949 (latest)
+     - 1.337 (latest)
+
+The means are from the top's extracted layout of run top_route_03, one
+corner a session, with each partition's registers at its pin arrival plus
+the partition's insertion from its timing view. The scan_clk row is the
+latest register of the flat netlists (``scripts/clock_tree.sh``, same run).
+
+Forwarded uplink clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+``uplink_clk`` is clk_up itself, taken from the clk_up root and sent out on a
+buffer of its own. Delay cells in front of that buffer make the clock leave it
+1.2 ns after the mean arrival of clk_up at the registers that launch
+``uplink_data``, at the slow corner. ``uplink_data`` therefore changes after
+the rising edge of ``uplink_clk`` at the pins that launched it, and the
+serializer takes it at the next rising edge. The constraints hold, at every
+corner, the change of ``uplink_data`` at its pins to between 0.4 ns (the
+serializer's hold) and 8.045 ns (14.545 ns less the 6.5 ns output delay)
+after the launching edge of ``uplink_clk`` at its pin. ``uplink_clk`` itself
+is held to the same window against clk_up. In run top_route_03 the window
+is met at the slow corner, but ``uplink_data`` changes too early at typical
+(by 0.118 ns, 11 of 32 checks) and fast (by 0.245 ns, 16 of 32): the
+forwarded clock's delay cells were sized at the slow corner. This is not
+signed off.
 
 ``uplink_clk`` stops low while ``core_reset_n`` is low and starts again within
-4 clk_core cycles of its release, with full-length high phases only. Both
-resets assert asynchronously and are synchronized inside the block. Each must
-stay low for its minimum length (specification, section Resets) with both
-clocks running. The block numbers crossings from
-the first clk_bx edge after ``bx_reset_n`` rises.
+4 clk_core cycles of its release, with full-length high phases only. In shift
+mode it carries ``scan_clk``.
+
+Resets
+------
+
+Both resets are active low. Each asserts its synchronizers asynchronously and
+is released synchronously by two flip-flops on the clock of each domain. Each
+must stay low for its minimum length with both ``clk_core`` and ``clk_bx``
+running, and both must be asserted at power-up. They may overlap in any order.
+In shift mode the synchronizers are bypassed and the pins reach the flip-flops
+directly.
+
+================= ================ ==================================================
+reset             minimum low time alone, it
+================= ================ ==================================================
+``bx_reset_n``    8 clk_bx cycles  clears the downlink decoder, the crossing counters,
+                  (200 ns)         the trigger FIFO's write side, the request side of
+                                   the configuration handshake and the partitions'
+                                   hit capture. The ring contents are kept. The
+                                   triggers still waiting are lost, frames already
+                                   dispatched are sent, and the next frame carries
+                                   status bit 18. The downlink is ignored while the
+                                   pin is low, and crossings are numbered from the
+                                   first clk_bx edge after it rises.
+``core_reset_n``  32 clk_core      clears the configuration registers, the sequencer,
+                  cycles (233 ns)  the merger, the receive FIFOs, the frame buffer
+                                   pointers, the uplink framer and the partitions'
+                                   window pipelines. ``uplink_clk`` stops low and
+                                   ``uplink_data`` is 0. Triggers are refused and
+                                   counted, and configuration packets are dropped.
+                                   Frames not yet sent completely are lost, the
+                                   trigger numbers go on, and the next frame
+                                   carries status bit 17.
+================= ================ ==================================================
+
+The specification, section Resets, gives the full rules. The minimum lengths
+cover the synchronizer of each domain, the delayed clear of the trigger FIFO
+pointers (4 clk_bx or 16 clk_core cycles), the other domain's synchronizer and,
+for ``core_reset_n``, the stop of the clk_up divider.
 
 Port budgets
 ------------
@@ -113,11 +219,57 @@ registers, except ``uplink_data``, which counts from ``uplink_clk`` at its pin.
      -
      - ``sg13g2_buf_4``, 20 fF
 
-The serializer takes ``uplink_data`` at the rising edge of ``uplink_clk`` that
-follows the launching edge. The data must settle at the pin within 8.045 ns
-of the launching edge (14.545 ns less the 6.5 ns budget) and stay until 0.4 ns
-after the next edge. ``scan_mode`` and ``scan_enable`` are static in
-each mode and are held by case analysis. The resets are asynchronous inputs.
+``scan_mode`` and ``scan_enable`` are static in each mode and are held by case
+analysis. The resets are asynchronous inputs.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The block is fed only at its east and
+west edges, where the chip's grid continues. Its supply pins are the ends of
+36 horizontal TopMetal2 straps, 18 of each net, that run across the whole
+width. The straps are 10 um wide and stand in VDD and VSS pairs, 6 um apart
+within a pair, at a pitch of 40 um. The first pair lies at y = 3.78 to 13.78 um
+and 19.78 to 29.78 um, and the last ends at 709.78 um. The pin shapes in the
+abstract are the reference for the net of each strap.
+
+The 3% static drop is shared as 1.0% in the block's own grid and 2.0% inside
+each partition, measured from the east and west strap ends. The drops of the
+routed layout are given in the README.
+
+Routing layers
+--------------
+
+The block routes signals on Metal2 to TopMetal1, and the partitions inside it
+on Metal2 to Metal5, so no layer up to TopMetal1 is free over the block.
+TopMetal2 carries only the supply straps, 20 um of every 40 um. The 14 um
+between two pairs are free, but a chip wire there that runs beside a strap
+for over 50 um must keep 5 um from it (TM2.bR), which leaves a 4 um lane in
+each gap.
+
+Scan chains
+-----------
+
+In shift mode (``scan_mode`` and ``scan_enable`` at 1) the three root muxes
+pass ``scan_clk`` to every tree, and each chain stays on one tree. The chain
+on ``scan_in[n]`` ends on ``scan_out[n]``. The lengths are those of the last
+placed run of each level, as the stitch step wrote them to
+``build/flow/straw_group/reports/chains.txt`` and
+``build/flow/jodhpur_src/reports/chains.txt``.
+
+==================== ========== =========== ============
+chain                tree       level       flip-flops
+==================== ========== =========== ============
+3g                   clk_bx     group g     117
+3g+1, 3g+2           clk_core   group g     450 each
+12                   clk_bx     top         810
+13                   clk_core   top         1,065
+14                   clk_core   top         1,066
+15                   clk_up     top         366
+==================== ========== =========== ============
+
+The longest chain, 1,066 flip-flops, takes 42.6 us to load at the 40 ns shift
+period.
 
 Hand-off views
 --------------
@@ -145,3 +297,8 @@ The SRAM macros are the kit's two-port RM_IHPSG13_2P_256x32_c2_bm_bist (three
 in each partition, four in the frame buffer) and RM_IHPSG13_2P_256x16_c2_bm_bist
 (one in each partition). Their views are taken from the PDK and are not
 included.
+
+Not signed off
+--------------
+
+The README lists every item that is not signed off yet, with its figure.

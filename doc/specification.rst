@@ -501,80 +501,303 @@ chain          tree       level
 
 No chain hops between trees and no chain ends on a synchronizer's first stage.
 
-Floorplan
----------
+Size
+----
 
-The outline is 6,173.76 x 718.20 um (8.6:1). The four partitions stand side
-by side along the south edge, about 25 um apart. The top's logic and its frame
-buffer form a band along the north edge.
+We count the synthesized netlists of both levels by unit in
+``cell_counts.rst``. ``python3 scripts/cell_table.py`` writes that file from
+the synthesis statistics after ``make synth-group synth-top`` and fails when a
+report or a unit is missing. The plan estimated about 14,000 cells per
+partition and 10,000 at the top, 66,000 in all. Synthesis, with
+``STRAWS_PER_GROUP`` at its largest value of 12, gives:
 
-========================= ========================================================
-item                      size and place
-========================= ========================================================
-partition                 1,519.68 x 464.94 um
-channels                  24.96 um between partitions, top routing only
-top band                  full width, 241.9 um, frame buffer row at the north
-                          edge, top logic below it
-========================= ========================================================
+========== ======== ============ ========== ===========
+level      planned  synthesized  flip-flops SRAM macros
+========== ======== ============ ========== ===========
+partition  14,000   5,096        1,017      4
+top        10,000   18,032       3,308      4
+block      66,000   38,416       7,376      20
+========== ======== ============ ========== ===========
 
-The partition's width is set by two 256x32 macros side by side
-(2 x 702.83 um, a 74 um gap and two 20 um halos). Its height follows from
-the starting utilization of 52%. The first synthesis of the partition gave
-about 5,100 cells (110,441 um2 once the flip-flops are counted at the area of
-their scan equivalents), well under the plan's estimate of 14,000, with
-``STRAWS_PER_GROUP`` at its largest value of 12. The core above the macro rows
-is therefore only a band of about 130 um, and the partition is 465 um high
-rather than the 740 um of the first estimate.
+These are standard cells, with the macros counted apart (``cell_counts.rst``
+counts them among its cells). No function was
+added or left out to come near the estimates, and the floorplans were sized
+from the synthesized netlists instead.
 
-In a partition two 256x32 macros (702.83 x 136.97 um) stand along the north
-edge in R0 with a 74 um gap. The third 256x32 (west) and the 256x16 (east) form
-a south row in MX, with a gap of 356.5 um for ``hit_capture``. The south
-row stands 40 um above the south edge. That strip holds no cells, so that hit
-inputs under a macro run east or west to the gap on Metal3 and Metal5. All
-macro pins are on one long edge, and every macro turns that edge to the central
-logic band. Macros keep a 20 um halo. The B_DOUT capture registers are placed
-along each macro's pin edge, because the read access alone is 5.3 to 5.5 ns at
-the slow corner.
+The partition keeps its history in the four ring macros (12 cells with their
+tie cells), so its 1,017 flip-flops are those of the hit capture and the
+window pipeline. Its largest units are the hit packer (2,416 cells) and the
+edge finder (1,565 cells), and the whole partition comes to about a third of
+its estimate.
 
-Power
------
+The top comes to nearly twice its estimate because its FIFOs are built from
+flip-flops. The trigger FIFO holds 16 entries of 39 bits and each of the four
+receive FIFOs 12 words of 32 bits, 2,160 bits in all, each with its write
+enable and its share of a read multiplexer. These five FIFOs take 12,845
+cells, 71% of the top and more than its whole estimate. Tie cells play no
+part (27 at the top). Both counts include the buffers of the synthesized
+netlist (1,480 at the top, 434 in the partition), most of which the floorplan
+stage removes before placement.
 
-Partitions route Metal1 to Metal5, with Metal1 rails, straps on Metal5 and
-TopMetal1, and supply pins on TopMetal1. Metal5 straps cross every macro to
-reach its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The top routes
-signals up to TopMetal1 and carries power on horizontal TopMetal2 straps that
-cross the partitions' TopMetal1 pins and are fed at the east and west ends.
-TopMetal2 straps are at most 5 um wide, or 5 um apart where they run side by
-side for over 50 um. The 3% static drop is shared as 2.0% inside a partition and
-1.0% in the top.
+Floorplan and clocking as built
+-------------------------------
+
+Every size below follows from the constants of the floorplan, power grid and
+clock tree scripts of each level (``flow/straw_group`` and
+``flow/jodhpur_src``). Cells stand on a site of 0.48 um in rows of 3.78 um.
+
+Partition
+~~~~~~~~~
+
+============== =================== =============================================
+item           value               derivation
+============== =================== =============================================
+width          1,519.68 um         2 x 702.83 um (two 256x32 rings) + 74 um north
+                                   gap + 2 x 20 um halo = 1,519.66 um, rounded up
+                                   to the site
+south strip    41.58 um            the 40 um cell-free strip rounded up to
+                                   11 rows
+core           111 rows, 419.58 um 110,441 um2 of cells (flip-flops at the area
+                                   of their scan equivalents) at 52%, plus the
+                                   rows that the rings and halos take
+north row      3.78 um             one row kept free under the north pins, which
+                                   would block the rail vias
+height         464.94 um           41.58 + 419.58 + 3.78 um
+============== =================== =============================================
+
+Two 256x32 rings stand along the north edge in R0 and flush with the core
+(y = 461.16 - 136.97 = 324.19 um), ring1 to the west and ring2 to the east,
+73.81 um apart. The third 256x32 (ring0, west) and the 256x16 (ring3, east)
+stand in MX on the south strip at y = 41.58 um and leave a gap of 356.53 um
+for ``hit_capture``. Every ring turns its pin edge to the logic band between
+the rows. The script asks for x positions on the site grid (20.16, 796.80 and
+1,079.52 um) and ``place_macro`` puts each ring 0.08 um further east, at
+20.24, 796.88 and 1,079.60 um. Rows keep a 20 um halo on every side of a ring.
+The strip holds no cells, so that the hit inputs under the south rings run
+east or west in it to the gap on Metal3 and Metal5. The B_DOUT capture
+registers are placed along each ring's pin edge, because the read access alone
+is 5.3 to 5.5 ns at the slow corner.
+
+The 108 hit pins are on Metal2 along the south edge, one in each of 108 equal
+slots of 1,519.68 / 108 = 14.07 um, bit 0 at x = 7.20 um and bit 107 at
+1,512.48 um. The other 77 pins are on Metal2 along the north edge, 0.96 um
+(two sites) apart and centred on the north gap, from 723.36 to 796.32 um. That
+row of 72.96 um just fits the 73.81 um gap. ``clk_core`` is at 750.24 um and
+``clk_bx`` at 751.20 um.
+
+Top
+~~~
+
+============== ======================= =========================================
+item           value                   derivation
+============== ======================= =========================================
+partition      1,544.64 um             1,519.68 um + a channel of at most 25 um,
+pitch                                  rounded down to the site
+channel        24.96 um                1,544.64 - 1,519.68 um
+width          6,173.76 um             2 x 10.08 um margin + 3 x 1,544.64 +
+                                       1,519.68 um
+strip          30.24 um                8 rows under the partitions
+band           223.02 um               above the partitions, 495.18 to 718.20 um
+height         718.20 um               30.24 + 464.94 + 223.02 um = 190 rows,
+                                       8.6:1
+core           x 10.08 to 6,163.68 um, one row in from the south and north
+               y 3.78 to 714.42 um     edges
+============== ======================= =========================================
+
+The partitions stand in R0 at y = 30.24 um and x = 10.08, 1,554.72, 3,099.36
+and 4,644.00 um, group 0 to the west, so that each stands over its own hit
+pins. The core covers the whole outline, so that the TopMetal2 straps cross the
+partitions. Rows under the partitions and in the channels are cut away.
+
+The strip under the partitions is there for the hit port buffers. Placement
+gives every input port a buffer, and without rows under the partitions the 432
+hit buffers would land in the channels or the band, far off the straight
+30 um path from a pin to the partition pin above it. The strip keeps six rows
+(3.78 to 26.46 um, the seventh is the partitions' halo), and each hit buffer
+is placed at y = 15.12 um right under its pin. The first TopMetal2 pair runs
+over the strip and feeds its rows through short TopMetal1 stubs, because no
+other strap reaches them.
+
+Rows keep a halo of 20 um beside every block and one row above and below it.
+Above the partitions cells start two rows up, at 502.74 um, to leave access to
+the partitions' north pins, and under the frame buffer macros 20 um down, for
+theirs.
+
+The frame buffer macros (four 256x32, R0) stand flush with the core's north
+edge at y = 718.20 - 3.78 - 136.97 = 577.45 um, with their pins facing down.
+They are in pairs at the west and east ends of the band, 40 um apart within a
+pair, which the site grid makes 39.73 um:
+
+========== ========== =========================================
+macro      x (um)     derivation
+========== ========== =========================================
+g_macro[0] 10.08      the margin
+g_macro[1] 752.64     10.08 + 702.83 + 40 um, rounded down to the site
+g_macro[2] 4,717.92   6,173.76 - 10.08 - 2 x 702.83 - 40 um, rounded down
+g_macro[3] 5,460.48   6,173.76 - 10.08 - 702.83 um, rounded down
+========== ========== =========================================
+
+The middle of the band between the pairs' halos (1,475.47 to 4,697.92 um)
+keeps the band's full height for the top's logic, where the trigger path and
+the merger meet the north pins. Under each pair, 54.71 um of rows remain
+(502.74 to 557.45 um). The units are held in regions at a density of 0.65. Each
+receive FIFO stands over its partition's ``clk_core`` pin, or at the nearest
+end of the middle where a pair covers that pin. The trigger path (downlink
+decoder, crossing counter, trigger FIFO, sequencer, configuration registers,
+clock control, uplink framer) takes the north 60% of the middle, and the
+merger with its CRCs and the frame buffer control the south 40%. The registers
+that capture the macros' read data are left free to sit at the macros.
+
+Each of the 432 hit pins is on Metal2 on the south edge right under the
+partition pin that it feeds, ``hit_data[108g+b]`` under bit b of group g
+(``hit_data[0]`` at x = 17.28 um, ``hit_data[431]`` at 6,156.48 um). The other
+58 pins are on Metal2 on the north edge, 0.96 um apart and centred on the
+middle of the block (3,086.88 um), from 3,059.52 to 3,114.24 um, with the
+clocks in the middle. The integration notes give their order.
+
+Power grid
+~~~~~~~~~~
+
+========== ========== ============================================= ===========
+level      layer      straps                                        pitch
+========== ========== ============================================= ===========
+partition  Metal1     rails, 0.44 um                                every row
+partition  Metal5     1.6 um, over the rings to their Metal4 pins   25 um
+partition  TopMetal1  VDD and VSS pairs, 2.2 um wide, 2.0 um apart, 75.6 um
+                      one pair centred on the north gap, supply
+                      pins
+top        Metal1     rails, 0.44 um                                every row
+top        Metal5     1.6 um, over the frame buffer macros          25 um
+top        TopMetal1  pairs, 2.2 um wide, 2.0 um apart              75.6 um
+top        TopMetal2  pairs, 10 um wide, 6 um apart, east to west   40 um
+========== ========== ============================================= ===========
+
+Metal5 straps cross every macro to reach its Metal4 ``VDD!``, ``VDDARRAY!``
+and ``VSS!`` pins. The TopMetal2 straps are wider than 5 um, so the two
+straps of a pair stand 6 um apart to keep the kit's 5 um rule for lines that
+run side by side for over 50 um (TM2.bR). Between pairs there are
+40 - 2 x 10 - 6 = 14 um. The first strap is centred 5.0 um above the core's
+south edge (3.78 to 13.78 um) and its partner runs from 19.78 to 29.78 um, so
+18 pairs fit the core, the last ending at 709.78 um. All 36 straps run out to
+both edges. The partitions' TopMetal1 pins span y = 71.60 to 491.62 um in the
+top and are crossed by 21 of them. The 3% static drop is shared as 2.0% inside
+a partition and 1.0% in the top, measured from the east and west strap ends,
+because the drops of the two levels add. The drops measured on the routed
+layout are given in the README.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+========== ================= ======================= ========================
+level      signals           clock nets              power
+========== ================= ======================= ========================
+partition  Metal2 to Metal5  Metal3 to Metal5        Metal1, Metal5, TopMetal1
+top        Metal2 to         Metal4 to TopMetal1     Metal1, Metal5, TopMetal1,
+           TopMetal1                                 TopMetal2
+========== ================= ======================= ========================
+
+The partition's abstract blocks Metal1 to TopMetal1 over its whole outline,
+so the top crosses a partition only on TopMetal2, which carries power. Top
+signals between the band and the hit pins use the channels and the strip.
+Tracks are at 0.48 x 0.42 um on Metal1 to Metal5, 2.28 um on TopMetal1 and
+4.0 um on TopMetal2 at both levels.
 
 Clock trees
------------
+~~~~~~~~~~~
 
-Each tree is rooted at its mux in ``clock_control``. The top trunk to the four
-partition clock pins is balanced, with equal wire and buffer stages west and
-east. We budget 2.0 ns from the block pin to a partition pin and 2.5 ns inside
-the partition, against limits of 5.1 and 2.7 ns, which leaves 0.6 ns for the
-5% derate and the timing views. Skew is held to 0.6 ns in a partition and
-0.8 ns flat. SRAM clock pins are placed at the early end of the window, up to
-0.5 ns ahead of the flip-flops. The clk_up tree is built shorter by the
-divider's delay, so that clk_up sinks arrive within 0.3 ns of the top's
-clk_core sinks.
+Every tree starts at its root mux in ``clock_control`` (``u_clk_core_mux``,
+``u_clk_bx_mux``, ``u_clk_up_mux``), which passes ``scan_clk`` in shift mode.
+The partition builds its own trees from its clock pins with a buf_16 root,
+buf_8 and buf_16 stages, clusters of at most 8 sinks within 100 um and
+buffers at most 200 um apart. The top builds its trees in three parts:
 
-The partition's ``hit_data`` inputs are timed against the block's clock pin.
-The partition's input delays are the block's (1.0 ns min, 9.0 ns max) less the
-top's clk_bx trunk latency at each corner, so that hold inside the partition
-covers the trunk. The clk_bx trunk is held to 1.0 ns at every corner, so the
-partition's hit inputs carry 8.0 ns maximum and 0.0 ns minimum input delay, and
-the partition's own clk_bx tree is kept as short as its sinks allow.
+* Trunks. clk_core and clk_bx each have a buf_16 head at the root mux, which
+  drives four buf_16 trunk buffers on a line 12 um above the partitions
+  (y = 507.18 um). Each trunk buffer drives one partition clock pin. The two of
+  the west half stand at the middle of the west pins, x = (760.32 +
+  2,304.96) / 2 = 1,532.64 um, and the two of the east half at the mirror
+  point, 4,641.12 um. The wire from a trunk buffer to its pin is 772.32 um in
+  the west half and 752.88 or 791.52 um in the east half, because the pin is
+  9.6 um west of the centre of every partition.
+* Taps. The top's own registers of each clock are cut into clusters at most
+  450 um wide along the band, and each cluster gets a buf_8 tap at its centre.
+  A tap within 1 mm of the root hangs on the trunk head, and a farther one on
+  the trunk buffer of group 0 or group 3 on its side. clk_up has no trunk. Its
+  buf_16 head stands at the root, and its far taps hang on a branch buffer at
+  the trunk buffer's place in each half. The tree builder then builds each
+  tap's leaves with buf_4 and buf_16, clusters of 8 within 50 um and buffers
+  at most 150 um apart.
+* SRAM taps. Every clock pin of the frame buffer (port A on clk_core, port B on
+  clk_up) has a buf_8 tap of its own 25 um below it. The clk_up divider
+  register has a buf_4 tap at the root, ahead of the other clk_core
+  registers, because its clock-to-output and the clk_up mux come on top of the
+  clk_up tree.
 
-Every other partition port is registered at the partition edge. A path between
-the levels runs from a register, through up to 2.4 mm of wire, to a register.
-We give each level half of the clk_core period (3.6 ns). The top's half covers
-its register, the buffered wire and the 0.8 ns flat skew, about 2.8 ns at the
-slow corner. The ports on clk_bx take the same 3.6 ns, which is far more than
-they need. An input changes no sooner than 0.2 ns after the clock, and an output
-holds for 0.2 ns after it. These budgets hold in the partition's own sign-off:
+Trunk and tap nets are routed with the default width. A double width and
+spacing rule on them was tried, and the detailed router then reported their
+routed pieces unconnected on its next incremental pass (DRT-0206), so the
+rule was dropped. Placement estimates clock wires at 0.8 ohm and 0.16 fF per
+um and signal wires at 0.24 fF per um, 1.4 times the platform's figure.
+Delay cells (``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd1_1`` or ``sg13g2_buf_2``, at most 16 a place) only add
+delay, so each clock's target at the slow corner is the latest of the groups
+it balances, and every other group is delayed to within 0.04 ns of it:
+
+============================ ==================================================
+group                        target (mean arrival)
+============================ ==================================================
+clk_bx partition pins and    the latest of the partitions' clk_bx registers
+top clusters                 (pin arrival plus the partition's insertion from
+                             its timing view) and the top's clk_bx clusters
+clk_core partition pins and  the latest of the partitions' clk_core
+top clusters                 registers, the top's clk_core clusters and the
+                             latest clk_up cluster less 0.15 ns
+clk_up clusters              the later of the clk_core target and the latest
+                             clk_up cluster
+frame buffer clock pins      0.25 ns ahead of the target of their clock
+``uplink_clk`` pin           top's clk_up registers plus 1.2 ns
+============================ ==================================================
+
+The delay cells of a partition pin stand 10 um above it, those of a cluster
+in front of its tap. The ECO stage repeats the balance on the extracted
+layout in each of its rounds.
+
+The insertion delay from a block pin is limited to 5.1 ns and to 2.7 ns inside
+a partition. We split it as follows:
+
+========== ===================== ================ ========
+clock      block pin to          inside the       sum
+           partition pin         partition
+========== ===================== ================ ========
+clk_core   2.0 ns                2.5 ns           4.5 ns
+clk_bx     1.0 ns, every corner  2.5 ns           3.5 ns
+========== ===================== ================ ========
+
+The clk_core split leaves 0.6 ns for the 5% late derate (0.23 ns on 4.5 ns)
+and the timing views (design review, finding R9). The clk_bx trunk budget is taken off the partition's hit
+input window (design review, finding S5), so the partition's ``hit_data``
+inputs carry 8.0 ns maximum and 0.0 ns minimum input delay against its own
+clock pin, and hold inside the partition covers the trunk. The top's registers
+are balanced to the partitions' registers and so share their budget. clk_up
+has no partition part, and its registers meet the top's clk_core registers.
+Skew is held to 0.6 ns in a partition and 0.8 ns flat. The insertion delays
+of the routed layout at each corner are given in the integration notes.
+
+The constraints of both levels carry the uncertainties of the Clocks table,
+which are 3% of each period for setup and 0.05 ns for hold, and a derate of
+0.95 early and 1.05 late on cell and net delays.
+
+Budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port other than ``hit_data`` is registered at the partition
+edge. A path between the levels runs from a register, through up to 2.4 mm of
+wire, to a register. We give each level half of the clk_core period (3.6 ns).
+The top's half covers its register, the buffered wire and the 0.8 ns flat
+skew, about 2.8 ns at the slow corner. The ports on clk_bx take the same
+3.6 ns, which is far more than they need. An input changes no sooner than
+0.2 ns after the clock, and an output holds for 0.2 ns after it. These budgets
+hold in the partition's own sign-off:
 
 ========================================== ========= ====== ======== ========
 ports                                      clock     mode   min (ns) max (ns)
