@@ -759,8 +759,8 @@ frame buffer clock pins      0.25 ns ahead of the target of their clock
 ============================ ==================================================
 
 The delay cells of a partition pin stand 10 um above it, those of a cluster
-in front of its tap. The ECO stage repeats the balance on the extracted
-layout in each of its rounds.
+in front of its tap. The ECO stage repeats the balance once on the extracted
+layout, adding cells only where a group lags its target by more than 0.1 ns.
 
 The insertion delay from a block pin is limited to 5.1 ns and to 2.7 ns inside
 a partition. We split it as follows:

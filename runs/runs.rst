@@ -24,10 +24,19 @@ top_place_03     jodhpur_src   placement  +0.016   0.000    -0.225    not run   
 top_route_01     jodhpur_src   routed     -1.504   -59.280  -0.569    62        0     25,181   421,396 um2 49.4%
 top_route_02     jodhpur_src   routed     -1.773   -61.840  -0.512    58        0     25,343   424,724 um2 49.8%
 top_eco_01       jodhpur_src   routed ECO -1.723   -39.970  +0.032    not read  0     25,604   428,514 um2 50.2%
+top_place_04     jodhpur_src   glob. rte. +0.579   0.000    +0.053    0         n/a   25,816   421,048 um2 40.4%
+top_route_03     jodhpur_src   routed ECO +0.526   0.000    -0.245    0         0     25,659   430,071 um2 41.2%
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
-less macros, partitions and their 20 um halos, after placement repair. The
+less macros, partitions and their halos, after placement repair. From
+top_place_04 on, the top's rows also cover the strip under the partitions
+and the whole band, so its utilization reads lower for the same cells.
+top_place_04 is the first trial of the region placement on the frozen RTL,
+judged at global route with the flow's own estimate; top_route_03 has the
+registered receive FIFO head (RTL 3bdf055), and its hold figure is the
+output hold on ``uplink_data`` at fast, the register-to-register hold being
+met. The
 partition started at 52.5% (110,441 um2 of cells with scan flops).
 
 From the clock tree on, the partition's rows are timed with propagated
@@ -38,10 +47,11 @@ flow's own report on the nominal extraction. Their DRC is the router's
 count, and the kit's deck where a whole sign-off ran (group_route_02 and
 group_route_04). Cells and cell area leave out fill.
 
-RTL freeze: the RTL is frozen at commit 1d82536 (the last change under
-``rtl/``). The first routed partition (group_route_04, signed off) and the
-first routed top (top_route_01) called for no RTL change; their misses were
-in constraints and in the flow.
+RTL freeze: the RTL was frozen at commit 1d82536. The first routed
+partition (group_route_04, signed off) and the first routed top
+(top_route_01) called for no RTL change. The region placement of the top
+(top_place_04) showed each receive FIFO's read side crossing to the merger
+in 76 to 81% of the period, which led to commit 3bdf055.
 
 Records:
 
@@ -63,3 +73,9 @@ Records:
   top.
 * :doc:`top_route_02`, repair on the global route, the whole sign-off run
   of the top and its flat clock figures.
+* :doc:`top_eco_01`, the first repair on the extracted layout.
+* :doc:`function_02`, the age limit and ring parity runs and the survivor
+  proofs.
+* :doc:`top_route_03`, the top placed by unit regions with its clock taps,
+  port buffers and one ECO round (runs top_place_04 and top_route_03), and
+  the whole sign-off runs of both levels.
