@@ -69,6 +69,8 @@ SIGNOFF PASS), top top_route_03 (whole run with `--record`).
 | Four-state reset simulation | no unknown control output | pass on RTL and on the partition netlist | `scripts/four_state.sh` | 9198f19 | closed |
 | Scan shift through every chain | every chain | 16 chains, no wrong bit | `scripts/scan_shift.py` on top_route_03 | 63f07ce | closed |
 | Global route of the top | no overflow | 0 overflow, 21.5% of resources | top_route_03 | 63f07ce | closed |
+| Hand-off views (`make handoff`) | every view of both levels | HANDOFF PASS: GDS, LEF, Liberty per corner, netlists, SPEF, resolved SDC read back, pin orders and hold-buffer summaries (`doc/handoff/`) | top_route_03 | 63f07ce | closed |
+| CI (`bash .ci/run`) on a fresh clone | pass | `ci: 5 passed, 0 failed` in 147 s | beff229 | beff229 | closed |
 
 Every open item stands in `signoff/pending` with its figure and cause. The
 kit's extra DRC rules (`make drc-extra-top`, one to two hours on one thread)
