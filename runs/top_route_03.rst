@@ -221,8 +221,13 @@ Not checked
 -----------
 
 * The kit's extra DRC rules were started on this layout
-  (``make drc-extra-top``) and had not finished when this record was
-  written.
+  (``make drc-extra-top``), but KLayout was killed after 820 s (status
+  137), so they have not run on the whole top. On clips of the earlier
+  merged top around every partition's north and south edges and the gaps
+  between partitions they found no marker, and the M3.d marker of the
+  earlier partial run did not come back there (the shape with its two
+  via cells inside the partition measures 0.1459 um2, over the 0.144 um2
+  minimum).
 * The stricter antenna deck of the closing notes was not run.
 * The hold-buffer, TopMetal2, floorplan and scan checks ran on the database
   before the final renaming of 52 delay cells and nets, which moved no

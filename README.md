@@ -74,8 +74,9 @@ SIGNOFF PASS), top top_route_03 (whole run with `--record`).
 
 Every open item stands in `signoff/pending` with its figure and cause. The
 kit's extra DRC rules (`make drc-extra-top`, one to two hours on one thread)
-were started on the top's final layout and had not finished when this table
-was written.
+were started on the top's final layout, but KLayout was killed after 820 s
+(status 137), so they have not run on the whole top; on clips of the earlier
+layout around every partition edge they found no marker.
 
 ## RTL freeze
 
