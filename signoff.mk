@@ -1,7 +1,8 @@
 # SIGN-OFF
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks. The partition is signed off first, since the top's levels check
-# needs its whole run.
+# needs its whole run. SIGNOFF_FLAGS passes --record or --release to both.
+SIGNOFF_FLAGS ?=
 G := $(BUILD)/$(GROUP)
 T := $(BUILD)/$(TOP)
 CHECKS := build/checks
@@ -11,7 +12,7 @@ CHECKS := build/checks
 signoff: signoff-group signoff-top checks
 
 signoff-group: $(G)/final.gds $(G)/$(GROUP).lef
-	signoff run signoff/$(GROUP).toml
+	signoff run signoff/$(GROUP).toml $(SIGNOFF_FLAGS)
 
 checks: checks-group checks-top checks-flat
 

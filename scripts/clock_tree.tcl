@@ -33,16 +33,68 @@ if {[catch {
     error "no clocked register or macro pin found"
   }
 
+  # CLOCK GENERATORS
+  # A register that launches a generated clock (the clk_up divider) is a
+  # through pin of that clock's tree, as tree builders count it: it has to
+  # lead the other registers of its master by its own clock-to-output and the
+  # generated clock's tree. Its arrival is reported, and its master's skew
+  # is taken over the other registers. The generated clock's registers keep
+  # their own skew and insertion checks.
+  set generators {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    # Back from the clock's source pin through buffers to the register. A
+    # clock generated on a port is forwarded, not divided.
+    foreach pin [get_property $clock sources] {
+      if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+        continue
+      }
+      for {set depth 0} {$depth < 8} {incr depth} {
+        if {[get_property $pin direction] ne "output"} {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net eq ""} {
+            break
+          }
+          set pin [get_pins -quiet -of_objects $net -filter "direction==output"]
+          if {[llength $pin] != 1} {
+            break
+          }
+        }
+        set cell [get_cells -of_objects $pin]
+        set clock_pins [get_pins -of_objects $cell -filter "is_register_clock==1"]
+        if {[llength $clock_pins] == 1} {
+          lappend generators [get_full_name $clock_pins]
+          break
+        }
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        if {[llength $inputs] != 1} {
+          break
+        }
+        set pin $inputs
+      }
+    }
+  }
+  set generators [lsort -unique $generators]
+
   # INSERTION DELAY AND SKEW
   # Rising-edge arrivals under the late derate, from the clock's source port.
   dict for {clock pins} $sinks {
     set latest -1e9
     set earliest 1e9
+    set counted 0
     foreach pin $pins {
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival]} {
         error "no arrival at [get_full_name $pin]"
       }
+      if {[get_full_name $pin] in $generators} {
+        puts [format "clock_tree: %s %s %s clock generator %s arrival %.3f ns, left out of the skew" \
+          $mode $corner $clock [get_full_name $pin] $arrival]
+        continue
+      }
+      incr counted
       if {$arrival > $latest} {
         set latest $arrival
         set latest_pin [get_full_name $pin]
@@ -54,7 +106,7 @@ if {[catch {
     }
     set skew [expr {$latest - $earliest}]
     puts [format "clock_tree: %s %s %s sinks %d insertion %.3f ns at %s skew %.3f ns to %s" \
-      $mode $corner $clock [llength $pins] $latest $latest_pin $skew $earliest_pin]
+      $mode $corner $clock $counted $latest $latest_pin $skew $earliest_pin]
     if {$judge_tree && $latest > $latency_limit} {
       puts [format "clock_tree: FAIL %s %s %s insertion %.3f ns over %.3f ns" $mode $corner $clock $latest $latency_limit]
       incr misses

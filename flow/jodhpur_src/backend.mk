@@ -33,9 +33,11 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.t
 
 # ECO
 # Slew, capacitance, setup, hold and the clock balance are repaired on the
-# extracted routed layout. A round extracts its input, rebalances the clock
-# taps and repairs func with the slow and fast corners loaded, adds shift hold
-# cells, and routes the changed nets. Each session logs its figures in a
+# extracted routed layout. A round extracts its input, splits clock buffers
+# over the fanout limit, rebalances the clock taps and repairs func with the
+# slow and fast corners loaded, adds shift hold cells, adds hold cells on the
+# uplink data with the fast corner alone, and routes the changed nets. Each
+# session logs its figures in a
 # report of its own, and a further round extracts the previous one's output,
 # so that every buffer is sized on its routed wire. A second round's detailed
 # route broke the wide-rule trunk nets, which it had not touched (DRT-0206),
@@ -48,7 +50,8 @@ define eco_round
 $$(TOP_BUILD)/eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(ECO_SOURCES)
 	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func INPUT=$(2) EXTRACT=1,_$(1)_extract)
 	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func INPUT=$(2) OUTPUT=eco_$(1)_func,_$(1)_func)
-	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=shift INPUT=eco_$(1)_func SPEF=$(2) OUTPUT=eco_$(1)_shift FINISH=eco_$(1),_$(1)_shift)
+	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=shift INPUT=eco_$(1)_func SPEF=$(2) OUTPUT=eco_$(1)_shift,_$(1)_shift)
+	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func CORNERS=fast UPLINK=1 INPUT=eco_$(1)_shift SPEF=$(2) OUTPUT=eco_$(1)_uplink FINISH=eco_$(1),_$(1)_uplink)
 endef
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),route,eco_$(shell expr $(round) - 1)))))
 
@@ -97,7 +100,7 @@ signoff-quick-top: $(TOP_BUILD)/final.gds
 	signoff run signoff/$(TOP).toml --only timing,layout --out build/signoff_runs/top_quick
 
 signoff-top: $(TOP_BUILD)/final.gds
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 # ROUTING CONGESTION MAP
 $(TOP_BUILD)/reports/congestion.png: $(TOP_BUILD)/route_global.odb flow/$(TOP)/congestion.tcl

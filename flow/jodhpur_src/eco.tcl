@@ -65,12 +65,20 @@ if {[info exists ::env(EXTRACT)]} {
   }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build/$::env(INPUT).spef
+  write_spef $build/$::env(INPUT)_typ.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $build/$::env(INPUT)_slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $build/$::env(INPUT)_fast.spef
   exit
 }
-set spef $build/[expr {[info exists ::env(SPEF)] ? $::env(SPEF) : $::env(INPUT)}].spef
+
+# The slow and fast corners take the capacitance 12% over and under the
+# nominal extraction, as sign-off does, so that slews are repaired at slow
+# on the wire that sign-off sees.
+set spef $build/[expr {[info exists ::env(SPEF)] ? $::env(SPEF) : $::env(INPUT)}]
 foreach corner $corners {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner ${spef}_$corner.spef
 }
 
 # Each session logs its figures in a report of its own.
@@ -92,7 +100,8 @@ proc report_state {label} {
   puts $log $line
   close $log
 }
-if {$mode eq "func"} {
+set uplink [info exists ::env(UPLINK)]
+if {$mode eq "func" && !$uplink} {
   set_false_path -to [get_ports uplink_data*]
 }
 report_state before
@@ -125,6 +134,72 @@ global_route -start_incremental -allow_congestion
 set cells_before [cell_state]
 set nets_before [net_pins]
 
+# CLOCK FANOUT
+# The tree builder can leave a buffer over the fanout limit of 8, such as a
+# root that drives sixteen leaf buffers at once. It gets copies on its own
+# input net, and its loads are cut into groups of eight along their longer
+# extent, so the tree keeps its depth. A copy stands at its group's centre.
+if {$mode eq "func" && $::env(INPUT) eq "route"} {
+  set max_fanout 8
+  set crowded {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "" && [llength $loads] > $max_fanout} {
+      lappend crowded [list $net $driver $loads]
+    }
+  }
+  set copies 0
+  foreach entry $crowded {
+    lassign $entry net driver loads
+    set inst [$driver getInst]
+    set points [lmap iterm $loads {list $iterm {*}[[$iterm getInst] getLocation]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$height > $width ? 2 : 1}] $points]
+    set groups [expr {([llength $points] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $points] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name [$inst getName]_copy$group
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set output [odb::dbNet_create $block [$net getName]_copy$group]
+      $output setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        set pin [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+          $pin connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          $pin connect $output
+        }
+      }
+      foreach member $members {
+        set load [lindex $member 0]
+        $load disconnect
+        $load connect $output
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "clock buffers over fanout $max_fanout: [llength $crowded], copies added: $copies"
+}
+
 # CLOCK BALANCE
 # The first round holds each partition pin and each tap's cluster to its
 # target on the extracted clock nets. New nets have no parasitics until the
@@ -154,9 +229,12 @@ if {$mode eq "func" && $::env(INPUT) eq "route"} {
 
 # REPAIR
 # Pin swaps are left out, because a swapped pin keeps its old wire and no
-# net would be marked for rerouting. The uplink data stay with their own
-# single-corner repair from the tree stage, since two corners in one session
-# give the forwarded uplink_clk a latency that mixes them.
+# net would be marked for rerouting. The uplink data get a session of their
+# own after shift, with the fast corner alone, since two corners in one
+# session give the forwarded uplink_clk a latency that mixes them, and a
+# shift hold cell on uplink_clk moves their window in func. Their outputs
+# have over 5 ns of setup slack at slow, so delay cells at the port drivers
+# serve.
 #
 # New nets have no extracted parasitics, so a long wire buffered at its
 # driver looks mended. The design is repaired a second time on placement's
@@ -165,20 +243,82 @@ if {$mode eq "func" && $::env(INPUT) eq "route"} {
 # Shift hold misses sit on the configuration handshake, whose data paths are
 # bounded in func by a max delay that repair in this mode does not see. Each
 # gets delay cells in front of its own endpoint only.
-if {$mode eq "func"} {
+if {$uplink} {
+  set hold_target 0.1e-9
+  set prefix uplink_hold
+  set endpoints [lmap path [find_timing_paths -path_delay min -to [get_ports uplink_data*] -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max $hold_target] {
+    get_full_name [$path pin]
+  }]
+} elseif {$mode eq "func"} {
   repair_design
   estimate_parasitics -placement
   repair_design
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner ${spef}_$corner.spef
   }
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -skip_pin_swap
+
+  # SLEW ON THE EXTRACTION
+  # repair_design judges a routed net on its own estimate, and a 200 um wire
+  # from a buf_1 into an SRAM address pin (limit 0.595 ns) stayed over at
+  # slow. The driving buffer of each pin still over its limit is upsized.
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set upsized 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set cell [get_cells -of_objects $driver]
+      set index [lsearch -exact $sizes [get_property $cell ref_name]]
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        replace_cell $cell [lindex $sizes [expr {$index + 1}]]
+        incr upsized
+      } else {
+        puts "slew at $name: driver [get_full_name $cell] not upsized"
+      }
+    }
+    puts "slew pass $pass: drivers upsized $upsized"
+    if {$upsized == 0} {
+      break
+    }
+  }
 } else {
-  set delays 0
+  # SCAN CLOCK PORT
+  # scan_clk feeds the three root muxes straight from its pin. It gets one
+  # buffer at the pin, shared by every tree, so no hold changes.
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set term [$block findBTerm [get_full_name $port]]
+      if {$term eq "NULL" || [$term getIoType] ne "INPUT" || [llength [[$term getNet] getITerms]] < 2} {
+        continue
+      }
+      set box [$term getBBox]
+      insert_buffer -net [[$term getNet] getName] -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name [get_full_name $port]_input -net_name [get_full_name $port]_input
+      puts "clock port buffered: [get_full_name $port]"
+    }
+  }
+
+  set hold_target 0.05e-9
+  set prefix shift_hold
   set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0.05] {
     get_full_name [$path pin]
   }]
+}
+if {$uplink || $mode eq "shift"} {
+  set delays 0
   # An output port takes its delay cell at its driver.
   foreach pin $endpoints {
     set port [get_ports -quiet $pin]
@@ -192,20 +332,20 @@ if {$mode eq "func"} {
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     for {set count 0} {$count < 4} {incr count} {
       set slack [[lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
-      if {$slack >= 0.05e-9} {
+      if {$slack >= $hold_target} {
         break
       }
       if {$port ne ""} {
         insert_buffer -net [[[$block findBTerm $pin] getNet] getName] -buffer_cell sg13g2_dlygate4sd3_1 \
-          -location $location -buffer_name shift_hold_$delays -net_name shift_hold_$delays
+          -location $location -buffer_name ${prefix}_$delays -net_name ${prefix}_$delays
       } else {
         insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
-          -buffer_name shift_hold_$delays -net_name shift_hold_$delays
+          -buffer_name ${prefix}_$delays -net_name ${prefix}_$delays
       }
       incr delays
     }
   }
-  puts "shift hold delay cells: $delays"
+  puts "$prefix delay cells: $delays"
 }
 
 # LEGALIZATION
