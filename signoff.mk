@@ -27,7 +27,7 @@ checks-group: $(G)/final.odb $(G)/final.gds
 	scripts/four_state.sh --group-netlist $(G)/final.v --out $(CHECKS)/four_state_netlist
 	scripts/four_state.sh --out $(CHECKS)/four_state
 
-checks-top: $(T)/final.odb $(T)/final.gds
+checks-top: $(T)/final.odb $(T)/final.gds $(T)/final_typ.spef
 	scripts/hold_buffers.sh --odb $(T)/final.odb --spef $(T)/final_fast.spef --sdc flow/$(TOP)/func.sdc \
 		--liberty $(G)/$(GROUP)_fast.lib --out $(CHECKS)/hold_buffers/$(TOP)
 	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(T)/final.gds --report $(CHECKS)/topmetal2_spacing.txt
@@ -38,7 +38,7 @@ checks-top: $(T)/final.odb $(T)/final.gds
 FLAT_SPEF := $(T)/final_CORNER.spef u_group0=$(G)/final_CORNER.spef u_group1=$(G)/final_CORNER.spef \
 	u_group2=$(G)/final_CORNER.spef u_group3=$(G)/final_CORNER.spef
 
-checks-flat: $(T)/final.odb $(G)/final.odb
+checks-flat: $(T)/final.odb $(T)/final_typ.spef $(G)/final.odb
 	scripts/flat_timing.sh --verilog "$(T)/final.v $(G)/final.v" --top $(TOP) --spef "$(FLAT_SPEF)" \
 		--mode func=flow/$(TOP)/func.sdc --mode shift=flow/$(TOP)/shift.sdc --out $(CHECKS)/flat_timing
 	scripts/clock_tree.sh --verilog "$(T)/final.v $(G)/final.v" --top $(TOP) --spef "$(FLAT_SPEF)" --scope flat \
