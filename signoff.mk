@@ -10,6 +10,7 @@ CHECKS := build/checks
 .PHONY: signoff signoff-group checks checks-group checks-top checks-flat handoff drc-extra-top
 
 signoff: signoff-group signoff-top checks
+signoff-top: | signoff-group
 
 signoff-group: $(G)/final.gds $(G)/$(GROUP).lef
 	signoff run signoff/$(GROUP).toml $(SIGNOFF_FLAGS)
