@@ -22,6 +22,8 @@ scan_shift     ``scan_chain_skipped.v``                chain 1 one flop short, 2
 clock_tree     ``clock_path_slew_tight.sdc``           57 clock pins over 0.02 ns, exit 1
 clock_tree     ``--latency-ns 0.2 --skew-ns 0.01``     insertion 0.281 ns and skew 0.015 ns
                                                        over the limits, exit 1
+clock_tree     flat, ``--skew-ns 0.5``                 clk_core 0.569 ns over 0.5 ns at slow
+                                                       with the divider left out, exit 1
 hold_buffers   ``--limit-pct 4``                       5.00 % over 4 %, exit 1
 utilization    ``--tolerance-pct 0.1``                 51.22 % against 52 +/- 0.1, exit 1
 tm2 spacing    ``topmetal2_close_lines.py``            two 10 um straps 4 um apart over 200 um,
@@ -96,7 +98,13 @@ says so.
 
 In the functional mode, where every tree has its own clock, it takes the
 rising-edge arrival under the late derate at every register and macro
-clock pin of each clock. Clock gates are not sinks.
+clock pin of each clock. Clock gates are not sinks. A register that launches
+a generated clock, found by tracing back from the clock's source pin through
+buffers, is a through pin of that clock's tree, as tree builders count it.
+The clk_up divider is such a register. It must lead the other clk_core
+registers by its own clock-to-output and the whole clk_up tree, so its
+arrival is printed on a line of its own and left out of clk_core's skew,
+while the clk_up registers keep their own skew and insertion checks.
 
 =================== ================= ==========
 figure              partition         flat

@@ -77,34 +77,37 @@ registers:
      - typical (ns)
      - fast (ns)
    * - ``clk_core``, partition registers
-     - 2.622
-     - 1.720
-     - 1.206
+     - 2.568
+     - 1.687
+     - 1.183
    * - ``clk_core``, top registers
-     - 2.553
-     - 1.643
-     - 1.136
+     - 2.552
+     - 1.641
+     - 1.135
    * - ``clk_bx``, partition registers
      - 2.135
      - 1.410
      - 0.995
    * - ``clk_bx``, top registers
-     - 2.091
-     - 1.344
-     - 0.929
+     - 2.087
+     - 1.341
+     - 0.926
    * - ``clk_core``, top clk_up registers
-     - 2.677
-     - 1.709
-     - 1.160
+     - 2.770
+     - 1.768
+     - 1.199
    * - ``scan_clk``, every tree (shift)
-     - 3.027 (latest)
-     - 1.949 (latest)
-     - 1.337 (latest)
+     - 3.136 (latest)
+     - 2.018 (latest)
+     - 1.385 (latest)
 
-The means are from the top's extracted layout of run top_route_03, one
-corner a session, with each partition's registers at its pin arrival plus
-the partition's insertion from its timing view. The scan_clk row is the
-latest register of the flat netlists (``scripts/clock_tree.sh``, same run).
+The means are from the top's extracted layout of run top_route_04, one
+corner a session (``scripts/clock_figures.tcl``), with each partition's
+registers at its pin arrival plus the partition's insertion from its timing
+view. The clk_core top registers leave out the clk_up divider, whose clock
+arrives 0.441 ns after the pin at slow (0.274 ns typical, 0.179 ns fast).
+The scan_clk row is the latest register of the flat netlists
+(``scripts/clock_tree.sh``, same run).
 
 Forwarded uplink clock
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -118,11 +121,10 @@ serializer takes it at the next rising edge. The constraints hold, at every
 corner, the change of ``uplink_data`` at its pins to between 0.4 ns (the
 serializer's hold) and 8.045 ns (14.545 ns less the 6.5 ns output delay)
 after the launching edge of ``uplink_clk`` at its pin. ``uplink_clk`` itself
-is held to the same window against clk_up. In run top_route_03 the window
-is met at the slow corner, but ``uplink_data`` changes too early at typical
-(by 0.118 ns, 11 of 32 checks) and fast (by 0.245 ns, 16 of 32): the
-forwarded clock's delay cells were sized at the slow corner. This is not
-signed off.
+is held to the same window against clk_up. Each ``uplink_data`` output
+carries delay cells at its driver, sized with the fast corner alone. In run
+top_route_04 the window is met at every corner, with the hold side the
+closer one: 0.860 ns at slow, 0.363 ns at typical and 0.077 ns at fast.
 
 ``uplink_clk`` stops low while ``core_reset_n`` is low and starts again within
 4 clk_core cycles of its release, with full-length high phases only. In shift
@@ -298,7 +300,8 @@ in each partition, four in the frame buffer) and RM_IHPSG13_2P_256x16_c2_bm_bist
 (one in each partition). Their views are taken from the PDK and are not
 included.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The README lists every item that is not signed off yet, with its figure.
+Both levels give ``SIGNOFF PASS`` in run top_route_04. The README lists
+the figures of every target with the run that measured it.

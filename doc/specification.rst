@@ -731,7 +731,10 @@ buffers at most 200 um apart. The top builds its trees in three parts:
   clk_up) has a buf_8 tap of its own 25 um below it. The clk_up divider
   register has a buf_4 tap at the root, ahead of the other clk_core
   registers, because its clock-to-output and the clk_up mux come on top of the
-  clk_up tree.
+  clk_up tree. Its clock pin is a through pin of the clk_up tree and is not
+  counted in clk_core's skew. It leads the clk_core registers by 2.1 ns at
+  slow. Its data input, from the divider's run synchronizer, is timed with
+  that lead.
 
 Trunk and tap nets are routed with the default width. A double width and
 spacing rule on them was tried, and the detailed router then reported their

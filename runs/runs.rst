@@ -26,6 +26,9 @@ top_route_02     jodhpur_src   routed     -1.773   -61.840  -0.512    58        
 top_eco_01       jodhpur_src   routed ECO -1.723   -39.970  +0.032    not read  0     25,604   428,514 um2 50.2%
 top_place_04     jodhpur_src   glob. rte. +0.579   0.000    +0.053    0         n/a   25,816   421,048 um2 40.4%
 top_route_03     jodhpur_src   routed ECO +0.526   0.000    -0.245    0         0     25,659   430,071 um2 41.2%
+top_eco_02       jodhpur_src   routed ECO +0.634   0.000    +0.064    not read  n/a   not read not read    not read
+group_07         straw_group   routed     +0.421   0.000    +0.096    0         0     8,083    135,184 um2 64.2%
+top_route_04     jodhpur_src   routed ECO +0.635   0.000    +0.072    0         0     25,685   430,566 um2 41.2%
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -36,16 +39,19 @@ top_place_04 is the first trial of the region placement on the frozen RTL,
 judged at global route with the flow's own estimate; top_route_03 has the
 registered receive FIFO head (RTL 3bdf055), and its hold figure is the
 output hold on ``uplink_data`` at fast, the register-to-register hold being
-met. The
-partition started at 52.5% (110,441 um2 of cells with scan flops).
+met. top_eco_02 is the changed ECO stage on the routed database of
+top_route_03, judged by sign-off's timing groups alone. group_07 and
+top_route_04 are the clean-checkout build; group_07's netlist is identical
+to group_route_04's. The partition started at 52.5% (110,441 um2 of cells
+with scan flops).
 
 From the clock tree on, the partition's rows are timed with propagated
 clocks. The tree row is on estimated parasitics after hold repair. The
 routed rows are sign-off's figures (worst setup at the slow corner, worst
 hold over every mode and corner), except group_route_01, which is the
 flow's own report on the nominal extraction. Their DRC is the router's
-count, and the kit's deck where a whole sign-off ran (group_route_02 and
-group_route_04). Cells and cell area leave out fill.
+count, and the kit's deck where a whole sign-off ran (group_route_02,
+group_route_04, group_07, top_route_03 and top_route_04). Cells and cell area leave out fill.
 
 RTL freeze: the RTL was frozen at commit 1d82536. The first routed
 partition (group_route_04, signed off) and the first routed top
@@ -79,3 +85,7 @@ Records:
 * :doc:`top_route_03`, the top placed by unit regions with its clock taps,
   port buffers and one ECO round (runs top_place_04 and top_route_03), and
   the whole sign-off runs of both levels.
+* :doc:`top_route_04`, the last misses repaired in the ECO stage (trial
+  top_eco_02), and both levels rebuilt from a clean checkout and signed off
+  (runs group_07 and top_route_04).
+* :doc:`release_1_0`, the release run.

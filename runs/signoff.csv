@@ -9,19 +9,19 @@ jodhpur_src,bench_slot_checked,63
 jodhpur_src,bench_slot_oldest_sent,254.88
 jodhpur_src,bench_slot_youngest_discarded,255.86
 jodhpur_src,bench_uplink_load_pct,75.64
-jodhpur_src,cell_area_um2,430071
+jodhpur_src,cell_area_um2,430566
 jodhpur_src,core_area_um2,4.37299e+06
 jodhpur_src,die_area_um2,4.43399e+06
 jodhpur_src,excepted_endpoints,308
 jodhpur_src,exceptions,12
-jodhpur_src,hold_slack_ns,-0.244746
+jodhpur_src,hold_slack_ns,0.072179
 jodhpur_src,max_delays_ns,7.272
 jodhpur_src,period_ns,7.272
-jodhpur_src,power_mw,119.438
-jodhpur_src,setup_slack_ns,0.525506
+jodhpur_src,power_mw,119.461
+jodhpur_src,setup_slack_ns,0.634866
 jodhpur_src,synth_cells,17590
 jodhpur_src,timed_endpoints,16486
-jodhpur_src,wire_length_um,1.84958e+06
+jodhpur_src,wire_length_um,1.85153e+06
 straw_group,bench_dispatch_latency_cycles,13
 straw_group,bench_window_interval_cycles,6
 straw_group,cell_area_um2,135184

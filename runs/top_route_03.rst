@@ -146,9 +146,14 @@ drop VDD 0.60% and VSS 0.66%); its DRC took 1,718 s. The misses::
    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_frame_buffer/g_macro[3].u_frame_ram/u_macro/B_ADDR[7]
         0.6322 ns (at most 0.5952)
    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk_bx_tap2_out14487/X 16 (at most 8)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+
+The port_buffers miss stood under the pending row of the electrical check,
+which named only the fanout and the slew, and was first read from the
+report in :doc:`top_route_04`. Every hit port has its buffer.
 
 Setup, register hold in both modes, capacitance, clock pin slew (150 ps at
-typical, met on every pin), port buffers, parasitics, power, IR drop, DRC,
+typical, met on every pin), parasitics, power, IR drop, DRC,
 LVS, routing, antennas, crossings, equivalence, gate simulation and
 mutants passed. The forwarded uplink clock's delay cells were sized at the
 slow corner, and the ECO repairs hold with both corners loaded and the
@@ -209,7 +214,7 @@ output hold, fast         met               -0.245 ns
 capacitance misses, slow  46 (805 fF)       0
 slew misses, slow         21 (5.35 ns)      1 (SRAM address)
 clock pin slew, typical   153.25 ps         met
-port buffers              433 ports open    pass
+port buffers              433 ports open    scan_clk open
 flat skew clk_bx          1.41 ns           0.285 ns
 flat skew clk_core        3.23 ns           2.568 ns (divider)
 flat setup, func slow     -1.809 ns         +0.192 ns

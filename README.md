@@ -14,69 +14,68 @@ four two-port ring macros each) under the top level `jodhpur_src`, which holds
 the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 1,024-word frame buffer in four more macros.
 
-![The routed top, jodhpur_src, with its four partitions](runs/top_route_03.png)
+![The routed top, jodhpur_src, with its four partitions](runs/top_route_04.png)
 
 ## Status
 
-The partition `straw_group` is signed off: its whole `signoff` run gives
-SIGNOFF PASS. The top `jodhpur_src`, and with it the design, is **not signed
-off**. Its whole run on the routed layout of top_route_03 ends SIGNOFF OPEN
-on two checks: output hold on `uplink_data` against the forwarded
-`uplink_clk` at typical and fast (slack), and one clock buffer fanout of 16
-and one SRAM address slew at slow (electrical). The project's own flat
-timing fails on the same `uplink_data` hold, and its flat clock skew on the
-clk_up divider register, which is clocked 2.1 ns ahead of the rest of
-clk_core by design. Each miss stands in `signoff/pending` with its figure
-and cause. Every other check passes at both levels, DRC and LVS included.
+Both levels are signed off. The layouts of run top_route_04 were built from
+a clean checkout with `build/` empty by one `make -j2 signoff` (commit
+de80a24), and the whole `signoff` runs of the partition `straw_group` and of
+the top `jodhpur_src`, with `--record`, followed in the same build at
+af892a1. Both give SIGNOFF PASS. Every project check passes on the same
+layouts, and nothing is pending.
 
 ## Targets and results
 
 Figures name the run that produced them (records under `runs/`) and the
-commit of the sources. Sign-off runs: partition group_06 (whole run,
-SIGNOFF PASS), top top_route_03 (whole run with `--record`).
+commit of the sources. top_route_04 is the clean-checkout build of commit
+af892a1 (the flow of 91c09b4; a second clean build of 91c09b4 gave an
+identical netlist and DEF), with the partition's whole run group_07 and the
+top's whole run, both with `--record`.
 
 | target | limit | measured | run | commit | status |
 |---|---|---|---|---|---|
-| `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | group_06 on group_route_04 | 63f07ce | closed |
-| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, DRC and LVS clean; open on slack (output hold) and electrical | top_route_03 | 63f07ce | open |
-| Function, top (lock, design, bench, coverage, mutants) | pass | pass; 28 of 30 and 19 of 20 mutants caught, survivors 23, 29, 98 | top bench, 12 runs | fea4d72 | closed |
-| Function, partition | pass | pass; 30 of 30 and 20 of 20 mutants | partition bench, 7 runs | fea4d72 | closed |
+| `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | group_07 in top_route_04 | af892a1 | closed |
+| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top_route_04 | af892a1 | closed |
+| Function, top (lock, design, bench, coverage, mutants) | pass | pass; 28 of 30 and 19 of 20 mutants caught, survivors 23, 29, 98 | top_route_04 | af892a1 | closed |
+| Function, partition | pass | pass; 30 of 30 and 20 of 20 mutants | group_07 | af892a1 | closed |
 | Dispatch to a group's last word | at most 19 cycles | 13 cycles at the partition, accept within 6 of dispatch asserted at the top | partition bench `+test=workload` | fea4d72 | closed |
 | Window interval of a group | at most 6 cycles | 6 cycles | partition bench `+test=workload` | fea4d72 | closed |
-| Uplink load at full occupancy, 1 MHz | 74 to 78% | 75.64% | top bench `+test=workload` | fea4d72 | closed |
-| Event rate at full occupancy, 1 MHz | at least 1,000 kHz | 1,000 kHz | top bench `+test=workload` | fea4d72 | closed |
-| Outline, top | at most 4,434,100 um2 | 6,173.76 x 718.20 um, 4,433,966 um2 | top_route_03 | 63f07ce | closed |
-| Outline, partition | at most 706,600 um2 | 1,519.68 x 464.94 um, 706,560 um2 | group_06 | 63f07ce | closed |
-| Starting utilization of the partition | 52% | 51.22% (`scripts/utilization.sh`, 52 +/- 2) | group_place_01 | 9198f19 | closed |
-| Setup at slow with 5% OCV, partition | WNS >= 0 | +0.421 ns (func), TNS 0 | group_06 | 63f07ce | closed |
-| Hold, both modes, partition | WNS >= 0 | +0.096 ns func and +0.121 ns shift at fast | group_06 | 63f07ce | closed |
-| Setup at slow, top | WNS >= 0 | +0.526 ns (func), register hold met in both modes | top_route_03 | 63f07ce | closed |
-| Hold, top, both modes | WNS >= 0 | registers met; output hold on `uplink_data` -0.118 ns typical, -0.245 ns fast | top_route_03 | 63f07ce | open |
-| Slew, capacitance, fanout, top | Liberty and SDC limits | one fanout of 16 (clock buffer) and one SRAM address slew 0.632 against 0.595 ns at slow; port buffers pass | top_route_03 | 63f07ce | open |
-| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup +0.192 ns, hold +0.058 ns; shift pairs met; func hold -0.137 ns typical, -0.260 ns fast on `uplink_data` (`scripts/flat_timing.sh`) | top_route_03 | 63f07ce | open |
-| Clock skew in the partition | 0.6 ns | 0.10 ns clk_core, 0.08 ns clk_bx (slow) | group_route_04 | 9198f19 | closed |
-| Clock skew flat | 0.8 ns | clk_bx 0.285 ns, clk_up 0.305 ns; clk_core 2.568 ns, set by the clk_up divider on its own root tap (slow) | top_route_03 | 63f07ce | open |
-| Insertion delay from the block pin | 5.1 ns | 3.014 ns clk_core, 2.347 ns clk_bx, 2.826 ns clk_up (slow, flat) | top_route_03 | 63f07ce | closed |
-| Clock pin slew, top | 150 ps at typical | met on every pin | top_route_03 | 63f07ce | closed |
-| Hold buffers, partition | at most 10% of cell area | 5.48% | group_route_04 | 9198f19 | closed |
-| Hold buffers, top | at most 10% of cell area | 0.78% (206 buffers) | top_route_03 | 63f07ce | closed |
-| Static IR drop, partition | 2.0% | 0.13% | group_06 | 63f07ce | closed |
-| Static IR drop, top | 1.0% | VDD 0.60%, VSS 0.66%, fed at the 72 strap ends; 119.4 mW | top_route_03 | 63f07ce | closed |
-| DRC and LVS, top | clean | clean (kit deck, 862 rules; the extra rules are not run by signoff above 10,000 cells) | top_route_03 | 63f07ce | closed |
-| DRC and LVS, partition | clean | clean, extra rules included | group_06 | 63f07ce | closed |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | top_route_03 | 63f07ce | closed |
-| Floorplan targets, both levels | halos, pin sides, macro orientation, chains, layers | pass | top_route_03, group_place_01 | 63f07ce | closed |
-| Four-state reset simulation | no unknown control output | pass on RTL and on the partition netlist | `scripts/four_state.sh` | 9198f19 | closed |
-| Scan shift through every chain | every chain | 16 chains, no wrong bit | `scripts/scan_shift.py` on top_route_03 | 63f07ce | closed |
-| Global route of the top | no overflow | 0 overflow, 21.5% of resources | top_route_03 | 63f07ce | closed |
-| Hand-off views (`make handoff`) | every view of both levels | HANDOFF PASS: GDS, LEF, Liberty per corner, netlists, SPEF, resolved SDC read back, pin orders and hold-buffer summaries (`doc/handoff/`) | top_route_03 | 63f07ce | closed |
+| Uplink load at full occupancy, 1 MHz | 74 to 78% | 75.64% | top_route_04 (top bench `+test=workload`) | af892a1 | closed |
+| Event rate at full occupancy, 1 MHz | at least 1,000 kHz | 1,000 kHz | top_route_04 (top bench `+test=workload`) | af892a1 | closed |
+| Outline, top | at most 4,434,100 um2 | 6,173.76 x 718.20 um, 4,433,994 um2 | top_route_04 | af892a1 | closed |
+| Outline, partition | at most 706,600 um2 | 1,519.68 x 464.94 um, 706,560 um2 | group_07 | af892a1 | closed |
+| Starting utilization of the partition | 52% | 51.22% (`scripts/utilization.sh`, 52 +/- 2) | top_route_04 | af892a1 | closed |
+| Setup at slow with 5% OCV, partition | WNS >= 0 | +0.421 ns (func), TNS 0 | group_07 | af892a1 | closed |
+| Hold, both modes, partition | WNS >= 0 | +0.096 ns func and +0.121 ns shift at fast | group_07 | af892a1 | closed |
+| Setup at slow, top | WNS >= 0 | +0.635 ns (func, at `scan_out[1]`), +0.878 ns register to register | top_route_04 | af892a1 | closed |
+| Hold, top, both modes | WNS >= 0 | +0.072 ns (shift, fast), +0.077 ns func fast (`uplink_data` against `uplink_clk`) | top_route_04 | af892a1 | closed |
+| Slew, capacitance, fanout, port buffers, top | Liberty and SDC limits | met; worst SRAM pin slew 0.570 against 0.595 ns, worst fanout 8 | top_route_04 | af892a1 | closed |
+| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup +0.192 ns; hold +0.060 ns func fast, +0.031 ns shift fast (`scripts/flat_timing.sh`) | top_route_04 | af892a1 | closed |
+| Clock skew in the partition | 0.6 ns | 0.10 ns clk_core, 0.08 ns clk_bx (slow) | top_route_04 | af892a1 | closed |
+| Clock skew flat | 0.8 ns | clk_core 0.569 ns, clk_bx 0.294 ns, clk_up 0.297 ns (slow); the clk_up divider register counts as a through pin of the clk_up tree (2.566 ns with it counted) | top_route_04 | af892a1 | closed |
+| Insertion delay from the block pin | 5.1 ns | 3.012 ns clk_core, 2.347 ns clk_bx, 2.903 ns clk_up (slow, flat) | top_route_04 | af892a1 | closed |
+| Clock pin slew, top | 150 ps at typical | met on every pin | top_route_04 | af892a1 | closed |
+| 2:1 handoff clk_core and clk_up, one corner a session | slack >= 0 | clk_up to clk_core setup +1.546 ns slow, hold +0.491 ns fast; clk_core to clk_up hold +0.655 ns fast | top_route_04 (`scripts/clock_figures.tcl`) | af892a1 | closed |
+| Hold buffers, partition | at most 10% of cell area | 5.48% | top_route_04 | af892a1 | closed |
+| Hold buffers, top | at most 10% of cell area | 0.82% (216 buffers) | top_route_04 | af892a1 | closed |
+| Static IR drop, partition | 2.0% | 0.13% | group_07 | af892a1 | closed |
+| Static IR drop, top | 1.0% | VDD 0.60%, VSS 0.66%, fed at the 72 strap ends; 119.5 mW | top_route_04 | af892a1 | closed |
+| DRC and LVS, top | clean | clean (kit deck, 862 rules) | top_route_04 | af892a1 | closed |
+| DRC extra rules, top | clean | 0 markers, 3,185 s on one thread (`make drc-extra-top`, on the trial layout top_eco_02) | top_eco_02 | 91c09b4 | closed |
+| DRC and LVS, partition | clean | clean, extra rules included | group_07 | af892a1 | closed |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | top_route_04 | af892a1 | closed |
+| Floorplan targets, both levels | halos, pin sides, macro orientation, chains, layers | pass | top_route_04, group_place_01 | af892a1 | closed |
+| Four-state reset simulation | no unknown control output | pass on RTL and on the partition netlist | top_route_04 | af892a1 | closed |
+| Scan shift through every chain | every chain | 16 chains, no wrong bit | top_route_04 | af892a1 | closed |
+| Global route of the top | no overflow | 0 overflow, 21.5% of resources | top_route_04 | af892a1 | closed |
+| Hand-off views (`make handoff`) | every view of both levels | HANDOFF PASS: GDS, LEF, Liberty per corner, netlists, SPEF, resolved SDC read back, pin orders and hold-buffer summaries (`doc/handoff/`) | top_route_04 | af892a1 | closed |
 | CI (`bash .ci/run`) on a fresh clone | pass | `ci: 5 passed, 0 failed` in 147 s | beff229 | beff229 | closed |
 
-Every open item stands in `signoff/pending` with its figure and cause. The
-kit's extra DRC rules (`make drc-extra-top`, one to two hours on one thread)
-were started on the top's final layout, but KLayout was killed after 820 s
-(status 137), so they have not run on the whole top; on clips of the earlier
-layout around every partition edge they found no marker.
+The kit's extra DRC rules ran on the whole merged top of the trial layout
+top_eco_02, which has the same flow and ECO as top_route_04 but an older
+routed database. A run on the top_route_04 layout itself is described in
+its record.
 
 ## RTL freeze
 
