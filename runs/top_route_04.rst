@@ -180,9 +180,10 @@ cells, cell area          25,659, 430,071   25,685, 430,566
 Not checked
 -----------
 
-* The kit's extra DRC rules ran on the whole top of the trial layout
-  top_eco_02 (0 markers, 3,185 s on one thread, 1.8 GB), not yet on this
-  layout; see the run below if it has finished.
+* The kit's extra DRC rules ran on the whole merged top of this layout
+  (``scripts/drc_extra.sh``, 0 markers, 3,281 s on one thread, 1.8 GB), and
+  before that on the trial top_eco_02 (0 markers, 3,185 s). The M3.d marker
+  of the earlier partial run did not come back.
 * The stricter antenna deck of the closing notes was not run.
 * ``make handoff`` ran on this build (HANDOFF PASS). The pin orders did not
   change; the top's hold-buffer summary in ``doc/handoff`` is renewed.

@@ -23,7 +23,9 @@ a clean checkout with `build/` empty by one `make -j2 signoff` (commit
 de80a24), and the whole `signoff` runs of the partition `straw_group` and of
 the top `jodhpur_src`, with `--record`, followed in the same build at
 af892a1. Both give SIGNOFF PASS. Every project check passes on the same
-layouts, and nothing is pending.
+layouts, and nothing is pending. Release 1.0 is commit 48067a4: its
+`signoff run --release` gives SIGNOFF PASS at both levels
+(`runs/release_1_0.rst`).
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ top's whole run, both with `--record`.
 | Static IR drop, partition | 2.0% | 0.13% | group_07 | af892a1 | closed |
 | Static IR drop, top | 1.0% | VDD 0.60%, VSS 0.66%, fed at the 72 strap ends; 119.5 mW | top_route_04 | af892a1 | closed |
 | DRC and LVS, top | clean | clean (kit deck, 862 rules) | top_route_04 | af892a1 | closed |
-| DRC extra rules, top | clean | 0 markers, 3,185 s on one thread (`make drc-extra-top`, on the trial layout top_eco_02) | top_eco_02 | 91c09b4 | closed |
+| DRC extra rules, top | clean | 0 markers, 3,281 s on one thread (`scripts/drc_extra.sh`) | top_route_04 | de80a24 | closed |
 | DRC and LVS, partition | clean | clean, extra rules included | group_07 | af892a1 | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | top_route_04 | af892a1 | closed |
 | Floorplan targets, both levels | halos, pin sides, macro orientation, chains, layers | pass | top_route_04, group_place_01 | af892a1 | closed |
@@ -70,12 +72,9 @@ top's whole run, both with `--record`.
 | Scan shift through every chain | every chain | 16 chains, no wrong bit | top_route_04 | af892a1 | closed |
 | Global route of the top | no overflow | 0 overflow, 21.5% of resources | top_route_04 | af892a1 | closed |
 | Hand-off views (`make handoff`) | every view of both levels | HANDOFF PASS: GDS, LEF, Liberty per corner, netlists, SPEF, resolved SDC read back, pin orders and hold-buffer summaries (`doc/handoff/`) | top_route_04 | af892a1 | closed |
-| CI (`bash .ci/run`) on a fresh clone | pass | `ci: 5 passed, 0 failed` in 147 s | beff229 | beff229 | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 5 passed, 0 failed` in 173 s | fresh clone | 48067a4 | closed |
 
-The kit's extra DRC rules ran on the whole merged top of the trial layout
-top_eco_02, which has the same flow and ECO as top_route_04 but an older
-routed database. A run on the top_route_04 layout itself is described in
-its record.
+The release run of both levels is recorded in `runs/release_1_0.rst`.
 
 ## RTL freeze
 
