@@ -707,6 +707,7 @@ Clock trees
 
 Every tree starts at its root mux in ``clock_control`` (``u_clk_core_mux``,
 ``u_clk_bx_mux``, ``u_clk_up_mux``), which passes ``scan_clk`` in shift mode.
+``scan_clk`` reaches the three muxes through one buf_8 at its pin.
 The partition builds its own trees from its clock pins with a buf_16 root,
 buf_8 and buf_16 stages, clusters of at most 8 sinks within 100 um and
 buffers at most 200 um apart. The top builds its trees in three parts:
@@ -764,6 +765,9 @@ frame buffer clock pins      0.25 ns ahead of the target of their clock
 The delay cells of a partition pin stand 10 um above it, those of a cluster
 in front of its tap. The ECO stage repeats the balance once on the extracted
 layout, adding cells only where a group lags its target by more than 0.1 ns.
+Before that it gives any tree buffer over the fanout limit of 8 a copy on
+the same input net, which takes half of its loads, so the tree keeps its
+depth.
 
 The insertion delay from a block pin is limited to 5.1 ns and to 2.7 ns inside
 a partition. We split it as follows:
