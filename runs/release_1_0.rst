@@ -29,6 +29,12 @@ step commit    command                                            wall time   re
                ``make drc-extra-top``) on the step 1 GDS                      on one thread, 1.8 GB
 ==== ========= ================================================== =========== =====================================
 
+A second checkout of 48067a4, laid out empty with ``build/`` empty, was then
+built and signed off by one plain ``make -j2 signoff`` in 61 min 53 s. Both
+whole runs gave SIGNOFF PASS (straw_group 30 checks, jodhpur_src 31, the
+record check included), every project check passed, and make ended with
+status 0. Its top netlist and DEF are identical to those of step 1.
+
 Commits af892a1 and 48067a4 changed no input of the flow (the order of the
 two sign-off runs under ``make -j``, then records and documents), so the
 layouts of step 1 stand. ``bash .ci/run`` passed on a fresh clone of

@@ -23,7 +23,10 @@ a clean checkout with `build/` empty by one `make -j2 signoff` (commit
 de80a24), and the whole `signoff` runs of the partition `straw_group` and of
 the top `jodhpur_src`, with `--record`, followed in the same build at
 af892a1. Both give SIGNOFF PASS. Every project check passes on the same
-layouts, and nothing is pending. Release 1.0 is commit 48067a4: its
+layouts, and nothing is pending. One plain `make -j2 signoff` on a second
+clean checkout of 48067a4 rebuilt the same layouts and gave SIGNOFF PASS at
+both levels with every project check passing, in 62 minutes. Release 1.0 is
+commit 48067a4: its
 `signoff run --release` gives SIGNOFF PASS at both levels
 (`runs/release_1_0.rst`).
 
