@@ -184,6 +184,16 @@ Not checked
   (``scripts/drc_extra.sh``, 0 markers, 3,281 s on one thread, 1.8 GB), and
   before that on the trial top_eco_02 (0 markers, 3,185 s). The M3.d marker
   of the earlier partial run did not come back.
-* The stricter antenna deck of the closing notes was not run.
+* The kit's antenna deck, made stricter so that a diode joined only by a
+  higher metal does not count (generated at run time from the kit's
+  ``antenna.drc``: its ``has_diode`` term set to 0, and each layer's ratio
+  set to 0 only where the net up to that layer reaches a diode over
+  0.16 um2), ran once on the merged top GDS of this layout in 5 min
+  24 s. It marks two gates, on every layer from the one where the sum
+  passes the limit: a top gate at (3,936, 554) um with a cumulative ratio
+  of 201.9 (Metal3 185.7), and a gate inside ``u_group0`` at (397, 125) um
+  with 202.5 (Metal2 83.3, Metal4 114.9), both against 200. The kit's own
+  deck in sign-off passes both levels. The two are left as they are and
+  listed here; they are not a check of the project.
 * ``make handoff`` ran on this build (HANDOFF PASS). The pin orders did not
   change; the top's hold-buffer summary in ``doc/handoff`` is renewed.
