@@ -164,7 +164,14 @@ section Downlink) and answered by reply frames (section Reply frame).
      - 0
      - as straw_mask0
      - group 3
-   * - 0x06 to 0x3F
+   * - 0x06
+     - parity_errors
+     - 15:0
+     - 0
+     - any value, which clears the count
+     - count of group blocks whose header flags a ring parity error,
+       cleared by any write (release 1.1)
+   * - 0x07 to 0x3F
      - none
      -
      -
@@ -174,10 +181,33 @@ section Downlink) and answered by reply frames (section Reply frame).
 Every register can be read and written. Unused bits read as 0. Every write or
 read that reaches the registers gets exactly one reply frame, unless
 ``core_reset_n`` intervenes, and its value field holds the register after the
-access. A write that is rejected for its latency
+access, except for ``parity_errors`` (below). A write that is rejected for its latency
 value is answered with the latency that stays in force. All registers return to
 their reset values with ``core_reset_n`` and keep their values through
 ``bx_reset_n``.
+
+Release 1.1 adds ``parity_errors`` at 0x06, which release 1.0 rejected like
+0x07 to 0x3F. Nothing else at the ports differs between the releases. The
+register counts group blocks, not frames. The merger takes the four group
+headers of a frame together, at the clk_core edge at which it starts the
+frame, and each header with any of its bits 26:24 (the parity flags of its
+three window rows) at 1 counts once, so one event frame adds 0 to 4. The
+register holds the new count one clk_core edge later, before the frame's first
+word is written to the frame buffer. A block that waits in its receive FIFO
+while the merger stalls is counted when its frame starts, and only then. The
+count stops at 0xFFFF.
+
+At the ports, a read's reply includes every flagged block of every event frame
+that starts on the uplink before the reply frame, and none of a trigger whose
+bit arrives after the reply frame has started. Frames in between may be
+counted or not. After a write, the count holds no block of a frame that
+started on the uplink before the write's reply frame, and every block of a
+trigger whose bit arrives after that reply frame has started.
+
+Inside the block, a read returns the count held at the clk_core edge at which
+the access is carried out. Blocks counted at that edge are added to the
+register but are not in the reply. A write of any value sets the count to 0,
+and its reply carries 0 and the written bit set, never the rejected flag.
 
 The masks and the format apply to a trigger at its dispatch, and all four
 group blocks of one frame use the same settings. The latency is read earlier,
@@ -367,6 +397,14 @@ Requests that meet
    * - Write followed by a read of the same register
      - Requests are carried out in packet order, so the read returns the
        written value.
+   * - Write of ``parity_errors`` at the same clk_core edge at which group
+       blocks are counted (release 1.1)
+     - The write clears first and the blocks are counted after it, so the
+       register holds their number (1 to 4). The reply carries 0.
+   * - Read of ``parity_errors`` at the same clk_core edge at which group
+       blocks are counted (release 1.1)
+     - The reply carries the count before that edge, and the register holds
+       the sum, or 0xFFFF once the sum passes it.
    * - Reply frame and event frames waiting together
      - The reply frame is sent at the next frame boundary, before every
        waiting event frame. Only one reply can wait, because a new request is

@@ -298,12 +298,23 @@ address name             bits   reset   rule
 0x03    straw_mask1      11:0   0       group 1
 0x04    straw_mask2      11:0   0       group 2
 0x05    straw_mask3      11:0   0       group 3
+0x06    parity_errors    15:0   0       flagged group blocks, cleared by a write
 ======= ================ ====== ======= =========================================
+
+Release 1.1 adds ``parity_errors``. In release 1.0 address 0x06 was rejected
+like 0x07 to 0x3F, and nothing else differs between the two releases. The
+merger counts a group block when it starts the block's frame, if any of the
+header's bits 26:24 is set, so one frame adds 0 to 4. The count saturates at
+0xFFFF. A write of any value clears it and its reply carries 0. A read replies
+with the count before the cycle in which it is carried out, while blocks
+counted in that cycle still reach the register. A write and a count in the same
+cycle leave the count of that cycle in the register. The count is reset by
+``core_reset_n`` and kept through ``bx_reset_n``, as the other registers are.
 
 A write carries a 16-bit value. For the latency the whole value must lie in 8
 to 200. The other registers take their low bits and ignore the rest. Unused
-register bits read as 0. Writes to other addresses are rejected and reads of
-them return 0 with the rejected flag. The registers are reset by
+register bits read as 0. Writes to other addresses (0x07 to 0x3F) are
+rejected and reads of them return 0 with the rejected flag. The registers are reset by
 ``core_reset_n``.
 
 Every configuration write or read that reaches the registers is answered by a
@@ -385,7 +396,8 @@ bits    field
 23      rejected
 22:17   address
 16      0
-15:0    register value after the access (0 when rejected by address)
+15:0    register value after the access (0 when rejected by address, and
+        for ``parity_errors`` as described above)
 ======= =================================================================
 
 Word 1 is a trailer with lost count 0, flags 0 and the CRC-16 of word 0 and the

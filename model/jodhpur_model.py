@@ -37,6 +37,13 @@ AGE_LIMIT = 251
 REGISTER_LATENCY = 0x00
 REGISTER_FORMAT = 0x01
 REGISTER_STRAW_MASK0 = 0x02
+REGISTER_PARITY_ERRORS = 0x06
+
+PARITY_COUNT_MAX = 0xFFFF
+
+# Release 1.1 adds parity_errors at 0x06, which release 1.0 rejects
+RELEASES = ("1.0", "1.1")
+LATEST_RELEASE = "1.1"
 
 RING_SLICES = ((0, 31), (31, 31), (62, 31), (93, 15))
 
@@ -538,11 +545,18 @@ class DownlinkDecoder:
 # CONFIGURATION REGISTERS
 
 class ConfigRegisters:
-    """The configuration registers with their reset values and write rules."""
+    """The configuration registers with their reset values and write rules.
+
+    release selects the register map: "1.0" has the latency, format and four
+    masks, "1.1" adds parity_errors.
+    """
 
     WIDTHS = {REGISTER_LATENCY: 8, REGISTER_FORMAT: 2}
 
-    def __init__(self):
+    def __init__(self, release):
+        if release not in RELEASES:
+            raise ValueError("unknown release %r" % (release,))
+        self.release = release
         self.reset()
 
     def reset(self):
@@ -550,18 +564,28 @@ class ConfigRegisters:
         self.values = {REGISTER_LATENCY: 100, REGISTER_FORMAT: 0}
         for group in range(GROUPS):
             self.values[REGISTER_STRAW_MASK0 + group] = 0
+        self.parity_errors = 0
+
+    @property
+    def counts_parity(self):
+        return self.release != "1.0"
 
     def width(self, address):
         """Return the number of bits a register holds."""
+        if address == REGISTER_PARITY_ERRORS:
+            return 16
         return self.WIDTHS.get(address, STRAWS_PER_GROUP)
 
     def write(self, address, data):
         """Apply a write; return (rejected, value after the access).
 
         A latency outside 8 to 200 (compared at the full 16 bits of data) and
-        any address outside 0x00 to 0x05 are rejected. Bits above a register's
-        width are dropped.
+        any unmapped address are rejected. Bits above a register's width are
+        dropped. A write of parity_errors sets it to 0, whatever the data.
         """
+        if address == REGISTER_PARITY_ERRORS and self.counts_parity:
+            self.parity_errors = 0
+            return False, 0
         if address not in self.values:
             return True, 0
         if address == REGISTER_LATENCY and not LATENCY_MIN <= data <= LATENCY_MAX:
@@ -571,9 +595,32 @@ class ConfigRegisters:
 
     def read(self, address):
         """Return (rejected, value) of a read."""
+        if address == REGISTER_PARITY_ERRORS and self.counts_parity:
+            return False, self.parity_errors
         if address not in self.values:
             return True, 0
         return False, self.values[address]
+
+    def count_blocks(self, blocks):
+        """Add flagged group blocks to parity_errors, which stops at 0xFFFF."""
+        if self.counts_parity:
+            self.parity_errors = min(self.parity_errors + blocks, PARITY_COUNT_MAX)
+
+    def edge(self, blocks=0, access=None):
+        """One clk_core edge at which an access and a count of flagged blocks may meet.
+
+        access is (is_write, address, data) or None. The access acts on the
+        registers as they were before the edge, and the blocks are added
+        after it: a read replies with the count before the edge, and a
+        write of parity_errors clears it first, so it then holds the blocks
+        of this edge. Returns (rejected, value) of the access, or None.
+        """
+        result = None
+        if access is not None:
+            is_write, address, data = access
+            result = self.write(address, data) if is_write else self.read(address)
+        self.count_blocks(blocks)
+        return result
 
     def access(self, is_write, address, data=0):
         """Apply a write or read and return its reply frame."""
@@ -594,6 +641,11 @@ class ConfigRegisters:
     def straw_mask(self, group):
         """Return straw_mask of group 0 to 3."""
         return self.values[REGISTER_STRAW_MASK0 + group]
+
+
+def flagged_blocks(blocks):
+    """Return the number of group blocks whose header flags a parity error in any window row."""
+    return sum(1 for block in blocks if split_group_header(block[0])["parity"])
 
 
 # COUNTERS AND TRIGGER RULES

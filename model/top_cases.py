@@ -1,3 +1,4 @@
+import argparse
 import os
 import random
 import sys
@@ -40,6 +41,7 @@ SCAN_PERIOD_PS = 40000
 CORE_SHADOW_CROSSINGS = 4
 REPLY_START_BOUND = 100     # crossings from the last CRC bit to the latest reply start
 LIGHT_AMBIGUITY = 60        # crossings a trigger can wait for its frame with no backlog
+PARITY_SETTLE = LIGHT_AMBIGUITY     # crossings from a trigger until its blocks are surely counted
 FRAME_CROSSINGS = 26 * 2 * 2 * CORE_PERIOD_PS / BX_PERIOD_PS    # full frame on the uplink
 
 AGE_FILL = 58
@@ -74,9 +76,10 @@ class Era:
 
 
 class Case:
-    def __init__(self, name, seed, initial_bx_cycles=10, initial_core_cycles=40, drain_ns=3000,
+    def __init__(self, name, seed, release, initial_bx_cycles=10, initial_core_cycles=40, drain_ns=3000,
                  shift_cycles=0):
         self.name = name
+        self.release = release
         self.shift_cycles = shift_cycles
         self.rng = random.Random(seed)
         self.drain_ns = drain_ns
@@ -94,7 +97,7 @@ class Case:
         self.command_queue = deque()
         self.command_plans = deque()
         self.decoder = model.DownlinkDecoder()
-        self.registers = model.ConfigRegisters()
+        self.registers = model.ConfigRegisters(release)
         self.unknown_registers = set()
         self.ambiguity_back = LIGHT_AMBIGUITY
         self.reply_bound = REPLY_START_BOUND
@@ -115,6 +118,12 @@ class Case:
         self.current_burst = 0
         self.planned_hits = {}
         self.faults = {}
+
+        # Flagged group blocks since the last clear of parity_errors, as
+        # (trigger crossing, blocks). The count is uncertain after a bx reset
+        # that may have lost some of them.
+        self.parity_log = []
+        self.parity_uncertain = False
 
     # HITS
     def straw_bins(self):
@@ -185,6 +194,8 @@ class Case:
             | (bx_cycles << 16) | (core_cycles << 32)
         self.add_event(index, line)
         if bx:
+            if any(logged > index - PARITY_SETTLE for logged, blocks in self.parity_log):
+                self.parity_uncertain = True
             release = assert_ps + BX_PERIOD_PS * bx_cycles
             self.bx_reset_spans.append((first_rise_after(assert_ps), first_rise_after(release)))
             self.epoch_start = first_rise_after(release)
@@ -269,6 +280,9 @@ class Case:
         mode = plan["reply"]
         if self.in_core_shadow(index):
             assert mode != "required", "packet %s ends while core_reset_n is seen" % plan
+        from_bench = False
+        if address == model.REGISTER_PARITY_ERRORS and self.registers.counts_parity:
+            from_bench = self.settle_parity(index, is_write)
         if is_write:
             rejected, value = self.registers.write(address, data)
         else:
@@ -291,8 +305,38 @@ class Case:
         if mode == "none":
             return
         line = (TAG_REPLY << 440) | word | (alternative << 32) | (int(mode == "optional") << 64) \
-            | (int(mode == "linked") << 65) | (sets_generation << 66) | (generation << 80)
+            | (int(mode == "linked") << 65) | (sets_generation << 66) | (int(from_bench) << 67) \
+            | (generation << 80)
         self.replies.setdefault(index, []).append(line)
+
+    # PARITY ERROR COUNT
+    def flagged_at(self, index):
+        """Flagged group blocks of a trigger at crossing index, 0 when its frame is not sent."""
+        latency = self.registers.latency
+        k = self.k_of(index)
+        if k is None or (k < 256 and k < latency + 3) or self.in_core_shadow(index) or index < latency:
+            return 0
+        blocks = 0
+        for group in range(4):
+            rows = [self.stored_words(index - latency + r, group) for r in range(3)]
+            blocks += int(any(model.ring_parity_error(words) for words in rows))
+        return blocks
+
+    def settle_parity(self, index, is_write):
+        """Bring parity_errors to the access at crossing index; True when only the bench can tell its value.
+
+        Blocks of triggers older than PARITY_SETTLE crossings are counted, and
+        later ones may or may not be.
+        """
+        settled = sum(blocks for logged, blocks in self.parity_log if logged <= index - PARITY_SETTLE)
+        recent = [(logged, blocks) for logged, blocks in self.parity_log if logged > index - PARITY_SETTLE]
+        self.registers.parity_errors = min(settled, model.PARITY_COUNT_MAX)
+        unknown = self.parity_uncertain or bool(recent)
+        if is_write:
+            self.parity_log = recent
+            self.parity_uncertain = bool(recent)
+            return False
+        return unknown
 
     # CROSSINGS
     def crossing(self, trigger=False):
@@ -301,6 +345,8 @@ class Case:
             self.pending_core_resets.pop(0)
             self.registers.reset()
             self.unknown_registers.clear()
+            self.parity_log = []
+            self.parity_uncertain = False
             self.eras.append(Era(self.next_generation, self.config_now(), index, index))
             self.next_generation += 1
         bit = self.command_queue.popleft() if self.command_queue else 0
@@ -312,6 +358,10 @@ class Case:
         self.command_bit.append(bit)
         self.counter_reset.append(0)
         self.burst.append(self.current_burst if trigger else 0)
+        if trigger and self.registers.counts_parity:
+            blocks = self.flagged_at(index)
+            if blocks:
+                self.parity_log.append((index, blocks))
         if self.in_bx_reset(index):
             self.decoder = model.DownlinkDecoder()
             for plan in self.command_plans:
@@ -485,9 +535,9 @@ def check_empty_straw_blocks(rows, config_format):
     return masks
 
 
-def workload():
+def workload(release):
     """Full occupancy, N triggers at random crossings over N microseconds."""
-    case = Case("workload", 101)
+    case = Case("workload", 101, release)
     triggers = 100
     span = 40 * triggers
     start = case.epoch_start + 250
@@ -511,9 +561,9 @@ def workload():
     return case
 
 
-def resets():
+def resets(release):
     """Each reset alone in mid-traffic, with an access in the first cycle after it."""
-    case = Case("resets", 202, shift_cycles=8)
+    case = Case("resets", 202, release, shift_cycles=8)
     case.hit_mode = "random"
     case.occupancy = 0.4
     case.settle()
@@ -631,9 +681,9 @@ def resets():
     return case
 
 
-def reset_sweep_trigger():
+def reset_sweep_trigger(release):
     """Minimum-length resets asserted in each clk_core cycle of a trigger's way in."""
-    case = Case("reset_sweep_trigger", 303, initial_bx_cycles=8, initial_core_cycles=32)
+    case = Case("reset_sweep_trigger", 303, release, initial_bx_cycles=8, initial_core_cycles=32)
     case.hit_mode = "random"
     case.occupancy = 0.04
     points = 32
@@ -665,9 +715,9 @@ def reset_sweep_trigger():
     return case
 
 
-def reset_sweep_config():
+def reset_sweep_config(release):
     """Minimum-length resets asserted in each clk_core cycle of a configuration handshake."""
-    case = Case("reset_sweep_config", 404, initial_bx_cycles=8, initial_core_cycles=32)
+    case = Case("reset_sweep_config", 404, release, initial_bx_cycles=8, initial_core_cycles=32)
     case.hit_mode = "random"
     case.occupancy = 0.3
     points = 32
@@ -699,9 +749,9 @@ def reset_sweep_config():
     return case
 
 
-def frame_buffer():
+def frame_buffer(release):
     """Full frame buffer and trigger bursts at latency 8 and 200, full occupancy."""
-    case = Case("frame_buffer", 505, drain_ns=5000)
+    case = Case("frame_buffer", 505, release, drain_ns=5000)
     case.settle()
     case.write(model.REGISTER_LATENCY, 8)
     case.finish_commands(30)
@@ -760,9 +810,9 @@ def frame_buffer():
     return case
 
 
-def counter_reset():
+def counter_reset(release):
     """Crossing-counter resets in mid-traffic at latency 200, triggers on both sides."""
-    case = Case("counter_reset", 606)
+    case = Case("counter_reset", 606, release)
     case.hit_mode = "random"
     case.occupancy = 0.04
     case.settle()
@@ -792,9 +842,9 @@ def counter_reset():
     return case
 
 
-def burst():
+def burst(release):
     """A burst of one trigger per crossing at full occupancy, paced by the merger."""
-    case = Case("burst", 707, drain_ns=3000)
+    case = Case("burst", 707, release, drain_ns=3000)
     case.idle(120)
     case.current_burst = 1
     length = 100
@@ -811,9 +861,9 @@ def burst():
     return case
 
 
-def config():
+def config(release):
     """Writes and reads with replies, rejected values, bad packets, writes with windows in flight."""
-    case = Case("config", 808, drain_ns=3000)
+    case = Case("config", 808, release, drain_ns=3000)
     case.hit_mode = "random"
     case.occupancy = 0.5
     mask0 = model.REGISTER_STRAW_MASK0
@@ -833,6 +883,10 @@ def config():
 
     # Unmapped addresses, a bad CRC, a reserved command
     case.read(0x06)
+    if release != "1.0":
+        case.write(0x06, 0x1234)
+        case.read(0x07)
+        case.write(0x07, 0x0000)
     case.write(0x3f, 0x1234)
     case.write(model.REGISTER_LATENCY, 120, bad_crc=True)
     case.finish_commands(2)
@@ -922,9 +976,9 @@ def config():
     return case
 
 
-def numbers():
+def numbers(release):
     """Trigger numbers past 8191 and a lost count past 255, in header-only frames."""
-    case = Case("numbers", 909, drain_ns=3000)
+    case = Case("numbers", 909, release, drain_ns=3000)
     case.settle()
     case.write(model.REGISTER_FORMAT, 2)
     case.finish_commands(110)
@@ -948,9 +1002,9 @@ def numbers():
     return case
 
 
-def crossing_count():
+def crossing_count(release):
     """Triggers where the crossing count passes 2048 and wraps, then bx_reset_n after a window below the wrap."""
-    case = Case("crossing_count", 1010)
+    case = Case("crossing_count", 1010, release)
     case.hit_mode = "random"
     case.occupancy = 0.3
     case.settle()
@@ -984,9 +1038,9 @@ def crossing_count():
     return case
 
 
-def age_limit():
+def age_limit(release):
     """Triggers held behind a full frame buffer at latency 200, with ages around the limit and one past 256."""
-    case = Case("age_limit", 1111, drain_ns=5000)
+    case = Case("age_limit", 1111, release, drain_ns=5000)
     case.settle()
     case.write(model.REGISTER_LATENCY, 200)
     case.finish_commands(110)
@@ -1016,9 +1070,9 @@ def age_limit():
     return case
 
 
-def parity():
+def parity(release):
     """One stored bit inverted in each ring macro, data and parity bits, at each window row."""
-    case = Case("parity", 1313)
+    case = Case("parity", 1313, release)
     case.hit_mode = "random"
     case.occupancy = 0.3
     case.settle()
@@ -1042,7 +1096,108 @@ def parity():
         case.idle(12)
     case.mark(MARK_PARITY_CHECK, minimum=len(faults))
     case.idle(60)
+    if release == "1.0":
+        return case
+
+    # COUNT OF FLAGGED BLOCKS
+    # A row faulted in several groups flags that many blocks of every frame
+    # that reads it, and three triggers in a row read it three times.
+    parity_errors = model.REGISTER_PARITY_ERRORS
+    case.read(parity_errors)
+    case.finish_commands(10)
+    row = fault_row(case, (0, 1, 2, 3))
+    case.until(row - 2 + latency)
+    case.triggers(3)
+    case.idle(20)
+    for groups in ((1, 3), (0, 1, 2)):
+        row = fault_row(case, groups)
+        case.until(row - 1 + latency)
+        case.crossing(trigger=True)
+        case.idle(20)
+    case.triggers(1)
+    case.idle(PARITY_SETTLE)
+    case.read(parity_errors)
+    case.finish_commands(10)
+
+    # A write clears it, and a read right behind the write sees 0
+    case.write(parity_errors, 0xbeef)
+    case.read(parity_errors)
+    case.finish_commands(10)
+    row = fault_row(case, (2,))
+    case.until(row + latency)
+    case.crossing(trigger=True)
+    case.idle(PARITY_SETTLE)
+    case.read(parity_errors)
+    case.finish_commands(10)
+
+    # bx_reset_n alone while the blocks of a series of triggers are being
+    # counted. Header-only frames and nearly empty rows keep the uplink short,
+    # so that every frame counted has left before the read after the reset
+    # is answered.
+    case.write(model.REGISTER_FORMAT, 2)
+    case.finish_commands(110)
+    case.occupancy = 0.0
+    flagged_series(case, latency)
+    case.reset(bx=True, bx_cycles=8)
+    case.until(case.epoch_start)
+    case.read(parity_errors)
+    case.finish_commands(10)
+
+    # core_reset_n alone in the same place, then the first read after it
+    case.until(case.epoch_start + latency + 10)
+    row = fault_row(case, (3,))
+    case.until(row + latency)
+    case.crossing(trigger=True)
+    case.idle(PARITY_SETTLE)
+    flagged_series(case, latency)
+    assert_ps = case.reset(core=True, core_cycles=32)
+    case.until(first_rise_after(assert_ps + CORE_PERIOD_PS * 32))
+    case.read(parity_errors)
+    case.finish_commands(10)
+    case.occupancy = 0.3
+    row = fault_row(case, (1, 2))
+    case.until(row + latency)
+    case.crossing(trigger=True)
+    case.idle(PARITY_SETTLE)
+    case.read(parity_errors)
+    case.finish_commands(40)
     return case
+
+
+def flagged_series(case, latency, rows=4, triggers=4):
+    """Rows faulted in all four groups, 3 crossings apart, and a trigger on each of the first few.
+
+    Each trigger reads its row as window row 1. Returns after the crossing
+    that follows the last trigger by one.
+    """
+    faulted = [fault_row(case, (0, 1, 2, 3), sparse=True) for _ in range(rows)]
+    for row in faulted[:triggers]:
+        case.until(row - 1 + latency)
+        case.crossing(trigger=True)
+    case.idle(1)
+
+
+def fault_row(case, groups, sparse=False):
+    """Plan a hit row two crossings ahead with one stored bit inverted in each of groups; return its crossing.
+
+    A sparse row holds four bits in each faulted macro only, which still
+    makes the faulted words unique.
+    """
+    index = case.now + 2
+    macros = [case.rng.randrange(4) for group in groups]
+    if sparse:
+        hits = 0
+        for group, macro in zip(groups, macros):
+            low, width = model.RING_SLICES[macro]
+            for bit in case.rng.sample(range(width), 4):
+                hits |= 1 << (model.ROW_BITS * group + low + bit)
+    else:
+        hits = case.rng.getrandbits(432)
+    case.planned_hits[index] = hits
+    case.until(index + 1)
+    for group, macro in zip(groups, macros):
+        case.fault(index, group, macro, case.rng.randrange(16 if macro == 3 else 32))
+    return index
 
 
 RUNS = [workload, resets, reset_sweep_trigger, reset_sweep_config, frame_buffer, counter_reset, burst, config,
@@ -1050,17 +1205,28 @@ RUNS = [workload, resets, reset_sweep_trigger, reset_sweep_config, frame_buffer,
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--release", required=True, choices=model.RELEASES)
+    parser.add_argument("--out", help="folder for the case files (release 1.0: tests/cases)")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+
+    # Release 1.0's cases are the committed ones, and no other release may
+    # overwrite them
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    directory = os.path.join(root, "tests", "cases")
+    directory = arguments.out
+    if directory is None:
+        if arguments.release != "1.0":
+            parser.error("--out is needed for release %s" % arguments.release)
+        directory = os.path.join(root, "tests", "cases")
     os.makedirs(directory, exist_ok=True)
-    names = sys.argv[1:]
     for run in RUNS:
-        if names and run.__name__ not in names:
+        if arguments.names and run.__name__ not in arguments.names:
             continue
-        case = run()
+        case = run(arguments.release)
         path = case.write_file(directory)
-        print("%s: %d crossings, %d triggers, %d bytes" % (os.path.relpath(path, root), len(case.hits),
-                                                          sum(case.trigger), os.path.getsize(path)))
+        print("%s: %d crossings, %d triggers, %d bytes" % (path, len(case.hits), sum(case.trigger),
+                                                          os.path.getsize(path)))
 
 
 if __name__ == "__main__":

@@ -414,7 +414,7 @@ def test_downlink_decoder_back_to_back_and_bad_crc():
 
 
 def test_config_registers():
-    registers = m.ConfigRegisters()
+    registers = m.ConfigRegisters("1.0")
     assert registers.read(0x00) == (False, 100)
     assert registers.write(0x00, 7) == (True, 100)
     assert registers.write(0x00, 201) == (True, 100)
@@ -425,6 +425,129 @@ def test_config_registers():
     assert registers.read(0x3F) == (True, 0)
     registers.reset()
     assert registers.latency == 100 and registers.straw_mask(3) == 0
+
+
+def test_release_switch_is_explicit():
+    with pytest.raises(TypeError):
+        m.ConfigRegisters()
+    with pytest.raises(ValueError):
+        m.ConfigRegisters("1.2")
+
+
+# PARITY ERROR COUNT
+
+def flagged_event(groups, row=40):
+    """Four group blocks of one window, with a stored bit inverted in row t+1 of each group in groups."""
+    rng = random.Random(row)
+    blocks = []
+    for group in range(m.GROUPS):
+        ring = m.LatencyRing()
+        for r in range(3):
+            ring.write(row + r, m.random_row(rng, 0.5))
+        if group in groups:
+            words = ring.window(row)[1]
+            words[group % 4] ^= 1 << 7
+            ring.write_words(row + 1, words)
+        blocks.append(ring.block(row))
+    return blocks
+
+
+def test_parity_errors_count_each_flagged_block():
+    registers = m.ConfigRegisters("1.1")
+    total = 0
+    for groups in ((), (2,), (0, 3), (0, 1, 3), (0, 1, 2, 3)):
+        blocks = flagged_event(groups)
+        assert m.flagged_blocks(blocks) == len(groups)
+        registers.count_blocks(m.flagged_blocks(blocks))
+        total += len(groups)
+        assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, total)
+    assert total == 10
+
+
+def test_parity_errors_flag_in_any_window_row():
+    ring = [m.ring_words(m.make_row({3: (0x11, 1)})) for r in range(3)]
+    for r in range(3):
+        faulted = [list(words) for words in ring]
+        faulted[r][0] ^= 0x80000000
+        block = m.group_block_from_ring(faulted, 7)
+        assert m.flagged_blocks([block, [0], [0], [0]]) == 1
+    assert m.flagged_blocks([m.group_block_from_ring(ring, 7)] * 4) == 0
+
+
+def test_parity_errors_saturate():
+    registers = m.ConfigRegisters("1.1")
+    registers.count_blocks(0xFFFC)
+    registers.count_blocks(3)
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 0xFFFF)
+    registers.count_blocks(4)
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 0xFFFF)
+    assert registers.write(m.REGISTER_PARITY_ERRORS, 0) == (False, 0)
+    registers.count_blocks(1)
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 1)
+
+
+def test_parity_errors_write_clears_and_replies_zero():
+    registers = m.ConfigRegisters("1.1")
+    registers.count_blocks(9)
+    for data in (0x0000, 0x0009, 0xFFFF):
+        registers.count_blocks(5)
+        frame = registers.access(True, m.REGISTER_PARITY_ERRORS, data)
+        assert frame[0] == 0xC50C0000
+        assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 0)
+    assert registers.access(False, m.REGISTER_PARITY_ERRORS)[0] == 0xC40C0000
+
+
+def test_parity_errors_write_meets_count():
+    registers = m.ConfigRegisters("1.1")
+    registers.count_blocks(17)
+    for blocks in (1, 2, 3, 4):
+        assert registers.edge(blocks, (True, m.REGISTER_PARITY_ERRORS, 0x1234)) == (False, 0)
+        assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, blocks)
+
+
+def test_parity_errors_read_meets_count():
+    registers = m.ConfigRegisters("1.1")
+    registers.count_blocks(5)
+    assert registers.edge(3, (False, m.REGISTER_PARITY_ERRORS, 0)) == (False, 5)
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 8)
+    registers.count_blocks(0xFFFF - 8 - 1)
+    assert registers.edge(4, (False, m.REGISTER_PARITY_ERRORS, 0)) == (False, 0xFFFE)
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 0xFFFF)
+    assert registers.edge(2) is None
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 0xFFFF)
+
+
+def test_parity_errors_other_access_meets_count():
+    registers = m.ConfigRegisters("1.1")
+    registers.count_blocks(2)
+    assert registers.edge(4, (True, m.REGISTER_FORMAT, 1)) == (False, 1)
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 6)
+
+
+def test_parity_errors_reset():
+    registers = m.ConfigRegisters("1.1")
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 0)
+    registers.count_blocks(300)
+    registers.write(m.REGISTER_LATENCY, 20)
+    registers.reset()
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 0)
+    assert registers.latency == 100
+    registers.count_blocks(2)
+    assert registers.read(m.REGISTER_PARITY_ERRORS) == (False, 2)
+
+
+def test_parity_errors_map_by_release():
+    old = m.ConfigRegisters("1.0")
+    old.count_blocks(4)
+    assert old.read(0x06) == (True, 0)
+    assert old.write(0x06, 0) == (True, 0)
+    new = m.ConfigRegisters("1.1")
+    for address in (0x07, 0x08, 0x3F):
+        assert new.read(address) == (True, 0)
+        assert new.write(address, 0xFFFF) == (True, 0)
+        assert new.access(False, address)[0] == m.reply_word(False, True, address, 0)
+    for address in range(6):
+        assert new.read(address) == old.read(address)
 
 
 # COUNTERS AND TRIGGER RULES
@@ -490,3 +613,23 @@ def test_group_cases_are_current(tmp_path):
     for name in names:
         with open(os.path.join(root, "tests", "cases", name)) as committed:
             assert committed.read() == (tmp_path / name).read_text(), name
+
+
+def test_top_cases_release_1_0_are_current(tmp_path):
+    import subprocess
+    root = os.path.join(os.path.dirname(__file__), "..")
+    subprocess.run([sys.executable, os.path.join(root, "model", "top_cases.py"), "--release", "1.0",
+                    "--out", str(tmp_path)], check=True, stdout=subprocess.DEVNULL)
+    names = sorted(p.name for p in tmp_path.iterdir())
+    assert len(names) == 12
+    for name in names:
+        with open(os.path.join(root, "tests", "cases", name)) as committed:
+            assert committed.read() == (tmp_path / name).read_text(), name
+
+
+def test_top_cases_need_a_release(tmp_path):
+    import subprocess
+    root = os.path.join(os.path.dirname(__file__), "..")
+    script = os.path.join(root, "model", "top_cases.py")
+    assert subprocess.run([sys.executable, script, "--out", str(tmp_path)], capture_output=True).returncode != 0
+    assert subprocess.run([sys.executable, script, "--release", "1.1"], capture_output=True).returncode != 0
