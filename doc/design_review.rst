@@ -288,3 +288,86 @@ Cases that were worked through and hold as planned:
 
 Two subjects were not examined, and we keep them open: the time that CI takes,
 and the relative timing of the clk_bx and clk_core trees in scan shift.
+
+Release 1.1 review
+------------------
+
+The change of release 1.1 (register ``parity_errors`` at 0x06) was reviewed
+on its own, by working cases through the RTL patch and the interface text
+cycle by cycle. The review had only the requirements and the change. It ran
+the release 1.1 copy of the top bench, a unit bench of ``config_registers``
+that drives the clk_bx handshake, and a probe copy of the merger that flags
+headers at random. It found no fault in the logic and five faults in the tests
+and the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The release 1.1 copy failed top ``config``. Its case read 0x06 as an
+       unused address and expected the rejected flag, the model still
+       rejected 0x06, and the copy was made without a bench patch, which the
+       source script skipped silently.
+     - high
+     - The model takes an explicit release and answers 0x06 in release 1.1.
+       The unused-address probe moved to 0x07. The bench patch is in
+       ``eco/``, and the source script stops when a patch is missing.
+     - Top ``config`` on the 1.1 copy (writes 0x06, reads and writes 0x07),
+       and the model tests, which also regenerate the 1.0 cases byte for
+       byte.
+   * - E2
+     - Nothing tested the new register. A count of frames instead of blocks,
+       a clear that does nothing or a count that wraps would pass every run.
+     - medium
+     - The top parity run reads the count after its faults, after frames of
+       4, 4, 4, 2, 3 and 0 flagged blocks, after a clear and after each reset
+       alone in mid-count. A unit bench covers saturation and the same-edge
+       cases.
+     - Top ``parity`` on the 1.1 copy, which checks every 0x06 reply against
+       the flagged headers the bench received, and the unit bench
+       ``config_registers_tb`` (two runs).
+   * - E3
+     - The count's timing was stated by internal events only, so a bench could
+       not decide whether a read close behind a flagged frame returns N or
+       N+k, or which frames a clear removes.
+     - medium
+     - interface.rst gives a port-level rule by the reply frame, as for the
+       latency switch. The same-edge rows stay as register-level rules.
+     - Top ``parity`` (reads placed after the frames they count), unit bench
+       for the same-edge rows.
+   * - E4
+     - The register table called 0x06 read only while a write clears it, and
+       the rule that a reply holds the register after the access is false
+       for 0x06 in two cases.
+     - low
+     - The table says "cleared by any write", and the rule names the
+       exception.
+     - Text.
+   * - E5
+     - The text said the count reaches the register two cycles after the
+       headers are taken. It is one clk_core edge after the frame start.
+     - low
+     - Corrected, and the headers of one frame are said to be taken together
+       at the frame start.
+     - Text, and the unit bench, which lines blocks up with the access edge.
+
+Cases that were worked through and hold as planned: a block held in its
+receive FIFO is counted once at its frame start; frames back to back and a
+frame start in the trailer state; 0 to 4 flagged blocks in one frame;
+``core_reset_n`` alone with a count in flight, ``bx_reset_n`` alone and both
+together in mid-count; the first read and write after each reset; a request in
+its handshake when a reset asserts; the held request fields from clk_bx under
+the existing maximum delay; a clear or reply never sees a half-updated count;
+saturation at 0xFFFE + 4, 0xFFFF + 0 and a clear at 0xFFFF with blocks at the
+same edge; 0x07 and 0x3F rejected.
+
+The same-edge cases are tested in the unit bench only, and saturation cannot
+be reached from the ports in a short run (65,535 flagged blocks). The unit
+bench's catches are not counted by the sign-off mutant check, which plants its
+mutants in the top only.

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
 --- a/rtl/top/config_registers.sv	2026-12-25 23:54:17.000000000 +0000
-+++ b/rtl/top/config_registers.sv	2026-12-26 01:22:25.069964866 +0000
++++ b/rtl/top/config_registers.sv	2026-12-26 02:15:51.340347322 +0000
 @@ -13,6 +13,7 @@
      input  wire         clk_core,
      input  wire         core_rst_n,
@@ -37,24 +37,25 @@ diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
      assign latency_in_range = (held_data >= LATENCY_MIN) & (held_data <= LATENCY_MAX);
      assign rejected = ~address_known | (held_write & (held_address == ADDRESS_LATENCY) & ~latency_in_range);
      assign write_enable = execute & held_write & ~rejected;
-@@ -136,7 +142,15 @@
+@@ -136,7 +142,16 @@
          end
      end
  
 -    // Reply value is read from the next-state registers
 +    // PARITY ERROR COUNT
 +    // A write clears the count first, so blocks counted at the same edge
-+    // are kept.
++    // are kept. The clear selects after the adder, which keeps the request
++    // fields from clk_bx off the carry chain.
 +    assign parity_clear = write_enable & (held_address == ADDRESS_PARITY_ERRORS);
-+    assign parity_sum = (parity_clear ? 17'd0 : {1'b0, parity_errors}) + 17'(parity_blocks);
-+    assign parity_errors_next = parity_sum[16] ? 16'hFFFF : parity_sum[15:0];
++    assign parity_sum = {1'b0, parity_errors} + 17'(parity_blocks);
++    assign parity_errors_next = parity_clear ? 16'(parity_blocks) : (parity_sum[16] ? 16'hFFFF : parity_sum[15:0]);
 +
 +    // Reply value is read from the next-state registers, except the parity
 +    // count, which replies with its value before the access.
      always_comb begin
          case (held_address)
              ADDRESS_LATENCY: value_after = {8'd0, latency_next};
-@@ -145,6 +159,7 @@
+@@ -145,6 +160,7 @@
              ADDRESS_MASK1: value_after = {4'd0, straw_mask1_next};
              ADDRESS_MASK2: value_after = {4'd0, straw_mask2_next};
              ADDRESS_MASK3: value_after = {4'd0, straw_mask3_next};
@@ -62,7 +63,7 @@ diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
              default: value_after = '0;
          endcase
      end
-@@ -158,6 +173,7 @@
+@@ -158,6 +174,7 @@
              straw_mask1 <= '0;
              straw_mask2 <= '0;
              straw_mask3 <= '0;
@@ -70,7 +71,7 @@ diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
          end else begin
              latency <= latency_next;
              format <= format_next;
-@@ -165,6 +181,7 @@
+@@ -165,6 +182,7 @@
              straw_mask1 <= straw_mask1_next;
              straw_mask2 <= straw_mask2_next;
              straw_mask3 <= straw_mask3_next;

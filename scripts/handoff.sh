@@ -4,9 +4,15 @@ cd "$(dirname "$0")/.."
 
 out=build/handoff
 flow=build/flow
+top_build=
+top_only=0
+hold_pattern=
 while [ $# -gt 0 ]; do
   case $1 in
     --flow) flow=$2; shift 2 ;;
+    --top-build) top_build=$2; shift 2 ;;
+    --top-only) top_only=1; shift ;;
+    --hold-pattern) hold_pattern=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "handoff: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -16,10 +22,23 @@ top=jodhpur_src
 corners="slow typ fast"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
+# LEVELS
+# A later release of the top alone takes its layout from its own build
+# folder and reads the unchanged partition's views where the flow left them.
+declare -A build=([$group]=$flow/$group [$top]=${top_build:-$flow/$top})
+levels="$group $top"
+group_gds=$out/$group/$group.gds
+group_liberty=$out/$group/${group}_slow.lib
+if [ $top_only -eq 1 ]; then
+  levels=$top
+  group_gds=$flow/$group/final.gds
+  group_liberty=$flow/$group/${group}_slow.lib
+fi
+
 # INPUTS
 missing=0
 for file in $flow/$group/final.{odb,gds,v} $flow/$group/final_{slow,typ,fast}.spef $flow/$group/${group}_{slow,typ,fast}.lib \
-    $flow/$top/final.{odb,gds,v} $flow/$top/final_{slow,typ,fast}.spef; do
+    ${build[$top]}/final.{odb,gds,v} ${build[$top]}/final_{slow,typ,fast}.spef; do
   if [ ! -s "$file" ]; then
     echo "handoff: missing $file" >&2
     missing=1
@@ -28,8 +47,10 @@ done
 if [ $missing -ne 0 ]; then
   exit 2
 fi
-rm -rf "$out/$group" "$out/$top" "$out/logs"
-mkdir -p "$out/$group" "$out/$top" "$out/logs"
+for level in $levels logs; do
+  rm -rf "$out/$level"
+  mkdir -p "$out/$level"
+done
 
 # Each view has a session and a log of its own. A session that fails stops
 # the hand-off.
@@ -46,17 +67,17 @@ session() {
 }
 
 # LAYOUT, NETLISTS AND PARASITICS
-for level in $group $top; do
-  cp $flow/$level/final.gds $out/$level/$level.gds
-  cp $flow/$level/final.v $out/$level/$level.v
+for level in $levels; do
+  cp ${build[$level]}/final.gds $out/$level/$level.gds
+  cp ${build[$level]}/final.v $out/$level/$level.v
   for corner in $corners; do
-    cp $flow/$level/final_$corner.spef $out/$level/${level}_$corner.spef
+    cp ${build[$level]}/final_$corner.spef $out/$level/${level}_$corner.spef
   done
 done
 
 # The partition's cell in the top's layout must equal the partition's own
 # layout.
-${PYTHON_EXE:-python3} - "$out/$top/$top.gds" "$out/$group/$group.gds" $group <<'PYTHON'
+${PYTHON_EXE:-python3} - "$out/$top/$top.gds" "$group_gds" $group <<'PYTHON'
 import sys
 import klayout.db as db
 
@@ -76,29 +97,31 @@ print(f"handoff_gds: {name} merged into the top, {shapes(alone, drawn)} shapes, 
 PYTHON
 
 # ABSTRACTS
-for level in $group $top; do
-  ODB=$flow/$level/final.odb OUT=$out/$level/$level.lef session ${level}_lef openroad scripts/handoff_lef.tcl
+for level in $levels; do
+  ODB=${build[$level]}/final.odb OUT=$out/$level/$level.lef session ${level}_lef openroad scripts/handoff_lef.tcl
 done
 
 # TIMING MODELS
 # The partition's models come from its flow. The top's are written here, one
 # corner a session, from its extracted layout and the partition's models.
 for corner in $corners; do
-  cp $flow/$group/${group}_$corner.lib $out/$group/
-  BUILD_DIR=$flow/$top CORNERS=$corner OUT=$out session ${top}_model_$corner openroad scripts/handoff_model.tcl
+  if [ $top_only -eq 0 ]; then
+    cp $flow/$group/${group}_$corner.lib $out/$group/
+  fi
+  BUILD_DIR=${build[$top]} CORNERS=$corner OUT=$out session ${top}_model_$corner openroad scripts/handoff_model.tcl
 done
 
 # CONSTRAINTS
 # Each mode is written with its port budgets resolved, then read back in a
 # fresh session from the hand-off's netlist, models and parasitics alone.
 # Any warning in that session fails the hand-off.
-for level in $group $top; do
+for level in $levels; do
   for mode in func shift; do
     sdc=$out/$level/${level}_$mode.sdc
-    LEVEL=$level BUILD_DIR=$flow/$level MODE=$mode OUT=$sdc session ${level}_sdc_$mode openroad scripts/handoff_sdc.tcl
+    LEVEL=$level BUILD_DIR=${build[$level]} MODE=$mode OUT=$sdc session ${level}_sdc_$mode openroad scripts/handoff_sdc.tcl
     liberty=
     if [ $level = $top ]; then
-      liberty=$out/$group/${group}_slow.lib
+      liberty=$group_liberty
     fi
     CHECK_VERILOG=$out/$level/$level.v CHECK_TOP=$level CHECK_LIBERTY=$liberty CHECK_CORNER=slow \
       CHECK_SPEF=$out/$level/${level}_slow.spef CHECK_SDC=$sdc session ${level}_sdc_check_$mode sta scripts/handoff_sdc_check.tcl
@@ -110,21 +133,23 @@ for level in $group $top; do
 done
 
 # PIN ORDERS
-for level in $group $top; do
-  ODB=$flow/$level/final.odb OUT=$out/$level/${level}_pins.txt session ${level}_pins openroad scripts/pin_order.tcl
+for level in $levels; do
+  ODB=${build[$level]}/final.odb OUT=$out/$level/${level}_pins.txt session ${level}_pins openroad scripts/pin_order.tcl
 done
 
 # HOLD BUFFERS
 # At the fast corner in the functional mode, where hold binds. Over the
 # budget, the hand-off fails with the check.
-scripts/hold_buffers.sh --odb $flow/$group/final.odb --spef $flow/$group/final_fast.spef --sdc flow/$group/func.sdc \
-  --out $out/logs/hold_buffers_$group
-scripts/hold_buffers.sh --odb $flow/$top/final.odb --spef $flow/$top/final_fast.spef --sdc flow/$top/func.sdc \
-  --liberty $flow/$group/${group}_fast.lib --out $out/logs/hold_buffers_$top
-for level in $group $top; do
+if [ $top_only -eq 0 ]; then
+  scripts/hold_buffers.sh --odb $flow/$group/final.odb --spef $flow/$group/final_fast.spef --sdc flow/$group/func.sdc \
+    --out $out/logs/hold_buffers_$group
+fi
+scripts/hold_buffers.sh --odb ${build[$top]}/final.odb --spef ${build[$top]}/final_fast.spef --sdc flow/$top/func.sdc \
+  --liberty $flow/$group/${group}_fast.lib ${hold_pattern:+--pattern "$hold_pattern"} --out $out/logs/hold_buffers_$top
+for level in $levels; do
   cp $out/logs/hold_buffers_$level/hold_buffers.txt $out/$level/${level}_hold_buffers.txt
   cp $out/logs/hold_buffers_$level/final.tsv $out/$level/${level}_hold_buffers.tsv
 done
 
-ls -l "$out/$group" "$out/$top"
+ls -l $(for level in $levels; do echo "$out/$level"; done)
 echo "HANDOFF PASS"
