@@ -3,9 +3,10 @@
 # applied. The patched top is resynthesized, and its changed registers' cones
 # are brought into release 1.0's routed top database, which stays as make
 # builds it.
-ECO1 := $(BUILD)/$(TOP)_eco1
+ECO1_LEVEL := $(TOP)_eco1
+ECO1 := $(BUILD)/$(ECO1_LEVEL)
 ECO1_SOURCE := build/eco1/src
-ECO1_STAGE = $(call stage,$(TOP)_eco1,$(1),$(2),$(3))
+ECO1_STAGE = $(call stage,$(ECO1_LEVEL),$(1),$(2),$(3))
 ECO1_PATCHES := $(wildcard eco/eco1_*.patch)
 ECO1_STAGES := flow/$(TOP)/eco1/patch.tcl flow/$(TOP)/eco1/repair_new.tcl flow/$(TOP)/setup.tcl
 
@@ -52,9 +53,9 @@ $(ECO1)/eco1_route.odb: $(ECO1)/cone.json $(TOP_BUILD)/final.odb $(ECO1_STAGES)
 # Rounds on the extracted layout, as in the release flow: extraction in a
 # session of its own, func with the slow and fast corners, then shift hold,
 # then the detailed route of the changed nets. The first round sizes the
-# cells on wires that the placement estimate had too short, and the second
-# sizes again on the first round's own routes.
-ECO1_ROUNDS := 1 2
+# cells on wires that the placement estimate had too short, and each later
+# round sizes again on the previous round's own routes.
+ECO1_ROUNDS := 1 2 3
 
 define eco1_round
 $$(ECO1)/eco1_round$(1).odb: $$(ECO1)/$(2).odb flow/$$(TOP)/eco.tcl flow/$$(TOP)/eco1/repair.tcl flow/$$(TOP)/eco1/repair_new.tcl

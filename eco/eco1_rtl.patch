@@ -1,6 +1,6 @@
 diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
 --- a/rtl/top/config_registers.sv	2026-12-25 23:54:17.000000000 +0000
-+++ b/rtl/top/config_registers.sv	2026-12-26 02:15:51.340347322 +0000
++++ b/rtl/top/config_registers.sv	2026-12-26 04:06:10.150384677 +0000
 @@ -13,6 +13,7 @@
      input  wire         clk_core,
      input  wire         core_rst_n,
@@ -37,7 +37,7 @@ diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
      assign latency_in_range = (held_data >= LATENCY_MIN) & (held_data <= LATENCY_MAX);
      assign rejected = ~address_known | (held_write & (held_address == ADDRESS_LATENCY) & ~latency_in_range);
      assign write_enable = execute & held_write & ~rejected;
-@@ -136,7 +142,16 @@
+@@ -136,7 +142,17 @@
          end
      end
  
@@ -45,8 +45,9 @@ diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
 +    // PARITY ERROR COUNT
 +    // A write clears the count first, so blocks counted at the same edge
 +    // are kept. The clear selects after the adder, which keeps the request
-+    // fields from clk_bx off the carry chain.
-+    assign parity_clear = write_enable & (held_address == ADDRESS_PARITY_ERRORS);
++    // fields from clk_bx off the carry chain. A write to this address is
++    // never rejected, so the clear leaves out the latency range check.
++    assign parity_clear = execute & held_write & (held_address == ADDRESS_PARITY_ERRORS);
 +    assign parity_sum = {1'b0, parity_errors} + 17'(parity_blocks);
 +    assign parity_errors_next = parity_clear ? 16'(parity_blocks) : (parity_sum[16] ? 16'hFFFF : parity_sum[15:0]);
 +
@@ -55,7 +56,7 @@ diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
      always_comb begin
          case (held_address)
              ADDRESS_LATENCY: value_after = {8'd0, latency_next};
-@@ -145,6 +160,7 @@
+@@ -145,6 +161,7 @@
              ADDRESS_MASK1: value_after = {4'd0, straw_mask1_next};
              ADDRESS_MASK2: value_after = {4'd0, straw_mask2_next};
              ADDRESS_MASK3: value_after = {4'd0, straw_mask3_next};
@@ -63,7 +64,7 @@ diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
              default: value_after = '0;
          endcase
      end
-@@ -158,6 +174,7 @@
+@@ -158,6 +175,7 @@
              straw_mask1 <= '0;
              straw_mask2 <= '0;
              straw_mask3 <= '0;
@@ -71,7 +72,7 @@ diff -ruN a/rtl/top/config_registers.sv b/rtl/top/config_registers.sv
          end else begin
              latency <= latency_next;
              format <= format_next;
-@@ -165,6 +182,7 @@
+@@ -165,6 +183,7 @@
              straw_mask1 <= straw_mask1_next;
              straw_mask2 <= straw_mask2_next;
              straw_mask3 <= straw_mask3_next;

@@ -577,9 +577,9 @@ puts "eco1: [llength $ordered] registers join chain scan_in\[$port\] ahead of [$
 
 # RELEASED NET TAPS
 # A released net that feeds new cells gets one buffer in front of them,
-# placed at their centre, so that it gains a single load and every new wire
-# can be repaired without touching a released net. Clock nets and the scan
-# hop into the first new register stay as they are.
+# placed at its driver, so that it gains a single load on a short wire and
+# every new wire can be repaired without touching a released net. Clock nets
+# and the scan hop into the first new register stay as they are.
 set taps 0
 foreach net [$block getNets] {
   if {![dict exists $nets_before [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -601,17 +601,11 @@ foreach net [$block getNets] {
   incr taps
   [$tap findITerm A] connect $net
   [$tap findITerm X] connect $output
-  set xs {}
-  set ys {}
   foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
     $iterm disconnect
     $iterm connect $output
   }
-  $tap setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $tap setLocation {*}[driver_point $net]
   $tap setPlacementStatus PLACED
   lappend added $tap
 }
@@ -652,7 +646,7 @@ proc refresh_parasitics {} {
   estimate_parasitics -placement
 }
 refresh_parasitics
-repair_new_logic $added_names 0.1 0.1
+repair_new_logic $added_names 0.2 0.1
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} {

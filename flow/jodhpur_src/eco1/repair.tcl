@@ -71,9 +71,11 @@ refresh_parasitics
 # and the ECO does not touch their paths. In shift only the new chain hops
 # can miss hold.
 source flow/jodhpur_src/eco1/repair_new.tcl
+# The setup margin covers the new wires that the round's own sizing changes,
+# which read up to 0.4 ns shorter on the estimate than once routed.
 if {$mode eq "func"} {
   set_false_path -to [get_ports uplink_data*]
-  repair_new_logic $added 0.05 0.08
+  repair_new_logic $added 0.3 0.08
 } else {
   repair_new_logic $added 0.05 0.05
 }

@@ -3,8 +3,10 @@
 # cells stay dont_touch for slew and setup, and every net that a released
 # cell or a port drives stays dont_touch throughout, so no released path
 # changes. Hold repair only inserts delay cells, and needs the released loads
-# free to put them in front of a released pin. Setup repair only sizes,
-# because its buffering strung dozens of buffers on one side input.
+# free to put them in front of a released pin. Setup repair only sizes:
+# its buffering strung dozens of buffers on one side input, and cloning
+# and buffer removal rebuilt nets from the incremental global routes and
+# stopped on one that they did not reach (RSZ-0074).
 # The caller's refresh_parasitics sets the parasitics that repair_timing
 # reads after repair_design has changed nets.
 proc repair_new_logic {added setup_margin hold_margin} {
@@ -34,7 +36,8 @@ proc repair_new_logic {added setup_margin hold_margin} {
   }
   repair_design
   refresh_parasitics
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
   foreach inst $released_cells {
     $inst setDoNotTouch 0
   }
