@@ -54,8 +54,10 @@ $(ECO1)/eco1_route.odb: $(ECO1)/cone.json $(TOP_BUILD)/final.odb $(ECO1_STAGES)
 # session of its own, func with the slow and fast corners, then shift hold,
 # then the detailed route of the changed nets. The first round sizes the
 # cells on wires that the placement estimate had too short, and each later
-# round sizes again on the previous round's own routes.
-ECO1_ROUNDS := 1 2 3
+# round sizes again on the previous round's own routes. After three rounds
+# sign-off read +0.086 ns on the clk_bx request's maximum delay and the flat
+# check -0.054 ns; a fourth round gave +0.110 ns flat.
+ECO1_ROUNDS := 1 2 3 4
 
 define eco1_round
 $$(ECO1)/eco1_round$(1).odb: $$(ECO1)/$(2).odb flow/$$(TOP)/eco.tcl flow/$$(TOP)/eco1/repair.tcl flow/$$(TOP)/eco1/repair_new.tcl
