@@ -10,7 +10,7 @@ ECO1_STAGE = $(call stage,$(ECO1_LEVEL),$(1),$(2),$(3))
 ECO1_PATCHES := $(wildcard eco/eco1_*.patch)
 ECO1_STAGES := flow/$(TOP)/eco1/patch.tcl flow/$(TOP)/eco1/repair_new.tcl flow/$(TOP)/setup.tcl
 
-.PHONY: eco1-source synth-eco1 eco1 finish-eco1 eco1-frozen
+.PHONY: eco1-source synth-eco1 eco1 finish-eco1 eco1-frozen picture-eco1
 
 $(ECO1_SOURCE)/design.json: eco/eco1_source.sh $(ECO1_PATCHES) $(RTL_TOP) design.json \
 		$(wildcard tb/*.sv tests/cases/* model/*.py)
@@ -102,6 +102,15 @@ $(ECO1)/final_slow.spef $(ECO1)/final_fast.spef: $(ECO1)/final_typ.spef
 eco1-frozen: $(ECO1)/final.odb flow/$(TOP)/eco1/frozen_table.py
 	python3 flow/$(TOP)/eco1/frozen_table.py --removed $(ECO1)/reports/removed_cells.txt \
 		--start $(TOP_BUILD)/final.odb --out signoff/$(TOP)_eco1_frozen.toml
+
+# PICTURE
+# The configuration registers' area with the ECO's cells highlighted, for
+# the run record.
+$(ECO1)/reports/eco1.png: $(ECO1)/final.odb flow/$(TOP)/eco1/picture.tcl
+	LEVEL=$(ECO1_LEVEL) BUILD_DIR=$(ECO1) FLOW_HOME=$(FLOW_HOME) openroad -no_init -gui -exit flow/$(TOP)/eco1/picture.tcl \
+		> $(ECO1)/logs/picture.log 2>&1
+
+picture-eco1: $(ECO1)/reports/eco1.png
 
 eco1-source: $(ECO1_SOURCE)/design.json
 synth-eco1: $(ECO1)/synth.v
