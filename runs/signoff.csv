@@ -22,6 +22,31 @@ jodhpur_src,setup_slack_ns,0.634866
 jodhpur_src,synth_cells,17590
 jodhpur_src,timed_endpoints,16486
 jodhpur_src,wire_length_um,1.85153e+06
+jodhpur_src_eco1,bench_age_discards,9
+jodhpur_src_eco1,bench_burst1_first_loss,20
+jodhpur_src_eco1,bench_burst1_frames,31
+jodhpur_src_eco1,bench_event_rate_khz,1000
+jodhpur_src_eco1,bench_frame_wait_max_ns,3705
+jodhpur_src_eco1,bench_parity_blocks,35
+jodhpur_src_eco1,bench_parity_frames,16
+jodhpur_src_eco1,bench_parity_reads,7
+jodhpur_src_eco1,bench_slot_checked,63
+jodhpur_src_eco1,bench_slot_oldest_sent,254.88
+jodhpur_src_eco1,bench_slot_youngest_discarded,255.86
+jodhpur_src_eco1,bench_uplink_load_pct,75.64
+jodhpur_src_eco1,cell_area_um2,436688
+jodhpur_src_eco1,core_area_um2,4.37299e+06
+jodhpur_src_eco1,die_area_um2,4.43399e+06
+jodhpur_src_eco1,excepted_endpoints,348
+jodhpur_src_eco1,exceptions,12
+jodhpur_src_eco1,hold_slack_ns,0.063053
+jodhpur_src_eco1,max_delays_ns,7.272
+jodhpur_src_eco1,period_ns,7.272
+jodhpur_src_eco1,power_mw,119.779
+jodhpur_src_eco1,setup_slack_ns,0.260552
+jodhpur_src_eco1,synth_cells,17749
+jodhpur_src_eco1,timed_endpoints,16624
+jodhpur_src_eco1,wire_length_um,1.91759e+06
 straw_group,bench_dispatch_latency_cycles,13
 straw_group,bench_window_interval_cycles,6
 straw_group,cell_area_um2,135184
