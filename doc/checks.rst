@@ -171,3 +171,22 @@ each mode. It prints setup and hold WNS for each mode at the slow, typical
 and fast corners, one corner a session, and fails on a negative slack or
 on a mode without a constrained path. The worst paths are written to the
 log of the failing session.
+
+Release 1.1
+-----------
+
+``make checks-eco1`` runs the same scripts on the ECO's layout in
+``build/flow/jodhpur_src_eco1``, with the unchanged partition, and writes
+to ``build/checks_eco1/``: flat timing, flat clock skew and insertion, hold
+buffers, scan shift through all 16 chains (the ECO's chain file, in which
+chain 13 is 23 flip-flops longer), TopMetal2 spacing, four-state simulation
+on the RTL with ``eco/eco1_rtl.patch`` applied, and the floorplan targets.
+Two inputs differ from the release 1.0 runs, for these reasons:
+
+* The floorplan targets are read from the final database, since the ECO
+  has no placement stage and its new cells must keep out of the halos too.
+  The release 1.0 final database passes the same check.
+* Hold buffers are counted with the pattern ``*hold*``, because the ECO's
+  repair names its hold cells ``hold`` and a number and the release 1.0
+  stage named some ``uplink_hold_`` and ``shift_hold_``. With that pattern
+  release 1.0 counts 233 buffers (0.88 %) in place of 216 (0.82 %).

@@ -265,13 +265,13 @@ chain                tree       level       flip-flops
 3g                   clk_bx     group g     117
 3g+1, 3g+2           clk_core   group g     450 each
 12                   clk_bx     top         810
-13                   clk_core   top         1,065
-14                   clk_core   top         1,066
+13                   clk_core   top         1,131 (1,154 in release 1.1)
+14                   clk_core   top         1,132
 15                   clk_up     top         366
 ==================== ========== =========== ============
 
-The longest chain, 1,066 flip-flops, takes 42.6 us to load at the 40 ns shift
-period.
+The longest chain, 1,132 flip-flops in release 1.0 and 1,154 in release
+1.1, takes 45.3 us or 46.2 us to load at the 40 ns shift period.
 
 Hand-off views
 --------------
@@ -299,6 +299,37 @@ The SRAM macros are the kit's two-port RM_IHPSG13_2P_256x32_c2_bm_bist (three
 in each partition, four in the frame buffer) and RM_IHPSG13_2P_256x16_c2_bm_bist
 (one in each partition). Their views are taken from the PDK and are not
 included.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the configuration register ``parity_errors`` at 0x06
+(``interface.rst``). It was made as a functional ECO on the routed database
+of release 1.0, and only the top changed. The partition ``straw_group`` is the
+release 1.0 partition, cell for cell.
+
+An integrator takes again the top's GDS, LEF, gate netlist, SPEF of every
+corner, Liberty timing models, constraints of both modes, pin order and
+hold-buffer report, all written by ``make handoff-eco1`` into
+``build/handoff_eco1``. The outline, the pins and their order, the power
+straps and their feed points, the clock and reset ports, the port budgets and
+the number of scan chains are those of release 1.0, and the sign-off's
+``frozen`` check holds ports, pins, pin order, outline, placement and clock
+tree to the release 1.0 layout. Chain 13 is 23 flip-flops longer (1,154 in
+place of 1,131), so a scan pattern set of release 1.0 must be regenerated.
+Every view of the partition stays as delivered with release 1.0.
+
+The clock figures move little. At the slow corner the flat insertion delay
+of clk_core is 3.045 ns (3.012 ns in release 1.0), of clk_bx 2.359 ns and of
+clk_up 2.920 ns, and the port skew that sign-off reads is 0.546 ns, as
+before. The port budgets are those of release 1.0, and the hold slack of the
+uplink outputs at fast is +0.084 ns (+0.077 ns in release 1.0). The top's
+setup slack is
++0.261 ns at slow, on the configuration request from clk_bx inside the
+block, against +0.635 ns in release 1.0.
+
+Software that reads the registers sees 0x06 answer where release 1.0 rejected
+it. Nothing else at the ports changes.
 
 Sign-off status
 ---------------

@@ -29,6 +29,7 @@ top_route_03     jodhpur_src   routed ECO +0.526   0.000    -0.245    0         
 top_eco_02       jodhpur_src   routed ECO +0.634   0.000    +0.064    not read  n/a   not read not read    not read
 group_07         straw_group   routed     +0.421   0.000    +0.096    0         0     8,083    135,184 um2 64.2%
 top_route_04     jodhpur_src   routed ECO +0.635   0.000    +0.072    0         0     25,685   430,566 um2 41.2%
+eco_01           jodhpur_src   ECO 1      +0.261   0.000    +0.063    not read  0     26,216   436,688 um2 41.8%
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -58,6 +59,10 @@ partition (group_route_04, signed off) and the first routed top
 (top_route_01) called for no RTL change. The region placement of the top
 (top_place_04) showed each receive FIFO's read side crossing to the merger
 in 76 to 81% of the period, which led to commit 3bdf055.
+
+eco_01 is release 1.1: the functional ECO of register ``parity_errors`` on
+the routed database of top_route_04, in a clean checkout, judged by its own
+sign-off configuration.
 
 Records:
 
@@ -89,3 +94,6 @@ Records:
   top_eco_02), and both levels rebuilt from a clean checkout and signed off
   (runs group_07 and top_route_04).
 * :doc:`release_1_0`, the release run.
+* :doc:`eco_01`, release 1.1: the cone of register ``parity_errors``
+  brought into the routed top, its trials, and its sign-off.
+* :doc:`release_1_1`, the release run of release 1.1.

@@ -18,6 +18,29 @@ the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 
 ## Status
 
+Release 1.1 adds the configuration register `parity_errors` at 0x06, the
+count of group blocks whose header flags a ring parity error
+(`doc/interface.rst`). It was made as a functional ECO on the routed top of
+release 1.0: the release 1.0 sources and scripts are unchanged and still
+build release 1.0, the RTL and bench changes are patches in `eco/`, and the
+ECO stage (`eco/eco1.mk`, `flow/jodhpur_src/eco1/`) brings the changed
+registers' cones into the released database. Its configuration
+`signoff/jodhpur_src_eco1.toml` includes the same locked limits, holds the
+release layout with a `[frozen]` table and bounds its own figures.
+
+In a checkout laid out empty, `make signoff` built release 1.0, whose top
+and partition netlists and DEFs equal those of the release build, then the
+ECO, and gave SIGNOFF PASS for the partition, the release 1.0 top and the
+release 1.1 top (`jodhpur_src_eco1`, 31 checks), with every project check
+passing on both tops (runs/eco_01.rst tells how that build was run, in two
+make runs around the commit that added the fourth repair round). Release
+1.1 is commit 0f295ca, whose `signoff run --release` of the ECO
+configuration and the partition gives SIGNOFF PASS
+(32 and 30 checks, the record check included). Release 1.0 (48067a4) stays
+as it was signed off, and the same make run still builds and passes it.
+
+### Release 1.0
+
 Both levels are signed off. The layouts of run top_route_04 were built from
 a clean checkout with `build/` empty by one `make -j2 signoff` (commit
 de80a24), and the whole `signoff` runs of the partition `straw_group` and of
@@ -30,7 +53,36 @@ commit 48067a4: its
 `signoff run --release` gives SIGNOFF PASS at both levels
 (`runs/release_1_0.rst`).
 
-## Targets and results
+## Targets and results, release 1.1
+
+Figures of the release 1.1 top, run eco_01 (the clean checkout of
+35e4ead and 58b37aa described in `runs/eco_01.rst`), against the same
+targets. The partition is that of release 1.0.
+
+| target | limit | measured | run | commit | status |
+|---|---|---|---|---|---|
+| `signoff` whole run, release 1.1 top (`jodhpur_src_eco1`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | eco_01 | 58b37aa | closed |
+| `signoff` whole run, partition and release 1.0 top, same build | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | eco_01 | 58b37aa | closed |
+| Frozen release layout (ports, pins, pin order, outline, placement, clock tree) | unchanged but the listed cells | pass; 150 removed cells and 26 clock-tree changes listed, 0 cells moved, 0 resized | eco_01 | 58b37aa | closed |
+| ECO size (own bounds) | at most 720 cells added, 1,600 nets routed again | 663 cells added, 1,500 nets | eco_01 | 58b37aa | closed |
+| Function on the patched RTL (lock, design, bench, coverage, mutants) | pass | pass; 17 bench runs with the register unit bench, lines 100%, branches 99.3%, 28 of 30 and 19 of 20 mutants, survivors 23, 29, 98 | eco_01 | 58b37aa | closed |
+| Setup at slow, top | WNS >= 0 | +0.261 ns (func, `held_address` to `reply_word` under the one-period maximum delay) | eco_01 | 58b37aa | closed |
+| Hold, top, both modes | WNS >= 0 | +0.063 ns (shift, fast), +0.083 ns func fast | eco_01 | 58b37aa | closed |
+| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup +0.110 ns; hold +0.060 ns func fast, +0.020 ns shift fast | eco_01 | 58b37aa | closed |
+| Clock skew flat | 0.8 ns | clk_core 0.570 ns, clk_bx 0.302 ns, clk_up 0.297 ns (slow, divider as through pin) | eco_01 | 58b37aa | closed |
+| Insertion delay from the block pin | 5.1 ns | 3.045 ns clk_core, 2.359 ns clk_bx, 2.920 ns clk_up (slow, flat) | eco_01 | 58b37aa | closed |
+| Hold buffers, top | at most 10% of cell area | 0.91% (244 cells named `*hold*`; release 1.0 counts 233, 0.88%, the same way) | eco_01 | 58b37aa | closed |
+| Static IR drop, top | 1.0% | VDD 0.61%, VSS 0.66%; 119.8 mW | eco_01 | 58b37aa | closed |
+| DRC and LVS, top | clean | clean (kit deck) | eco_01 | 58b37aa | closed |
+| TopMetal2 spacing, scan shift (16 chains), four-state on the patched RTL, floorplan targets | pass | pass; chain 13 is 1,154 flip-flops | eco_01 | 58b37aa | closed |
+| Hand-off views of the 1.1 top (`make handoff-eco1`) | every view | HANDOFF PASS; pin order identical to release 1.0 | eco_01 | 0f295ca | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 280 s | fresh clone | 134c24c | closed |
+| Stricter antenna deck (from the kit's deck), 1.1 top | ratio 200 | the same two gates as release 1.0 (201.9 and 202.5), none new; 7 min 20 s | eco_01 | 58b37aa | listed |
+| DRC extra rules, 1.1 top | clean | not run to its end; started on the release GDS after the sign-off run | eco_01 | 58b37aa | open |
+
+The release 1.0 rows below stay as they were signed off.
+
+## Targets and results, release 1.0
 
 Figures name the run that produced them (records under `runs/`) and the
 commit of the sources. top_route_04 is the clean-checkout build of commit
@@ -101,15 +153,18 @@ kit under `$PDK_ROOT`, Python 3 with pytest, and GNU make.
     bash .ci/run
 
 It installs what it uses and runs `make ci`: the model's unit tests, the
-function checks of both levels, the partition through placement with its
+function checks of both levels and of release 1.1 (lock, design, bench,
+coverage and mutants on the patched RTL), the partition through placement with its
 constraint, macro and supply checks, the floorplan and scan target check, and
 `signoff run --early` on both levels.
 
 ## Building
 
     make place            # both levels through placement
-    make signoff          # every level to GDS, then signoff and the own checks
+    make signoff          # every level to GDS, release 1.0 and the ECO of 1.1,
+                          # then signoff and the own checks
     make handoff          # GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders
+    make handoff-eco1     # the same views of the release 1.1 top
 
 `build/` holds every product. The stages save a database each, and a stage is
 rebuilt only when the content of one of its inputs changes.
@@ -122,6 +177,7 @@ rebuilt only when the content of one of its inputs changes.
 | `tb/`, `tests/` | testbenches, case files written by the model, unit tests, faults |
 | `model/` | Python reference model and case generators |
 | `flow/` | constraints per level and mode, synthesis settings, our own stages |
+| `eco/` | the release 1.1 patches, source script and make rules of its ECO |
 | `scripts/` | checks that `signoff` does not make |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, checks |
