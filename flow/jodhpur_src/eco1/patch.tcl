@@ -433,8 +433,9 @@ puts "eco1: $moved_inputs new inputs moved to a nearer buffered copy"
 
 # CLOCK
 # New registers join the leaf of the clk_core tree nearest to them that has
-# room. The tree holds the balance delay cells of its taps. Where no leaf within 60 um has room, the nearest leaf buffer gets a
-# copy on its own input net for up to eight new registers.
+# room, the tree's balance delay cells included. Where no leaf within 60 um
+# has room, the nearest leaf buffer gets a copy on its own input net for up
+# to eight new registers.
 set clock_root [released_net clk_core_root]
 set leaves [lmap net [tree_nets $clock_root {^sg13g2_(buf_[0-9]+|dlygate.*)$}] {expr {[is_leaf $net] ? $net : [continue]}}]
 puts "eco1: clk_core tree has [llength $leaves] leaf nets"
@@ -501,11 +502,11 @@ while {[llength $waiting] > 0} {
 legalize
 
 # SCAN
-# The new registers take the scan enable of their nearest released scan
-# flop, and join the clk_core chain of the released top between the two
-# adjacent chain members nearest to them, in order of a short path.
-# The next member's shift input hangs on a member's output, or behind the
-# shift hold cells that were put in front of it.
+# The new registers join the clk_core chain of the released top between the
+# two adjacent members nearest to them, in nearest-neighbour order, and take
+# the scan enable of the member they are put ahead of. The next member's
+# shift input hangs on a member's output, or behind the shift hold cells
+# that were put in front of it.
 proc next_member {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
