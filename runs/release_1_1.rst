@@ -41,8 +41,9 @@ Commit 0f295ca adds the figures that step 2 wrote to ``runs/signoff.csv``,
 against which the release runs compare. The final files of the ECO had to
 be removed by hand in step 2, because make keeps the intermediate databases
 as secondary files and does not rebuild the final one when only the list of
-rounds changes. ``bash .ci/run`` passed on a fresh clone of 134c24c with an
-empty home folder (``ci: 6 passed, 0 failed``, 280 s), the release 1.1
+rounds changes. ``bash .ci/run`` passed on fresh clones of 134c24c and of 7195ae8 (a comment
+change in the patch script since the release commit) with an empty home
+folder (``ci: 6 passed, 0 failed``, 280 s and 263 s), the release 1.1
 function checks included.
 
 Figures

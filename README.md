@@ -76,7 +76,7 @@ targets. The partition is that of release 1.0.
 | DRC and LVS, top | clean | clean (kit deck) | eco_01 | 58b37aa | closed |
 | TopMetal2 spacing, scan shift (16 chains), four-state on the patched RTL, floorplan targets | pass | pass; chain 13 is 1,154 flip-flops | eco_01 | 58b37aa | closed |
 | Hand-off views of the 1.1 top (`make handoff-eco1`) | every view | HANDOFF PASS; pin order identical to release 1.0 | eco_01 | 0f295ca | closed |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 280 s | fresh clone | 134c24c | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 263 s (280 s at 134c24c) | fresh clone | 7195ae8 | closed |
 | Stricter antenna deck (from the kit's deck), 1.1 top | ratio 200 | the same two gates as release 1.0 (201.9 and 202.5), none new; 7 min 20 s | eco_01 | 58b37aa | listed |
 | DRC extra rules, 1.1 top | clean | not run to its end; started on the release GDS after the sign-off run | eco_01 | 58b37aa | open |
 
