@@ -171,9 +171,5 @@ include signoff.mk
 # TOP LEVEL BACK END
 -include flow/jodhpur_src/backend.mk
 
-# ECO 1 (RELEASE 1.1)
-include eco/eco1.mk
-include eco/eco1_signoff.mk
-
 clean-flow:
 	rm -rf $(BUILD)

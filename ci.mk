@@ -4,8 +4,8 @@
 # checks of both levels.
 .PHONY: ci ci-model ci-function ci-floorplan ci-early
 
-ci: ci-model ci-function ci-function-eco1 ci-flow ci-floorplan ci-early
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-model ci-function ci-flow ci-floorplan ci-early
+	@echo "ci: 5 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py

@@ -9,13 +9,13 @@ CHECKS := build/checks
 
 .PHONY: signoff signoff-group checks checks-group checks-top checks-flat handoff drc-extra-top
 
-signoff: signoff-group signoff-top signoff-eco1 checks
+signoff: signoff-group signoff-top checks
 signoff-top: | signoff-group
 
 signoff-group: $(G)/final.gds $(G)/$(GROUP).lef
 	signoff run signoff/$(GROUP).toml $(SIGNOFF_FLAGS)
 
-checks: checks-group checks-top checks-flat checks-eco1
+checks: checks-group checks-top checks-flat
 
 checks-group: $(G)/final.odb $(G)/final.gds
 	scripts/utilization.sh --odb $(G)/pdn.odb --out $(CHECKS)/utilization

@@ -1206,17 +1206,17 @@ RUNS = [workload, resets, reset_sweep_trigger, reset_sweep_config, frame_buffer,
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--release", required=True, choices=model.RELEASES)
-    parser.add_argument("--out", help="folder for the case files (release 1.0: tests/cases)")
+    parser.add_argument("--release", default=model.LATEST_RELEASE, choices=model.RELEASES)
+    parser.add_argument("--out", help="folder for the case files (latest release: tests/cases)")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
 
-    # Release 1.0's cases are the committed ones, and no other release may
-    # overwrite them
+    # The latest release's cases are the committed ones, and no other release
+    # may overwrite them
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     directory = arguments.out
     if directory is None:
-        if arguments.release != "1.0":
+        if arguments.release != model.LATEST_RELEASE:
             parser.error("--out is needed for release %s" % arguments.release)
         directory = os.path.join(root, "tests", "cases")
     os.makedirs(directory, exist_ok=True)

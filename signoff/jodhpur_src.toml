@@ -47,6 +47,16 @@ lef = "build/flow/straw_group/straw_group.lef"
 gds = "build/flow/straw_group/final.gds"
 lib = { slow = "build/flow/straw_group/straw_group_slow.lib", typical = "build/flow/straw_group/straw_group_typ.lib", fast = "build/flow/straw_group/straw_group_fast.lib" }
 
+# UNIT BENCH OF THE CONFIGURATION REGISTERS
+# Saturation and a count at the edge of an access cannot be reached from the
+# ports in a short run. The second run shortens clk_bx so that requests come
+# as close together as the handshake allows.
+[[extra_bench]]
+top = "config_registers_tb"
+files = ["tb/config_registers_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+bx_ns=25 +seed=1", "+bx_ns=3 +seed=2"]
+
 # RESET PINS
 # The divider's run signal and each domain's view of the other domain's reset
 # sample the raw pins as data, so these first stages are plain synchronizers.

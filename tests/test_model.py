@@ -615,11 +615,11 @@ def test_group_cases_are_current(tmp_path):
             assert committed.read() == (tmp_path / name).read_text(), name
 
 
-def test_top_cases_release_1_0_are_current(tmp_path):
+def test_top_cases_are_current(tmp_path):
     import subprocess
     root = os.path.join(os.path.dirname(__file__), "..")
-    subprocess.run([sys.executable, os.path.join(root, "model", "top_cases.py"), "--release", "1.0",
-                    "--out", str(tmp_path)], check=True, stdout=subprocess.DEVNULL)
+    subprocess.run([sys.executable, os.path.join(root, "model", "top_cases.py"), "--out", str(tmp_path)],
+                   check=True, stdout=subprocess.DEVNULL)
     names = sorted(p.name for p in tmp_path.iterdir())
     assert len(names) == 12
     for name in names:
@@ -627,9 +627,22 @@ def test_top_cases_release_1_0_are_current(tmp_path):
             assert committed.read() == (tmp_path / name).read_text(), name
 
 
-def test_top_cases_need_a_release(tmp_path):
+def test_top_cases_release_1_0_differ_in_register_runs(tmp_path):
+    import subprocess
+    root = os.path.join(os.path.dirname(__file__), "..")
+    subprocess.run([sys.executable, os.path.join(root, "model", "top_cases.py"), "--release", "1.0",
+                    "--out", str(tmp_path)], check=True, stdout=subprocess.DEVNULL)
+    changed = []
+    for path in sorted(tmp_path.iterdir()):
+        with open(os.path.join(root, "tests", "cases", path.name)) as committed:
+            if committed.read() != path.read_text():
+                changed.append(path.name)
+    assert changed == ["top_config.hex", "top_parity.hex"]
+
+
+def test_top_cases_keep_their_folder(tmp_path):
     import subprocess
     root = os.path.join(os.path.dirname(__file__), "..")
     script = os.path.join(root, "model", "top_cases.py")
-    assert subprocess.run([sys.executable, script, "--out", str(tmp_path)], capture_output=True).returncode != 0
-    assert subprocess.run([sys.executable, script, "--release", "1.1"], capture_output=True).returncode != 0
+    assert subprocess.run([sys.executable, script, "--release", "1.0"], capture_output=True).returncode != 0
+    assert subprocess.run([sys.executable, script, "--release", "1.3"], capture_output=True).returncode != 0

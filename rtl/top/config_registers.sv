@@ -13,6 +13,7 @@ module config_registers (
     input  wire         clk_core,
     input  wire         core_rst_n,
     input  wire         bx_reset_seen_core,
+    input  wire  [2:0]  parity_blocks,      // flagged group blocks to count
     output logic [7:0]  latency,
     output logic [1:0]  format,
     output logic [11:0] straw_mask0,
@@ -34,6 +35,7 @@ module config_registers (
     localparam logic [5:0] ADDRESS_MASK1 = 6'h03;
     localparam logic [5:0] ADDRESS_MASK2 = 6'h04;
     localparam logic [5:0] ADDRESS_MASK3 = 6'h05;
+    localparam logic [5:0] ADDRESS_PARITY_ERRORS = 6'h06;
 
     logic        request_pending;
     logic        acknowledge_seen;
@@ -55,6 +57,10 @@ module config_registers (
     logic [11:0] straw_mask2_next;
     logic [11:0] straw_mask3_next;
     logic [15:0] value_after;
+    logic [15:0] parity_errors;
+    logic        parity_clear;
+    logic [16:0] parity_sum;
+    logic [15:0] parity_errors_next;
 
     // REQUEST SIDE
     // The held fields have no reset. A bx reset in mid-handshake then leaves
@@ -111,7 +117,7 @@ module config_registers (
     end
 
     // ACCESS DECODE
-    assign address_known = (held_address <= ADDRESS_MASK3);
+    assign address_known = (held_address <= ADDRESS_PARITY_ERRORS);
     assign latency_in_range = (held_data >= LATENCY_MIN) & (held_data <= LATENCY_MAX);
     assign rejected = ~address_known | (held_write & (held_address == ADDRESS_LATENCY) & ~latency_in_range);
     assign write_enable = execute & held_write & ~rejected;
@@ -136,7 +142,17 @@ module config_registers (
         end
     end
 
-    // Reply value is read from the next-state registers
+    // PARITY ERROR COUNT
+    // A write clears the count first, so blocks counted at the same edge
+    // are kept. The clear selects after the adder, which keeps the request
+    // fields from clk_bx off the carry chain. A write to this address is
+    // never rejected, so the clear leaves out the latency range check.
+    assign parity_clear = execute & held_write & (held_address == ADDRESS_PARITY_ERRORS);
+    assign parity_sum = {1'b0, parity_errors} + 17'(parity_blocks);
+    assign parity_errors_next = parity_clear ? 16'(parity_blocks) : (parity_sum[16] ? 16'hFFFF : parity_sum[15:0]);
+
+    // Reply value is read from the next-state registers, except the parity
+    // count, which replies with its value before the access.
     always_comb begin
         case (held_address)
             ADDRESS_LATENCY: value_after = {8'd0, latency_next};
@@ -145,6 +161,7 @@ module config_registers (
             ADDRESS_MASK1: value_after = {4'd0, straw_mask1_next};
             ADDRESS_MASK2: value_after = {4'd0, straw_mask2_next};
             ADDRESS_MASK3: value_after = {4'd0, straw_mask3_next};
+            ADDRESS_PARITY_ERRORS: value_after = held_write ? 16'd0 : parity_errors;
             default: value_after = '0;
         endcase
     end
@@ -158,6 +175,7 @@ module config_registers (
             straw_mask1 <= '0;
             straw_mask2 <= '0;
             straw_mask3 <= '0;
+            parity_errors <= '0;
         end else begin
             latency <= latency_next;
             format <= format_next;
@@ -165,6 +183,7 @@ module config_registers (
             straw_mask1 <= straw_mask1_next;
             straw_mask2 <= straw_mask2_next;
             straw_mask3 <= straw_mask3_next;
+            parity_errors <= parity_errors_next;
         end
     end
 

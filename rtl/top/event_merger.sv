@@ -17,6 +17,7 @@ module event_merger
     input  wire  [GROUPS-1:0]      group_last,
     input  wire  [GROUPS-1:0][31:0] group_data,
 
+    output logic [2:0]             header_parity_blocks,
     output logic                   frame_write_valid,
     output logic [31:0]            frame_write_data,
     output logic                   frame_commit
@@ -118,6 +119,7 @@ module event_merger
     logic [GROUPS-1:0][2:0] head_word_count;
     logic [4:0]            head_word_sum;
     logic                  head_parity_error;
+    logic [2:0]            head_parity_blocks;
 
     logic [GROUPS-1:0][2:0] block_data_words;
     logic [4:0]            frame_words;
@@ -135,11 +137,13 @@ module event_merger
         head_word_sum = 5'd6;
         head_data = '0;
         head_parity_error = 1'b0;
+        head_parity_blocks = '0;
         for (int g = 0; g < GROUPS; g++) begin
             head_data = receive_data[g];
             head_word_count[g] = head_data[31:29];
             head_word_sum = head_word_sum + 5'(head_word_count[g]);
             head_parity_error = head_parity_error | (|head_data[26:24]);
+            head_parity_blocks = head_parity_blocks + 3'(|head_data[26:24]);
         end
     end
 
@@ -151,6 +155,17 @@ module event_merger
             frame_after_bx_reset <= metadata_head[25];
             frame_trigger_number <= metadata_head[24:12];
             frame_crossing_number <= metadata_head[11:0];
+        end
+    end
+
+    // PARITY BLOCK COUNT
+    // Headers are taken once, at frame_start, so a stalled block is not
+    // counted twice.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            header_parity_blocks <= '0;
+        end else begin
+            header_parity_blocks <= frame_start ? head_parity_blocks : 3'd0;
         end
     end
 

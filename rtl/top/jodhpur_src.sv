@@ -121,6 +121,7 @@ module jodhpur_src
     wire        reply_valid;
     wire [31:0] reply_word;
     wire        reply_taken;
+    wire [2:0]  header_parity_blocks;
 
     config_registers u_config_registers (
         .clk_bx(clk_bx_root),
@@ -134,6 +135,7 @@ module jodhpur_src
         .clk_core(clk_core_root),
         .core_rst_n(core_rst_n),
         .bx_reset_seen_core(bx_reset_seen_core),
+        .parity_blocks(header_parity_blocks),
         .latency(latency),
         .format(format),
         .straw_mask0(straw_mask0),
@@ -283,6 +285,7 @@ module jodhpur_src
         .group_valid(group_valid),
         .group_last(group_last),
         .group_data(group_data),
+        .header_parity_blocks(header_parity_blocks),
         .frame_write_valid(frame_write_valid),
         .frame_write_data(frame_write_data),
         .frame_commit(frame_commit)
