@@ -513,6 +513,26 @@ chain          tree       level
 
 No chain hops between trees and no chain ends on a synchronizer's first stage.
 
+Power at the operating point
+----------------------------
+
+(power targets and their derivation)
+
+Clock gating
+------------
+
+(gating rules)
+
+Partition gates
+~~~~~~~~~~~~~~~
+
+(gates of straw_group)
+
+Top gates
+~~~~~~~~~
+
+(gates of jodhpur_src)
+
 Size
 ----
 
