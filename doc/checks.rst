@@ -175,18 +175,8 @@ log of the failing session.
 Release 1.1
 -----------
 
-``make checks-eco1`` runs the same scripts on the ECO's layout in
-``build/flow/jodhpur_src_eco1``, with the unchanged partition, and writes
-to ``build/checks_eco1/``: flat timing, flat clock skew and insertion, hold
-buffers, scan shift through all 16 chains (the ECO's chain file, in which
-chain 13 is 23 flip-flops longer), TopMetal2 spacing, four-state simulation
-on the RTL with ``eco/eco1_rtl.patch`` applied, and the floorplan targets.
-Two inputs differ from the release 1.0 runs, for these reasons:
-
-* The floorplan targets are read from the final database, since the ECO
-  has no placement stage and its new cells must keep out of the halos too.
-  The release 1.0 final database passes the same check.
-* Hold buffers are counted with the pattern ``*hold*``, because the ECO's
-  repair names its hold cells ``hold`` and a number and the release 1.0
-  stage named some ``uplink_hold_`` and ``shift_hold_``. With that pattern
-  release 1.0 counts 233 buffers (0.88 %) in place of 216 (0.82 %).
+Release 1.1 was signed off as a functional ECO on release 1.0's routed
+top, with its own target ``make checks-eco1`` that ran these scripts on the
+ECO layout. That stage lives on at the release commit 0f295ca and is
+rebuilt from there (``README.md``). From release 2.0 on, the folded sources
+build every level from synthesis, and the checks above run on that layout.

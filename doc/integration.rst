@@ -310,8 +310,8 @@ release 1.0 partition, cell for cell.
 
 An integrator takes again the top's GDS, LEF, gate netlist, SPEF of every
 corner, Liberty timing models, constraints of both modes, pin order and
-hold-buffer report, all written by ``make handoff-eco1`` into
-``build/handoff_eco1``. The outline, the pins and their order, the power
+hold-buffer report, all written by ``make handoff-eco1`` at the release
+commit 0f295ca into ``build/handoff_eco1``. The outline, the pins and their order, the power
 straps and their feed points, the clock and reset ports, the port budgets and
 the number of scan chains are those of release 1.0, and the sign-off's
 ``frozen`` check holds ports, pins, pin order, outline, placement and clock

@@ -18,26 +18,41 @@ the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 
 ## Status
 
-Release 1.1 adds the configuration register `parity_errors` at 0x06, the
-count of group blocks whose header flags a ring parity error
-(`doc/interface.rst`). It was made as a functional ECO on the routed top of
-release 1.0: the release 1.0 sources and scripts are unchanged and still
-build release 1.0, the RTL and bench changes are patches in `eco/`, and the
-ECO stage (`eco/eco1.mk`, `flow/jodhpur_src/eco1/`) brings the changed
-registers' cones into the released database. Its configuration
-`signoff/jodhpur_src_eco1.toml` includes the same locked limits, holds the
-release layout with a `[frozen]` table and bounds its own figures.
+Release 2.0 is in progress: clock gates at both levels to lower the power
+at the operating point (full occupancy, triggers at 1 MHz), with release
+1.1's function cycle for cycle at every port, and both levels laid out
+again. The sources are release 1.1's with its ECO folded in
+(`runs/fold_1_1.rst`): the folded top synthesizes to the same netlist as
+release 1.1's patched top, and the locked benches pass on it.
+
+## Releases
+
+| release | commit | what it is |
+|---|---|---|
+| 1.1 | 0f295ca | release 1.0 with register `parity_errors` at 0x06, as a functional ECO on the routed top |
+| 1.0 | 48067a4 | first sign-off of both levels |
+
+A release is rebuilt from its own commit, in a worktree with a `build/` of
+its own (a link to a folder with room for about 5 GB):
+
+    git worktree add ../jodhpur-1.1 0f295ca
+    cd ../jodhpur-1.1
+    mkdir -p /var/cache/jodhpur-1.1 && ln -s /var/cache/jodhpur-1.1 build
+    make signoff              # release 1.0's layouts, then the ECO of 1.1
+    make handoff-eco1         # the 1.1 top's views
+
+Release 1.0 is built the same way from 48067a4, with `make signoff` and
+`make handoff`. The figures below were measured on those builds.
+
+### Release 1.1
 
 In a checkout laid out empty, `make signoff` built release 1.0, whose top
 and partition netlists and DEFs equal those of the release build, then the
 ECO, and gave SIGNOFF PASS for the partition, the release 1.0 top and the
 release 1.1 top (`jodhpur_src_eco1`, 31 checks), with every project check
-passing on both tops (runs/eco_01.rst tells how that build was run, in two
-make runs around the commit that added the fourth repair round). Release
-1.1 is commit 0f295ca, whose `signoff run --release` of the ECO
-configuration and the partition gives SIGNOFF PASS
-(32 and 30 checks, the record check included). Release 1.0 (48067a4) stays
-as it was signed off, and the same make run still builds and passes it.
+passing on both tops (runs/eco_01.rst). Release 1.1 is commit 0f295ca,
+whose `signoff run --release` of the ECO configuration and the partition
+gives SIGNOFF PASS (32 and 30 checks, the record check included).
 
 ### Release 1.0
 
@@ -46,12 +61,8 @@ a clean checkout with `build/` empty by one `make -j2 signoff` (commit
 de80a24), and the whole `signoff` runs of the partition `straw_group` and of
 the top `jodhpur_src`, with `--record`, followed in the same build at
 af892a1. Both give SIGNOFF PASS. Every project check passes on the same
-layouts, and nothing is pending. One plain `make -j2 signoff` on a second
-clean checkout of 48067a4 rebuilt the same layouts and gave SIGNOFF PASS at
-both levels with every project check passing, in 62 minutes. Release 1.0 is
-commit 48067a4: its
-`signoff run --release` gives SIGNOFF PASS at both levels
-(`runs/release_1_0.rst`).
+layouts. Release 1.0 is commit 48067a4: its `signoff run --release` gives
+SIGNOFF PASS at both levels (`runs/release_1_0.rst`).
 
 ## Targets and results, release 1.1
 
@@ -153,18 +164,16 @@ kit under `$PDK_ROOT`, Python 3 with pytest, and GNU make.
     bash .ci/run
 
 It installs what it uses and runs `make ci`: the model's unit tests, the
-function checks of both levels and of release 1.1 (lock, design, bench,
-coverage and mutants on the patched RTL), the partition through placement with its
+function checks of both levels (lock, design, bench, coverage and
+mutants), the partition through placement with its
 constraint, macro and supply checks, the floorplan and scan target check, and
 `signoff run --early` on both levels.
 
 ## Building
 
     make place            # both levels through placement
-    make signoff          # every level to GDS, release 1.0 and the ECO of 1.1,
-                          # then signoff and the own checks
+    make signoff          # every level to GDS, then signoff and the own checks
     make handoff          # GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders
-    make handoff-eco1     # the same views of the release 1.1 top
 
 `build/` holds every product. The stages save a database each, and a stage is
 rebuilt only when the content of one of its inputs changes.
@@ -177,7 +186,6 @@ rebuilt only when the content of one of its inputs changes.
 | `tb/`, `tests/` | testbenches, case files written by the model, unit tests, faults |
 | `model/` | Python reference model and case generators |
 | `flow/` | constraints per level and mode, synthesis settings, our own stages |
-| `eco/` | the release 1.1 patches, source script and make rules of its ECO |
 | `scripts/` | checks that `signoff` does not make |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, checks |
