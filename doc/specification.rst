@@ -526,7 +526,62 @@ Clock gating
 Partition gates
 ~~~~~~~~~~~~~~~
 
-(gates of straw_group)
+The partition has six gates, one in front of each stage of the window
+pipeline, and they clock 882 of its 911 clk_core flip-flops. Each enable is
+high before every edge at which a register of its group can take a new value,
+so every gated register holds release 1.1's value in every cycle once it has
+been loaded. Edges are numbered as in the window processing table, with edge 0
+registering the accept. Flip-flops are counted in the synthesized netlist.
+
+==================== ===================================== ===== ============================== ===========
+gate                 registers                             flops enable                         edges
+==================== ===================================== ===== ============================== ===========
+``u_gate_context``   dispatch and window context (row,     47    ``trigger_valid``,             0, 5
+                     mask, format, parity flags)                 ``phase[4]``
+``u_gate_read``      read address, captured ring word      120   ``trigger_valid``,             0 to 4
+                                                                 ``read_enable``,
+                                                                 ``read_done``
+``u_gate_rows``      row codes of rows t to t+2            288   ``row_valid``, ``row_history`` 3 to 7
+                                                                 bits 0 and 1
+``u_gate_records``   records, hit map, hit and skip counts 205   ``row_history``                4 to 8
+``u_gate_block``     block register of the packer          188   ``record_valid``,              7 to 13
+                                                                 ``load_history``
+``u_gate_output``    ``group_valid``, ``group_last``,      34    ``emit_valid``,                8 to 9+n
+                     ``group_data``                              ``group_valid``
+==================== ===================================== ===== ============================== ===========
+
+n is the data word count of the block. A few points need care:
+
+* ``read_done``, ``row_valid`` and ``row_history`` are ``read_enable`` delayed
+  by one to five edges, and ``load_history`` is ``record_valid`` delayed by one
+  to six. They have no reset, so a row read just before a core reset is still
+  captured and encoded, and a block cut off by a core reset still shifts out,
+  as on the free clock.
+* The captured word loads at every edge in release 1.1. ``B_DOUT`` changes only at
+  an edge that reads and holds its last row otherwise, so the edges after the
+  three reads cover every change.
+* The block register is six words and is zero after six shifts. The output
+  register clears at the edge after the last word, which ``group_valid`` keeps
+  in the enable.
+* The context and read gates take ``trigger_valid`` in place of the accept. The
+  port arrives at 3.6 ns, and the accept's fanout left the gate's enable at
+  4.37 ns in the synthesized netlist (slow corner, ideal clocks) against about
+  4.36 ns available (60% of the period). With the port itself it arrives at
+  3.72 ns. A trigger that waits for ``trigger_ready`` only adds edges, so both
+  gates stay open in the workload run, where a trigger is always offered.
+
+The 117 clk_bx flip-flops (hit capture and ring write) act at every crossing
+and are not gated. On clk_core, 29 flip-flops stay on the free clock: the
+ready counter and phase register, which wait for a dispatch, the read enable,
+the valid flags and the word counter, the parity flags of rows t and t+1, and
+the delayed flags of the enables.
+
+The ring's read port is enabled only before edges 1 to 3 (``B_MEN`` and
+``B_REN`` are ``read_enable``). ``B_CLK`` is not gated, because the macros'
+Liberty charges no internal power at ``B_CLK`` while ``B_MEN``, ``B_WEN`` and
+``B_REN`` are low, at every corner and for both sizes. A read costs 26.0 pJ in
+a 256x32 macro and 14.2 pJ in the 256x16 at the typical corner, while an idle
+edge only charges the pin's 3.8 fF.
 
 Top gates
 ~~~~~~~~~

@@ -4,7 +4,9 @@ module edge_finder
 (
   input  wire                                         clk_core,
   input  wire                                         core_reset_n,
+  input  wire                                         scan_enable,
   input  wire  [HIT_BITS-1:0]                         row_hits,
+  input  wire                                         row_valid,
   input  wire                                         window_valid,
   input  wire  [STRAWS_PER_GROUP-1:0]                 window_mask,
   output logic                                        record_valid,
@@ -23,6 +25,11 @@ module edge_finder
   logic [STRAWS_PER_GROUP*RECORD_BITS-1:0]            next_record;
   logic [HIT_COUNT_BITS-1:0]                          next_count;
   logic [STRAWS_PER_GROUP*HIT_COUNT_BITS-1:0]         next_skip;
+  logic [WINDOW_ROWS-1:0]                             row_history;              // row_valid one to three edges ago
+  logic                                               rows_enable;
+  logic                                               records_enable;
+  logic                                               clk_rows;
+  logic                                               clk_records;
 
   function automatic logic [BIN_INDEX_BITS-1:0] lowest_bin(input logic [BINS_PER_ROW-1:0] row_bins);
     lowest_bin = '0;
@@ -42,6 +49,30 @@ module edge_finder
     end
   endfunction
 
+  // CLOCK GATES
+  // Rows enter the codes at the three edges with row_valid high and reach their places two edges
+  // later, so the codes change only at those five edges and the outputs one edge after the codes.
+  always_ff @(posedge clk_core) begin
+    row_history <= {row_history[WINDOW_ROWS-2:0], row_valid};
+  end
+
+  assign rows_enable = row_valid | row_history[0] | row_history[1];
+  assign records_enable = |row_history;
+
+  clock_gate u_gate_rows (
+    .clk         (clk_core),
+    .enable      (rows_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_rows)
+  );
+
+  clock_gate u_gate_records (
+    .clk         (clk_core),
+    .enable      (records_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_records)
+  );
+
   // ROW ENCODER
   for (genvar s = 0; s < STRAWS_PER_GROUP; s++) begin : g_encode
     logic [BINS_PER_ROW-1:0] row_bins;
@@ -51,7 +82,7 @@ module edge_finder
   end
 
   // The rows arrive one a cycle, so one encoder serves all three and its codes shift down.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_rows) begin
     for (int r = 0; r < WINDOW_ROWS - 1; r++) begin
       row_code[r] <= row_code[r+1];
     end
@@ -103,7 +134,7 @@ module edge_finder
   end
 
   // OUTPUT STAGE
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_records) begin
     records <= next_record;
     hit_map <= next_hit;
     hit_count <= next_count;

@@ -4,6 +4,7 @@ module hit_packer
 (
   input  wire                                              clk_core,
   input  wire                                              core_reset_n,
+  input  wire                                              scan_enable,
   input  wire                                              record_valid,
   input  wire  [STRAWS_PER_GROUP*RECORD_BITS-1:0]          records,
   input  wire  [STRAWS_PER_GROUP-1:0]                      hit_map,
@@ -19,6 +20,7 @@ module hit_packer
 
   localparam int LANE_BITS = HIT_COUNT_BITS + ENTRY_BITS;
   localparam int BLOCK_BITS = WORD_BITS + STREAM_BITS;
+  localparam int BLOCK_WORDS = BLOCK_BITS / WORD_BITS;
 
   logic                                                    automatic_format;
   logic                                                    use_dense;
@@ -33,6 +35,9 @@ module hit_packer
   logic [BLOCK_BITS-1:0]                                   block;
   logic                                                    emitting;
   logic [WORD_COUNT_BITS-1:0]                              words_left;
+  logic [BLOCK_WORDS-1:0]                                  load_history;     // bit i: loaded i+1 edges ago
+  logic                                                    block_enable;
+  logic                                                    clk_block;
 
   // FORMAT CHOICE
   assign automatic_format = (window_format != CONFIG_FORMAT_DENSE) && (window_format != CONFIG_FORMAT_HEADER_ONLY);
@@ -91,10 +96,27 @@ module hit_packer
   end
   assign dense_stream[STREAM_BITS-1-DENSE_BITS:0] = '0;
 
+  // CLOCK GATE
+  // The block needs its load edge and the six shifts after it, because it is zero once every
+  // loaded word has left. The history has no reset, so that a block cut off by a core reset still
+  // shifts out as on the free clock.
+  always_ff @(posedge clk_core) begin
+    load_history <= {load_history[BLOCK_WORDS-2:0], record_valid};
+  end
+
+  assign block_enable = record_valid | (|load_history);
+
+  clock_gate u_gate_block (
+    .clk         (clk_core),
+    .enable      (block_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_block)
+  );
+
   // BLOCK REGISTER
   // The block is loaded whole and shifted up a word a cycle. Zeros fill from below, so the register
   // stops toggling once the block is out.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_block) begin
     if (record_valid) begin
       if (use_dense) begin
         block <= {header, dense_stream};

@@ -28,6 +28,7 @@ module straw_group
   logic [ROW_BITS-1:0]                               read_address;
   logic [RING_BITS-1:0]                              read_data;
   logic [HIT_BITS-1:0]                               row_hits;
+  logic                                              row_valid;
   logic                                              window_valid;
   logic [ROW_BITS-1:0]                               window_row;
   logic [STRAWS_PER_GROUP-1:0]                       window_mask;
@@ -75,11 +76,13 @@ module straw_group
     .trigger_row         (trigger_row),
     .config_straw_mask   (config_straw_mask),
     .config_format       (config_format),
+    .scan_enable         (scan_enable),
     .trigger_ready       (trigger_ready),
     .read_enable         (read_enable),
     .read_address        (read_address),
     .read_data           (read_data),
     .row_hits            (row_hits),
+    .row_valid           (row_valid),
     .window_valid        (window_valid),
     .window_row          (window_row),
     .window_mask         (window_mask),
@@ -90,7 +93,9 @@ module straw_group
   edge_finder u_edge_finder (
     .clk_core     (clk_core),
     .core_reset_n (core_reset_n),
+    .scan_enable  (scan_enable),
     .row_hits     (row_hits),
+    .row_valid    (row_valid),
     .window_valid (window_valid),
     .window_mask  (window_mask),
     .record_valid (record_valid),
@@ -103,6 +108,7 @@ module straw_group
   hit_packer u_hit_packer (
     .clk_core            (clk_core),
     .core_reset_n        (core_reset_n),
+    .scan_enable         (scan_enable),
     .record_valid        (record_valid),
     .records             (records),
     .hit_map             (hit_map),
@@ -119,6 +125,7 @@ module straw_group
   group_output u_group_output (
     .clk_core     (clk_core),
     .core_reset_n (core_reset_n),
+    .scan_enable  (scan_enable),
     .emit_valid   (emit_valid),
     .emit_last    (emit_last),
     .emit_word    (emit_word),

@@ -8,11 +8,13 @@ module window_reader
   input  wire  [ROW_BITS-1:0]          trigger_row,
   input  wire  [STRAWS_PER_GROUP-1:0]  config_straw_mask,
   input  wire  [1:0]                   config_format,
+  input  wire                          scan_enable,
   output logic                         trigger_ready,
   output logic                         read_enable,
   output logic [ROW_BITS-1:0]          read_address,
   input  wire  [RING_BITS-1:0]         read_data,
   output logic [HIT_BITS-1:0]          row_hits,
+  output logic                         row_valid,
   output logic                         window_valid,
   output logic [ROW_BITS-1:0]          window_row,
   output logic [STRAWS_PER_GROUP-1:0]  window_mask,
@@ -34,6 +36,11 @@ module window_reader
   logic [RING_MACROS-1:0]      word_error;
   logic                        row_error;
   logic [1:0]                  earlier_errors;    // rows t+1 and t while row t+2 is captured
+  logic                        read_done;         // the ring was read at the last edge
+  logic                        context_enable;
+  logic                        read_gate_enable;
+  logic                        clk_context;
+  logic                        clk_read;
 
   // READY
   // After an accept the flag is low at the next five edges and high again at the sixth.
@@ -55,8 +62,37 @@ module window_reader
 
   assign accept = trigger_valid & trigger_ready;
 
-  // DISPATCH REGISTER
+  // CLOCK GATES
+  // The read address moves at the dispatch and the three reads. The capture follows the macro
+  // outputs, which change only at an edge that reads, so it needs the edge after each read too.
+  // Both enables take trigger_valid in place of the accept, because the port arrives at half the
+  // period and the accept's fanout would push the enable past the gates' setup budget.
+  assign context_enable = trigger_valid | phase[4];
+  assign read_gate_enable = trigger_valid | read_enable | read_done;
+
+  clock_gate u_gate_context (
+    .clk         (clk_core),
+    .enable      (context_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_context)
+  );
+
+  clock_gate u_gate_read (
+    .clk         (clk_core),
+    .enable      (read_gate_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_read)
+  );
+
+  // These flags have no reset, so that a row read just before a core reset is still captured
+  // and encoded, as on the free clock.
   always_ff @(posedge clk_core) begin
+    read_done <= read_enable;
+    row_valid <= read_done;
+  end
+
+  // DISPATCH REGISTER
+  always_ff @(posedge clk_context) begin
     if (accept) begin
       dispatch_row <= trigger_row;
       dispatch_mask <= config_straw_mask;
@@ -75,7 +111,7 @@ module window_reader
   end
 
   // READ ADDRESS
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_read) begin
     if (accept) begin
       read_address <= trigger_row;
     end else if (read_enable) begin
@@ -85,7 +121,7 @@ module window_reader
 
   // B_DOUT goes straight into flops with no logic in front, because the read access alone takes
   // 5.3 to 5.5 ns of the cycle at the slow corner.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_read) begin
     captured <= read_data;
   end
 
@@ -104,7 +140,7 @@ module window_reader
   end
 
   // WINDOW CONTEXT
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_context) begin
     if (phase[4]) begin
       window_row <= dispatch_row;
       window_mask <= dispatch_mask;
