@@ -164,6 +164,7 @@ ci-flow: $(BUILD)/$(GROUP)/place_global.odb flow/check.tcl flow/$(GROUP)/shift.s
 
 # CONTINUOUS INTEGRATION
 include ci.mk
+include lockstep.mk
 
 # SIGN-OFF AND HAND-OFF
 include signoff.mk

@@ -1,11 +1,11 @@
 # CONTINUOUS INTEGRATION
-# Model tests, the function checks of both levels, the partition through
-# placement with its floorplan and scan targets, and the early constraint
-# checks of both levels.
+# Model tests, the function checks of both levels, the lockstep comparison
+# with release 1.1, the partition through placement with its floorplan and
+# scan targets, and the early constraint checks of both levels.
 .PHONY: ci ci-model ci-function ci-floorplan ci-early
 
-ci: ci-model ci-function ci-flow ci-floorplan ci-early
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-model ci-function ci-lockstep ci-flow ci-floorplan ci-early
+	@echo "ci: 6 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py

@@ -180,3 +180,80 @@ top, with its own target ``make checks-eco1`` that ran these scripts on the
 ECO layout. That stage lives on at the release commit 0f295ca and is
 rebuilt from there (``README.md``). From release 2.0 on, the folded sources
 build every level from synthesis, and the checks above run on that layout.
+
+Lockstep comparison with release 1.1
+------------------------------------
+
+Release 2.0 adds clock gates but must keep release 1.1's function cycle for
+cycle at every port. ``scripts/lockstep.sh`` (``make lockstep``) runs both
+releases side by side in every run of the benches and compares their
+outputs.
+
+The reference is the ``rtl/`` of the release commit 0f295ca with that
+commit's ``eco/eco1_rtl.patch`` applied, taken with ``git archive``. It
+equals the ``rtl/`` of the folded commit 13a0d42. A clone without the release
+commit cannot run the check, which then exits with 2.
+``scripts/lockstep_sources.py`` gives every module and package of each
+release a prefix (``r20_`` and ``r11_``) and writes a wrapper module with the
+design's name and ports. The wrapper gives both releases the same inputs,
+drives the bench from release 2.0 and compares every output at both edges of
+every clock of the level, as a register would sample them. At the top these
+are clk_core, clk_bx and scan_clk. The clk_up edges fall on clk_core edges.
+
+The runs are read from the design files and the sign-off configurations:
+
+* the partition bench ``tb/straw_group_tb.sv``, every run of
+  ``designs/straw_group.json``, ``test=operating`` included
+* the top bench ``tb/jodhpur_src_tb.sv``, every run of ``design.json``
+* the unit bench ``tb/config_registers_tb.sv`` of the top's
+  ``[[extra_bench]]``
+
+Each bench is built as ``signoff`` builds it: Verilator ``--binary
+--timing`` with ``--x-initial unique``, the bench's timescale, the macro
+models of the configuration (else the kit's), and the same plusargs after
+``+verilator+seed+1`` with ``+period_ns=7.272`` last. The kit cells come from
+``tests/lockstep/kit_cells.sv``, written from their Liberty functions. A cell
+that is not in that file stops the check. A run passes when every compare is
+equal, at least one compare was made, and the bench itself ends with BENCH
+PASS and prints no error. The script prints a line per run and closes with
+``lockstep: N passed, M failed``. It exits with 1 when a run fails and with 2
+when it cannot run. All 22 runs take about 40 s on 4 threads.
+
+Note the following special cases:
+
+* The parity run flips stored bits through the ring macro model. The bench
+  arms a slot with a word and a bit, and the first ring macro that writes
+  that word takes the flip. With two releases only one of them would take
+  it, so the lockstep uses a copy of the model that calls
+  ``tests/lockstep/lockstep_faults.sv``. The first of the two writes of a
+  macro on one edge asks the bench's slots, and the other write gets the
+  same answer. With the bench's own call in place, the unchanged RTL
+  differs on ``uplink_data`` at 6,807.593 ns in 499 compares while the bench
+  passes.
+* The two reset sweep runs start from random states. Verilator draws each
+  register's start value from its instance path, so the two releases do not
+  start alike. Outputs and assertions are therefore judged from the first
+  clock edge after every reset of the level has been applied and released.
+  Later resets are compared in full.
+* An assertion does not stop a run (``+verilator+error+limit+1000``), so a
+  mismatch after it is still reported. The bench still fails.
+* At the top and in the partition, a port that differs between the releases
+  stops the check. The unit bench lists such ports, and compares only the
+  outputs that both releases have.
+
+The check was seen to fail on ``tests/faults/lockstep_missed_edge.patch``.
+Applied to the release 1.1 RTL, it loads the group output register only while
+a block is emitted, as a gate enabled by ``emit_valid`` alone would. Every
+partition and top run failed on a mismatch (``group_valid`` high in release
+2.0 at 463.800 ns in ``test=workload``), and the unit bench runs passed.
+
+Weaknesses we know of:
+
+* A difference that appears and disappears between two clock edges is not
+  seen. A port that follows a clock through logic alone (``uplink_clk`` in
+  scan mode) is compared in the same time step as the edge.
+* Nothing is compared before the first reset ends.
+* The assertion ``groups_in_step`` of the trigger sequencer has no reset
+  condition. From the random start of the reset sweep runs it fails at the
+  first clk_core edge in the lockstep's hierarchy, before any reset. The
+  plain bench passes only because its start values differ.
