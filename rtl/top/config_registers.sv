@@ -22,7 +22,8 @@ module config_registers (
     output logic [11:0] straw_mask3,
     output logic        reply_valid,
     output logic [31:0] reply_word,
-    input  wire         reply_taken
+    input  wire         reply_taken,
+    input  wire         scan_enable = 1'b0  // open in the unit testbench
 );
 
     localparam logic [7:0] LATENCY_RESET = 8'd100;
@@ -167,7 +168,21 @@ module config_registers (
     end
 
     // REGISTER FILE
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
+    // The gate opens for every access and every counted block. Reads and
+    // rejected writes load unchanged values, which keeps the request fields
+    // from clk_bx out of the enable. It is also open in reset, because a
+    // reset that is low from the start has no falling edge, and simulation
+    // then clears these flops only at a clock edge.
+    wire registers_clk;
+
+    clock_gate u_gate_registers (
+        .clk(clk_core),
+        .enable(execute | (parity_blocks != 3'd0) | ~core_rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(registers_clk)
+    );
+
+    always_ff @(posedge registers_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             latency <= LATENCY_RESET;
             format <= '0;
@@ -188,15 +203,30 @@ module config_registers (
     end
 
     // REPLY WORD
+    wire reply_clk;
+
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             reply_valid <= 1'b0;
-            reply_word <= '0;
         end else if (execute) begin
             reply_valid <= 1'b1;
-            reply_word <= {2'b11, 5'd2, held_write, rejected, held_address, 1'b0, value_after};
         end else if (reply_taken) begin
             reply_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_gate_reply (
+        .clk(clk_core),
+        .enable(execute | ~core_rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(reply_clk)
+    );
+
+    always_ff @(posedge reply_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            reply_word <= '0;
+        end else begin
+            reply_word <= {2'b11, 5'd2, held_write, rejected, held_address, 1'b0, value_after};
         end
     end
 

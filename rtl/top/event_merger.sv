@@ -6,6 +6,7 @@ module event_merger
 (
     input  wire                    clk_core,
     input  wire                    core_rst_n,
+    input  wire                    scan_enable,
 
     input  wire                    dispatch_valid,
     input  wire  [12:0]            dispatch_trigger_number,
@@ -20,7 +21,8 @@ module event_merger
     output logic [2:0]             header_parity_blocks,
     output logic                   frame_write_valid,
     output logic [31:0]            frame_write_data,
-    output logic                   frame_commit
+    output logic                   frame_commit,
+    output logic                   frame_write_change  // write data may change at the coming edge
 );
 
     // Words reserved in every receive FIFO for one dispatched window
@@ -31,16 +33,19 @@ module event_merger
     logic [GROUPS-1:0]       receive_pop;
     logic [GROUPS-1:0]       receive_valid;
     logic [GROUPS-1:0][31:0] receive_data;
+    logic [GROUPS-1:0]       receive_head_load;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_receive
         receive_fifo u_receive_fifo (
             .clk_core(clk_core),
             .core_rst_n(core_rst_n),
+            .scan_enable(scan_enable),
             .write_valid(group_valid[g]),
             .write_data(group_data[g]),
             .read_pop(receive_pop[g]),
             .read_valid(receive_valid[g]),
-            .read_data(receive_data[g])
+            .read_data(receive_data[g]),
+            .head_load(receive_head_load[g])
         );
     end
 
@@ -83,16 +88,37 @@ module event_merger
     assign metadata_head = metadata[0];
     assign metadata_valid = metadata_count != 2'd0;
 
+    logic [25:0] metadata_new;
+    logic        metadata_head_load;
+    logic        metadata_next_load;
+    wire         metadata_head_clk;
+    wire         metadata_next_clk;
+
+    assign metadata_new = {dispatch_first_after_bx_reset, dispatch_trigger_number, dispatch_crossing_number};
+    assign metadata_head_load = metadata_pop | (dispatch_valid & (metadata_count == 2'd0));
+    assign metadata_next_load = dispatch_valid & ((metadata_count == 2'd1 & ~metadata_pop) | (metadata_count == 2'd2));
+
+    clock_gate u_gate_metadata_head (
+        .clk(clk_core),
+        .enable(metadata_head_load),
+        .test_enable(scan_enable),
+        .gated_clk(metadata_head_clk)
+    );
+
+    clock_gate u_gate_metadata_next (
+        .clk(clk_core),
+        .enable(metadata_next_load),
+        .test_enable(scan_enable),
+        .gated_clk(metadata_next_clk)
+    );
+
     // Entry 0 is always the head, so a pop shifts entry 1 down.
-    always_ff @(posedge clk_core) begin
-        if (metadata_pop) begin
-            metadata[0] <= (metadata_count == 2'd2) ? metadata[1] : {dispatch_first_after_bx_reset, dispatch_trigger_number, dispatch_crossing_number};
-        end else if (dispatch_valid & (metadata_count == 2'd0)) begin
-            metadata[0] <= {dispatch_first_after_bx_reset, dispatch_trigger_number, dispatch_crossing_number};
-        end
-        if (dispatch_valid & ((metadata_count == 2'd1 & ~metadata_pop) | (metadata_count == 2'd2))) begin
-            metadata[1] <= {dispatch_first_after_bx_reset, dispatch_trigger_number, dispatch_crossing_number};
-        end
+    always_ff @(posedge metadata_head_clk) begin
+        metadata[0] <= (metadata_pop & (metadata_count == 2'd2)) ? metadata[1] : metadata_new;
+    end
+
+    always_ff @(posedge metadata_next_clk) begin
+        metadata[1] <= metadata_new;
     end
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -147,15 +173,22 @@ module event_merger
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (frame_start) begin
-            block_data_words <= head_word_count;
-            frame_words <= head_word_sum;
-            frame_parity_error <= head_parity_error;
-            frame_after_bx_reset <= metadata_head[25];
-            frame_trigger_number <= metadata_head[24:12];
-            frame_crossing_number <= metadata_head[11:0];
-        end
+    wire frame_clk;
+
+    clock_gate u_gate_frame (
+        .clk(clk_core),
+        .enable(frame_start),
+        .test_enable(scan_enable),
+        .gated_clk(frame_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
+        block_data_words <= head_word_count;
+        frame_words <= head_word_sum;
+        frame_parity_error <= head_parity_error;
+        frame_after_bx_reset <= metadata_head[25];
+        frame_trigger_number <= metadata_head[24:12];
+        frame_crossing_number <= metadata_head[11:0];
     end
 
     // PARITY BLOCK COUNT
@@ -186,17 +219,33 @@ module event_merger
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (state == HEADER) begin
-            lost_triggers <= (trigger_gap > 13'd255) ? 8'd255 : trigger_gap[7:0];
-        end
+    wire lost_clk;
+    wire previous_clk;
+
+    clock_gate u_gate_lost (
+        .clk(clk_core),
+        .enable(state == HEADER),
+        .test_enable(scan_enable),
+        .gated_clk(lost_clk)
+    );
+
+    always_ff @(posedge lost_clk) begin
+        lost_triggers <= (trigger_gap > 13'd255) ? 8'd255 : trigger_gap[7:0];
     end
 
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
+    // Open in reset too, so that simulation applies a reset held from time 0
+    clock_gate u_gate_previous (
+        .clk(clk_core),
+        .enable((state == TRAILER) | ~core_rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(previous_clk)
+    );
+
+    always_ff @(posedge previous_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             first_after_core_reset <= 1'b1;
             previous_trigger_number <= '0;
-        end else if (state == TRAILER) begin
+        end else begin
             first_after_core_reset <= 1'b0;
             previous_trigger_number <= frame_trigger_number;
         end
@@ -289,7 +338,34 @@ module event_merger
         end
     end
 
-    always_ff @(posedge clk_core) begin
+    // MERGE WORD
+    // Between frames merge_word follows the head word of the group at
+    // group_index, so its gate also opens for the edge after the trailer and
+    // after any head register load. head_changed resets to 1 because a core
+    // reset moves group_index back to 0.
+    logic head_changed;
+    logic merge_word_load;
+    wire  merge_word_clk;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            head_changed <= 1'b1;
+        end else begin
+            head_changed <= |receive_head_load;
+        end
+    end
+
+    assign merge_word_load = (state != IDLE) | merge_trailer | head_changed;
+    assign frame_write_change = merge_word_load;
+
+    clock_gate u_gate_merge_word (
+        .clk(clk_core),
+        .enable(merge_word_load),
+        .test_enable(scan_enable),
+        .gated_clk(merge_word_clk)
+    );
+
+    always_ff @(posedge merge_word_clk) begin
         case (state)
             HEADER: merge_word <= {2'b10, frame_words, frame_crossing_number, frame_trigger_number};
             TRAILER: merge_word <= {lost_triggers, 5'd0, frame_after_bx_reset, first_after_core_reset, frame_parity_error, 16'd0};
@@ -322,10 +398,17 @@ module event_merger
         .crc_out(trailer_crc)
     );
 
-    always_ff @(posedge clk_core) begin
-        if (merge_valid) begin
-            frame_crc <= word_crc;
-        end
+    wire crc_clk;
+
+    clock_gate u_gate_crc (
+        .clk(clk_core),
+        .enable(merge_valid),
+        .test_enable(scan_enable),
+        .gated_clk(crc_clk)
+    );
+
+    always_ff @(posedge crc_clk) begin
+        frame_crc <= word_crc;
     end
 
     assign frame_write_valid = merge_valid;

@@ -4,8 +4,10 @@
 module frame_buffer (
     input  wire         clk_core,
     input  wire         core_rst_n,
+    input  wire         scan_enable,
     input  wire         write_valid,
     input  wire  [31:0] write_data,
+    input  wire         write_change,   // write_data or write_valid may change at the coming edge
     input  wire         commit,
     input  wire         reserve,
     output logic        space_ok,
@@ -53,7 +55,29 @@ module frame_buffer (
         end
     end
 
-    always_ff @(posedge clk_core) begin
+    // MACRO INPUT REGISTERS
+    // These follow write_data and write_pointer one edge later, so their gate
+    // opens one edge after write_change. The flag resets to 1 to take in the
+    // cleared write pointer.
+    logic write_moved;
+    wire  macro_input_clk;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            write_moved <= 1'b1;
+        end else begin
+            write_moved <= write_change;
+        end
+    end
+
+    clock_gate u_gate_macro_input (
+        .clk(clk_core),
+        .enable(write_moved),
+        .test_enable(scan_enable),
+        .gated_clk(macro_input_clk)
+    );
+
+    always_ff @(posedge macro_input_clk) begin
         macro_write_address <= write_pointer[7:0];
         macro_write_data <= write_data;
     end
@@ -91,6 +115,8 @@ module frame_buffer (
     logic [MACROS-1:0]       macro_read_enable;
     logic [MACROS-1:0][31:0] macro_read_data;
     logic [MACROS-1:0][31:0] captured_data;
+    logic                    read_pending;
+    logic [1:0]              pending_macro;
 
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
         ring_ram_256x32 u_frame_ram (
@@ -104,8 +130,19 @@ module frame_buffer (
             .read_data(macro_read_data[m])
         );
 
-        // Read data go straight into a register at the macro pins.
-        always_ff @(posedge clk_up) begin
+        // Read data go straight into a register at the macro pins. The macro
+        // output changes only after a read, so the register is clocked only
+        // in the cycle after a read of its own macro.
+        wire capture_clk;
+
+        clock_gate u_gate_capture (
+            .clk(clk_up),
+            .enable(read_pending & (pending_macro == 2'(m))),
+            .test_enable(scan_enable),
+            .gated_clk(capture_clk)
+        );
+
+        always_ff @(posedge capture_clk) begin
             captured_data[m] <= macro_read_data[m];
         end
     end
@@ -114,9 +151,7 @@ module frame_buffer (
 
     logic [10:0] committed_pointer_up;
     logic        read_issue;
-    logic        read_pending;
     logic        read_captured;
-    logic [1:0]  pending_macro;
     logic [1:0]  captured_macro;
     logic [2:0]  queue_count;
     logic [2:0]  queue_claimed;
@@ -166,9 +201,18 @@ module frame_buffer (
         end
     end
 
-    always_ff @(posedge clk_up) begin
-        if (read_captured) begin
-            queue[queue_write_pointer] <= captured_data[captured_macro];
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+        wire queue_clk;
+
+        clock_gate u_gate_queue (
+            .clk(clk_up),
+            .enable(read_captured & (queue_write_pointer == 2'(i))),
+            .test_enable(scan_enable),
+            .gated_clk(queue_clk)
+        );
+
+        always_ff @(posedge queue_clk) begin
+            queue[i] <= captured_data[captured_macro];
         end
     end
 

@@ -107,7 +107,8 @@ module jodhpur_src
         .bx_reset_seen_core(bx_reset_seen_core),
         .read_valid(trigger_read_valid),
         .read_entry(trigger_read_entry),
-        .read_pop(trigger_read_pop)
+        .read_pop(trigger_read_pop),
+        .scan_enable(scan_enable)
     );
 
     // CONFIGURATION
@@ -144,7 +145,8 @@ module jodhpur_src
         .straw_mask3(straw_mask3),
         .reply_valid(reply_valid),
         .reply_word(reply_word),
-        .reply_taken(reply_taken)
+        .reply_taken(reply_taken),
+        .scan_enable(scan_enable)
     );
 
     // SEQUENCER
@@ -163,6 +165,7 @@ module jodhpur_src
         .clk_core(clk_core_root),
         .core_rst_n(core_rst_n),
         .bx_reset_seen_core(bx_reset_seen_core),
+        .scan_enable(scan_enable),
         .read_valid(trigger_read_valid),
         .read_entry(trigger_read_entry),
         .read_pop(trigger_read_pop),
@@ -270,6 +273,7 @@ module jodhpur_src
     wire        frame_write_valid;
     wire [31:0] frame_write_data;
     wire        frame_commit;
+    wire        frame_write_change;
     wire        buffer_word_valid;
     wire [31:0] buffer_word_data;
     wire        buffer_word_pop;
@@ -277,6 +281,7 @@ module jodhpur_src
     event_merger u_event_merger (
         .clk_core(clk_core_root),
         .core_rst_n(core_rst_n),
+        .scan_enable(scan_enable),
         .dispatch_valid(dispatch_valid),
         .dispatch_trigger_number(trigger_number),
         .dispatch_crossing_number(crossing_number),
@@ -288,14 +293,17 @@ module jodhpur_src
         .header_parity_blocks(header_parity_blocks),
         .frame_write_valid(frame_write_valid),
         .frame_write_data(frame_write_data),
-        .frame_commit(frame_commit)
+        .frame_commit(frame_commit),
+        .frame_write_change(frame_write_change)
     );
 
     frame_buffer u_frame_buffer (
         .clk_core(clk_core_root),
         .core_rst_n(core_rst_n),
+        .scan_enable(scan_enable),
         .write_valid(frame_write_valid),
         .write_data(frame_write_data),
+        .write_change(frame_write_change),
         .commit(frame_commit),
         .reserve(dispatch_valid),
         .space_ok(frame_space_ok),
@@ -311,6 +319,7 @@ module jodhpur_src
     uplink_framer u_uplink_framer (
         .clk_up(clk_up_root),
         .up_rst_n(up_rst_n),
+        .scan_enable(scan_enable),
         .word_valid(buffer_word_valid),
         .word_data(buffer_word_data),
         .word_pop(buffer_word_pop),

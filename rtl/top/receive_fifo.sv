@@ -4,28 +4,38 @@
 module receive_fifo (
     input  wire         clk_core,
     input  wire         core_rst_n,
+    input  wire         scan_enable,
 
     input  wire         write_valid,
     input  wire  [31:0] write_data,
 
     input  wire         read_pop,
     output logic        read_valid,
-    output logic [31:0] read_data
+    output logic [31:0] read_data,
+    output logic        head_load
 );
 
     localparam int DEPTH = 12;
 
-    logic [31:0] storage [DEPTH];
-    logic [3:0]  write_pointer;
-    logic [3:0]  read_pointer;
-    logic [3:0]  count;
-    logic        head_load;
+    logic [DEPTH-1:0][31:0] storage;
+    logic [3:0]             write_pointer;
+    logic [3:0]             read_pointer;
+    logic [3:0]             count;
 
     // STORAGE
+    // Each word has its own gate, opened only by a write to its slot.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
+        wire word_clk;
 
-    always_ff @(posedge clk_core) begin
-        if (write_valid) begin
-            storage[write_pointer] <= write_data;
+        clock_gate u_gate_word (
+            .clk(clk_core),
+            .enable(write_valid & (write_pointer == 4'(i))),
+            .test_enable(scan_enable),
+            .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            storage[i] <= write_data;
         end
     end
 
@@ -33,12 +43,19 @@ module receive_fifo (
     // The oldest word waits in a register of its own, so that the merger
     // across the band reads it straight from a flop. It refills in the cycle
     // it is popped, which keeps one word per cycle.
+    wire head_clk;
+
     assign head_load = (count != 4'd0) & (~read_valid | read_pop);
 
-    always_ff @(posedge clk_core) begin
-        if (head_load) begin
-            read_data <= storage[read_pointer];
-        end
+    clock_gate u_gate_head (
+        .clk(clk_core),
+        .enable(head_load),
+        .test_enable(scan_enable),
+        .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        read_data <= storage[read_pointer];
     end
 
     // POINTERS

@@ -13,13 +13,14 @@ module trigger_fifo (
     input  wire         bx_reset_seen_core,
     output wire         read_valid,
     output wire  [38:0] read_entry,
-    input  wire         read_pop
+    input  wire         read_pop,
+    input  wire         scan_enable
 );
 
     localparam int DEPTH = 16;
     localparam int READ_CLEAR_STAGES = 13;
 
-    logic [38:0] storage [DEPTH];
+    logic [DEPTH-1:0][38:0] storage;
 
     logic [4:0]  write_address;
     logic [4:0]  write_address_next;
@@ -80,9 +81,21 @@ module trigger_fifo (
         end
     end
 
-    always_ff @(posedge clk_bx) begin
-        if (write_accept) begin
-            storage[write_address[3:0]] <= write_entry;
+    // ENTRIES
+    // Each entry is clocked only by a write to its own slot, so the gate
+    // enable comes from clk_bx logic alone.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        wire entry_clk;
+
+        clock_gate u_gate_entry (
+            .clk(clk_bx),
+            .enable(write_accept & (write_address[3:0] == 4'(i))),
+            .test_enable(scan_enable),
+            .gated_clk(entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            storage[i] <= write_entry;
         end
     end
 

@@ -7,6 +7,7 @@ module trigger_sequencer
     input  wire               clk_core,
     input  wire               core_rst_n,
     input  wire               bx_reset_seen_core,
+    input  wire               scan_enable,
 
     input  wire               read_valid,
     input  wire  [38:0]       read_entry,
@@ -73,27 +74,40 @@ module trigger_sequencer
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (take_entry) begin
-            entry_early <= read_entry[38];
-            entry_trigger_number <= read_entry[37:25];
-            entry_crossing_number <= read_entry[24:13];
-            entry_crossing_count <= read_entry[11:0];
-        end
+    wire entry_clk;
+
+    clock_gate u_gate_entry (
+        .clk(clk_core),
+        .enable(take_entry),
+        .test_enable(scan_enable),
+        .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+        entry_early <= read_entry[38];
+        entry_trigger_number <= read_entry[37:25];
+        entry_crossing_number <= read_entry[24:13];
+        entry_crossing_count <= read_entry[11:0];
     end
 
     // WINDOW START AND WARM-UP
 
     logic [12:0] count_minus_latency;
+    wire         window_clk;
 
     assign count_minus_latency = {1'b0, entry_crossing_count} - {5'd0, latency};
 
+    clock_gate u_gate_window (
+        .clk(clk_core),
+        .enable(entry_valid & ~entry_prepared),
+        .test_enable(scan_enable),
+        .gated_clk(window_clk)
+    );
+
     // A warm-up entry has k below 256, so a borrow out of bit 12 means k < L.
-    always_ff @(posedge clk_core) begin
-        if (entry_valid & ~entry_prepared) begin
-            window_start <= count_minus_latency[11:0];
-            warm_up_discard <= entry_early & (count_minus_latency[12] | (count_minus_latency[11:0] < 12'd3));
-        end
+    always_ff @(posedge window_clk) begin
+        window_start <= count_minus_latency[11:0];
+        warm_up_discard <= entry_early & (count_minus_latency[12] | (count_minus_latency[11:0] < 12'd3));
     end
 
     // AGE CHECK
@@ -150,19 +164,33 @@ module trigger_sequencer
         if (!core_rst_n) begin
             trigger_valid <= 1'b0;
             dispatch_valid <= 1'b0;
+        end else begin
+            trigger_valid <= dispatch | (trigger_valid & ~(&group_ready));
+            dispatch_valid <= dispatch;
+        end
+    end
+
+    wire dispatch_clk;
+
+    // Open in reset too, so that simulation applies a reset held from time 0
+    clock_gate u_gate_dispatch (
+        .clk(clk_core),
+        .enable(dispatch | ~core_rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(dispatch_clk)
+    );
+
+    always_ff @(posedge dispatch_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             trigger_row <= '0;
             trigger_number <= '0;
             crossing_number <= '0;
             first_after_bx_reset <= 1'b0;
         end else begin
-            trigger_valid <= dispatch | (trigger_valid & ~(&group_ready));
-            dispatch_valid <= dispatch;
-            if (dispatch) begin
-                trigger_row <= window_start[7:0];
-                trigger_number <= entry_trigger_number;
-                crossing_number <= entry_crossing_number;
-                first_after_bx_reset <= first_after_bx_reset_pending;
-            end
+            trigger_row <= window_start[7:0];
+            trigger_number <= entry_trigger_number;
+            crossing_number <= entry_crossing_number;
+            first_after_bx_reset <= first_after_bx_reset_pending;
         end
     end
 

@@ -4,6 +4,7 @@
 module uplink_framer (
     input  wire         clk_up,
     input  wire         up_rst_n,
+    input  wire         scan_enable,
 
     input  wire         word_valid,
     input  wire  [31:0] word_data,
@@ -72,7 +73,19 @@ module uplink_framer (
         .crc_out(reply_crc)
     );
 
-    always_ff @(posedge clk_up) begin
+    // reply_valid is a clk_core flag, and clk_core registers change in the
+    // same simulation step as the edge of the divided clock. The enable
+    // therefore leaves it out, and the hold multiplexer keeps the choice.
+    wire reply_clk;
+
+    clock_gate u_gate_reply (
+        .clk(clk_up),
+        .enable(word_start & (event_words_left == 5'd0) & ~reply_trailer_next & reply_seen_low),
+        .test_enable(scan_enable),
+        .gated_clk(reply_clk)
+    );
+
+    always_ff @(posedge reply_clk) begin
         if (send_reply) begin
             reply_held <= reply_word;
         end
