@@ -586,7 +586,104 @@ edge only charges the pin's 3.8 fF.
 Top gates
 ~~~~~~~~~
 
-(gates of jodhpur_src)
+The top has 90 gates, which clock 2,966 of its 3,463 flip-flops (counted in
+the synthesized netlist). Every gated register loads at the same edges as in
+release 1.1, or at more edges with an unchanged value, so its content equals
+release 1.1's in every functional cycle. Where the gate gives exactly the old
+load condition, the hold multiplexer is removed. Groups with an asynchronous
+reset also keep their gate open while ``core_rst_n`` is low, because a reset
+that is low from power-up has no falling edge and simulation then clears a
+flip-flop only at a clock edge.
+
+================================ ===== ======================================== ===== =========================================
+gate                             count registers                                flops enable
+================================ ===== ======================================== ===== =========================================
+``u_gate_word`` (receive FIFOs)  48    one 32-bit storage word each             1,536 ``write_valid`` with the write pointer
+                                                                                      at the word
+``u_gate_head`` (receive FIFOs)  4     head word ``read_data``                  128   ``head_load``
+``u_gate_entry`` (trigger FIFO)  16    one 39-bit entry each, on clk_bx         624   ``write_accept`` with the write address
+                                                                                      at the entry
+``u_gate_metadata_head``         1     merger metadata entry 0                  26    ``metadata_pop``, or a dispatch into an
+                                                                                      empty queue
+``u_gate_metadata_next``         1     merger metadata entry 1                  26    a dispatch that lands in entry 1
+``u_gate_frame``                 1     frame fields taken at the frame start    44    ``frame_start``
+``u_gate_lost``                  1     ``lost_triggers``                        8     state ``HEADER``
+``u_gate_previous``              1     ``previous_trigger_number``,             14    state ``TRAILER``, core reset
+                                       ``first_after_core_reset``
+``u_gate_merge_word``            1     ``merge_word``                           32    any state but ``IDLE``,
+                                                                                      ``merge_trailer``, ``head_changed``
+``u_gate_crc``                   1     ``frame_crc``                            16    ``merge_valid``
+``u_gate_registers``             1     configuration registers and              74    ``execute``, a nonzero
+                                       ``parity_errors``                              ``parity_blocks``, core reset
+``u_gate_reply`` (registers)     1     ``reply_word``                           25    ``execute``, core reset
+``u_gate_entry`` (sequencer)     1     entry taken from the trigger FIFO        38    ``take_entry``
+``u_gate_window``                1     ``window_start``, ``warm_up_discard``    13    first cycle of a held entry
+``u_gate_dispatch``              1     ``trigger_row``, ``trigger_number``,     34    ``dispatch``, core reset
+                                       ``crossing_number``,
+                                       ``first_after_bx_reset``
+``u_gate_macro_input``           1     frame buffer write address and data      40    ``write_moved``
+``u_gate_capture``               4     read data at each macro, on clk_up       128   ``read_pending`` for the macro
+``u_gate_queue``                 4     one uplink queue word each, on clk_up    128   ``read_captured`` with the write pointer
+                                                                                      at the word
+``u_gate_reply`` (uplink)        1     ``reply_held``, on clk_up                32    free word slot between frames with
+                                                                                      ``reply_seen_low``
+================================ ===== ======================================== ===== =========================================
+
+The FIFO gates act at the edges of writes and pops:
+
+* A write into an empty receive FIFO opens the gate of the word at the write
+  pointer. At the next edge ``head_load`` opens the head gate and the word
+  moves to ``read_data``.
+* A write and a pop in one cycle open the word gate and the head gate at the
+  same edge. The head register takes the word at the read pointer.
+* A write into the slot that is being popped while 12 words are stored opens
+  both gates at one edge. The head register still takes the old word, since
+  both registers sample at that edge.
+* A core reset clears the pointers and the count, and the storage and head
+  words keep their content as in release 1.1. A trigger FIFO entry is written
+  only on ``write_accept``, which stays low while the write side is cleared by
+  ``bx_reset_n`` or by the core reset seen on clk_bx, so each reset alone and
+  both together leave the entries as release 1.1 did.
+
+Between frames ``merge_word`` follows the head word of the group at
+``group_index``, so its gate stays open for the edge after the trailer and
+for the edge after any head register load (``head_changed``, which resets to
+1 because a core reset moves ``group_index`` to 0). Over one frame the merger
+gates open as follows:
+
+================================= =============================================
+cycle of the frame                gates open at the following edge
+================================= =============================================
+``frame_start``                   ``u_gate_frame``, ``u_gate_metadata_head``
+``HEADER``                        ``u_gate_lost``, ``u_gate_merge_word``
+each ``BLOCK`` cycle              ``u_gate_merge_word``, ``u_gate_crc`` once a
+                                  word has been taken
+``TRAILER``                       ``u_gate_previous``, ``u_gate_merge_word``,
+                                  ``u_gate_crc``
+first cycle after the trailer     ``u_gate_merge_word``, ``u_gate_crc``
+================================= =============================================
+
+The frame buffer's macro input registers follow ``frame_write_data`` and the
+write pointer one edge later, so their gate takes the merger's
+``merge_word`` enable delayed by one edge (``write_moved``, which resets to
+1). The read data of a macro changes only at an edge that reads it, so each
+capture register is clocked in the cycle after a read of its own macro. The
+uplink's reply gate leaves out ``reply_valid``. It is a clk_core register,
+and in simulation it changes in the same step as the clk_up edge, so the
+hold multiplexer keeps that choice.
+
+The reset and data synchronizers, the divider, the crossing counter with the
+trigger entry register, the downlink decoder and the clk_bx request fields of
+the configuration registers stay on the free clock. So do the state machines,
+the pointers and counters, the flags that fall (``merge_valid``,
+``reply_valid``, ``acknowledge``, ``trigger_valid``), the frame buffer's space
+accounting, which follows the read pointer in every cycle, and the uplink
+output halves, which change in most cycles at the operating point.
+
+While ``scan_enable`` is high every gate is open. In an RTL simulation of
+shift mode the gated registers without a hold multiplexer then load their
+functional input at every edge, so their content can differ from release
+1.1's until their next functional load. No port differs.
 
 Size
 ----
