@@ -38,10 +38,12 @@ proc sinks {clock kind} {
   return $pins
 }
 
-# The sinks below a tap, found through the buffers of its tree.
+# The sinks below a tap or a clock gate, found through the buffers and
+# gates of its tree.
 proc tap_sinks {tap} {
   set sinks {}
-  set nets [list [[[sta::sta_to_db_inst [get_cells $tap]] findITerm X] getNet]]
+  set inst [sta::sta_to_db_inst [get_cells $tap]]
+  set nets [list [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     if {$net eq "NULL"} {
@@ -55,6 +57,10 @@ proc tap_sinks {tap} {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1"} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
       } elseif {![string match sg13g2_antenna* $master]} {
         lappend sinks [get_full_name [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
       }
@@ -139,6 +145,20 @@ proc balance_taps {taps corner} {
       lassign [dict get $means $tap] pins sram
       incr added [delay_to $tap/A $pins [expr {$target - ($sram ? 0.25 : 0.0)}] $tap $corner]
     }
+  }
+
+  # A gate tap is held to its target by the mean of all its gated
+  # registers, so a gate whose own registers still arrive early gets delay
+  # cells in front of its clock pin.
+  set targets [dict create clk_bx $bx_target clk_core $core_target clk_up $up_target]
+  foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set gate [get_full_name $gate]
+    set pins [tap_sinks $gate]
+    if {[llength $pins] == 0} {
+      error "clock gate $gate has no sinks"
+    }
+    set clock [get_name [get_property [get_pins [lindex $pins 0]] clocks]]
+    incr added [delay_to $gate/CLK $pins [dict get $targets $clock] [regsub -all {[^A-Za-z0-9_]+} $gate _] $corner]
   }
   return $added
 }

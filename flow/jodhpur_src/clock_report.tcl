@@ -1,7 +1,8 @@
 # CLOCK ARRIVALS
 # Rising arrivals under the late derate at the current corner's scene, split
-# into the top's registers, SRAM clock pins and partition pins. A partition
-# pin also gets the partition's own insertion delay from its Liberty view.
+# into the top's registers, SRAM clock pins, partition pins and clock gates.
+# A partition pin also gets the partition's own insertion delay from its
+# Liberty view.
 proc group_insertion {corner pin} {
   global group_views
   set source [open $group_views/straw_group_$corner.lib]
@@ -36,6 +37,13 @@ proc clock_arrivals {corner} {
       set kind register
     }
     dict lappend rows "$clock $kind" [list $arrival [get_full_name $pin]]
+  }
+  foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set pin [get_pins [get_full_name $gate]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1} {
+      dict lappend rows "[get_name $clocks] gate" [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
   }
   foreach key [lsort [dict keys $rows]] {
     set entries [lsort -real -index 0 [dict get $rows $key]]

@@ -77,9 +77,10 @@ source flow/jodhpur_src/balance.tcl
 # 450 um along the band, and each cluster gets a tap buffer at its centre.
 # A tap within 1 mm of the root hangs on the trunk's head, a farther one on
 # the trunk buffer of its half, and clk_up, which has no trunk, on a head of
-# its own. Every SRAM clock pin gets a tap of its own right under it. The
-# tree builder then builds each cluster's leaves, and the taps take the delay
-# cells that balance them. The clk_up divider is clocked from a tap of its
+# its own. Every SRAM clock pin gets a tap of its own right under it. Clock
+# gates are clustered the same way onto gate taps. The tree builder then
+# builds each cluster's leaves and each gate's subtree, and the taps and
+# gates take the delay cells that balance them. The clk_up divider is clocked from a tap of its
 # own at the root, ahead of the other clk_core registers, because its
 # clock-to-output and the clk_up mux come on top of the clk_up tree.
 set divider_tap [stage $core_root [list u_clock_control/clk_up_divider\$_DFF_P_/CLK] $root_x $root_y clk_core_divider_tap sg13g2_buf_4]
@@ -97,7 +98,7 @@ proc top_sinks {net} {
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {$master eq "straw_group" || ![get_property $pin is_register_clock]
+    if {$master eq "straw_group" || !([get_property $pin is_register_clock] || [is_gate_pin $pin])
         || [string match *clk_up_divider* [get_full_name $cell]]} {
       continue
     }
@@ -106,8 +107,44 @@ proc top_sinks {net} {
   return $sinks
 }
 
+proc is_gate_pin {pin} {
+  return [expr {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq "sg13g2_slgcp_1"
+    && [get_property [get_pins $pin] lib_pin_name] eq "CLK"}]
+}
+
 proc is_sram_pin {pin} {
   return [string match RM_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]
+}
+
+# Registers and clock gates get taps of their own, since a gated register
+# comes a gate and a subtree later than a free one in the same cluster.
+proc cluster_taps {net pins prefix} {
+  set taps {}
+  set cluster {}
+  set start 0.0
+  set index 0
+  set entries [lmap pin $pins {list [lindex [pin_location $pin] 0] $pin}]
+  foreach entry [concat [lsort -real -index 0 $entries] {{1e9 {}}}] {
+    lassign $entry x pin
+    if {[llength $cluster] > 0 && $x - $start > 450.0} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $cluster {
+        lassign [pin_location $member] member_x member_y
+        set sum_x [expr {$sum_x + $member_x}]
+        set sum_y [expr {$sum_y + $member_y}]
+      }
+      set count [llength $cluster]
+      lappend taps [stage $net $cluster [expr {$sum_x / $count}] [expr {$sum_y / $count}] $prefix$index sg13g2_buf_8]
+      incr index
+      set cluster {}
+    }
+    if {[llength $cluster] == 0} {
+      set start $x
+    }
+    lappend cluster $pin
+  }
+  return $taps
 }
 
 set taps [dict create]
@@ -120,39 +157,21 @@ foreach {clock net parent_net} [list clk_core $core_root [output_net [lindex [di
     clk_bx $bx_root [output_net [lindex [dict get $trunks clk_bx] 0]] \
     clk_up $up_head_net $up_head_net] {
   set registers {}
+  set gates {}
   foreach pin [top_sinks $net] {
     if {[is_sram_pin $pin]} {
       lassign [pin_location $pin] x y
       set name [safe_name [lindex [split $pin /] 1]]_[string tolower [get_property [get_pins $pin] lib_pin_name]]
       lappend sram_taps [stage $net [list $pin] $x [expr {$y - 25.0}] ${name}_tap sg13g2_buf_8]
       dict lappend taps $clock [lindex $sram_taps end]
+    } elseif {[is_gate_pin $pin]} {
+      lappend gates $pin
     } else {
-      lappend registers [list [lindex [pin_location $pin] 0] $pin]
+      lappend registers $pin
     }
   }
-  set cluster {}
-  set start 0.0
-  set index 0
-  foreach entry [concat [lsort -real -index 0 $registers] {{1e9 {}}}] {
-    lassign $entry x pin
-    if {[llength $cluster] > 0 && $x - $start > 450.0} {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach member $cluster {
-        lassign [pin_location $member] member_x member_y
-        set sum_x [expr {$sum_x + $member_x}]
-        set sum_y [expr {$sum_y + $member_y}]
-      }
-      set count [llength $cluster]
-      dict lappend taps $clock [stage $net $cluster [expr {$sum_x / $count}] [expr {$sum_y / $count}] ${clock}_tap$index sg13g2_buf_8]
-      incr index
-      set cluster {}
-    }
-    if {[llength $cluster] == 0} {
-      set start $x
-    }
-    lappend cluster $pin
-  }
+  dict lappend taps $clock {*}[cluster_taps $net $registers ${clock}_tap]
+  dict lappend taps $clock {*}[cluster_taps $net $gates ${clock}_gate_tap]
 
   # Each tap moves from the root net to its parent on the trunk.
   set far [dict create 0 {} 3 {}]
@@ -186,7 +205,8 @@ detailed_placement
 # LEAF TREES
 # Liberty allows a fanout of 8, clocks included. The taps are buf_8, which
 # is left out of the tree's buffer list, because the tree builder skips a
-# net whose driver is one of its own buffers.
+# net whose driver is one of its own buffers. A gate's output net gets a
+# tree only when it is listed, so every gated net is.
 set leaf_roots {}
 dict for {clock names} $taps {
   foreach tap $names {
@@ -195,6 +215,10 @@ dict for {clock names} $taps {
     }
   }
 }
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  lappend leaf_roots [get_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+}
+puts "leaf trees: [llength $leaf_roots]"
 clock_tree_synthesis -clk_nets $leaf_roots \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \

@@ -5,7 +5,8 @@
 # FIFO, sequencer, configuration registers, clock control and uplink framer
 # share the north middle beside their pins, and the merger, its CRC and the
 # frame buffer control the south middle. The registers that capture the
-# macros' read data stay free to sit at the macros. Regions are inclusive:
+# macros' read data stay free to sit at the macros, and so do the clock
+# gates, each of which follows its own registers. Regions are inclusive:
 # repair and clock buffers may still enter them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,7 +45,7 @@ set band_height [expr {$band_top - $band_bottom}]
 proc unit_cells {prefixes} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
       continue
     }
     set name [$inst getName]
