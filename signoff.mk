@@ -5,9 +5,9 @@
 SIGNOFF_FLAGS ?=
 G := $(BUILD)/$(GROUP)
 T := $(BUILD)/$(TOP)
-CHECKS := build/checks
+CHECKS ?= build/checks
 
-.PHONY: signoff signoff-group checks checks-group checks-top checks-flat handoff drc-extra-top
+.PHONY: signoff signoff-group checks checks-group checks-top checks-flat handoff drc-extra-top antenna-strict
 
 signoff: signoff-group signoff-top checks
 signoff-top: | signoff-group
@@ -59,3 +59,9 @@ handoff: $(G)/final.gds $(G)/$(GROUP).lef $(T)/final.gds $(T)/final_typ.spef
 # the sign-off target.
 drc-extra-top: $(T)/final.gds
 	scripts/drc_extra.sh $(T)/final.gds $(TOP) $(CHECKS)/drc_extra
+
+# STRICTER ANTENNA DECK
+# The kit's antenna deck with a diode or driver counted only from the layer
+# that joins it to the gate, on the merged top. It takes about seven minutes.
+antenna-strict: $(T)/final.gds
+	scripts/antenna_strict.sh $(T)/final.gds $(TOP) $(CHECKS)/antenna_strict

@@ -9,12 +9,64 @@ set block [ord::get_db_block]
 
 if {[info exists ::env(ANTENNA)]} {
   # ANTENNAS
-  # Rerouted long nets can break the antenna rule again.
+  # Rerouted long nets can break the antenna rule again, and the router's
+  # check reads less than the kit's deck does. The deck takes gate areas
+  # from the layout and joins a driver only from the layer that reaches it:
+  # it marked a scan hop that check_antennas put at 199.5 of 200. On an SRAM
+  # input it also counts the metal inside the macro (13 um2 of Metal2 on an
+  # address pin), and read 202.5 where check_antennas read 74. So every gate
+  # pin above 90% of a limit, and every SRAM input above 25%, gets a diode
+  # beside it, and its net is routed again. repair_antennas ignores its ratio
+  # margin on a detailed route, so the diodes are placed here.
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
+  while {$rounds < 3} {
+    check_antennas -verbose -report_file $build/reports/antenna_ratios.rpt
+    set report [open $build/reports/antenna_ratios.rpt]
+    set near [dict create]
+    set ratio 0.0
+    while {[gets $report line] >= 0} {
+      set line [string trim $line]
+      regexp {^Net: (.*)$} $line -> net_name
+      regexp {ratio: +([0-9.]+)$} $line -> ratio
+      if {[regexp {^Pin: +(\S+) \((\S+)\)$} $line -> pin_name master]} {
+        set share [expr {[string match RM_* $master] ? 0.25 : 0.9}]
+      }
+      if {[regexp {^Required ratio: +([0-9.]+) } $line -> limit] && $limit > 0 && $ratio > $share * $limit} {
+        dict set near $pin_name $net_name
+      }
+    }
+    close $report
+    puts "antenna round $rounds: [dict size $near] gate pins near a limit"
+    if {[dict size $near] == 0} {
+      break
+    }
+
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    set_routing_layers -signal $signal_layers -clock Metal4-TopMetal1
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+    global_route -start_incremental -allow_congestion
+    set nets {}
+    dict for {pin_name net_name} $near {
+      set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+      set net [$block findNet $net_name]
+      set box [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getBBox]
+      set cell [odb::dbInst_create $block $diode antenna_margin_${rounds}_[llength $nets]]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      lappend nets $net
+    }
     detailed_placement
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_connect
+    global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
