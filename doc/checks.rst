@@ -238,14 +238,28 @@ Note the following special cases:
 * An assertion does not stop a run (``+verilator+error+limit+1000``), so a
   mismatch after it is still reported. The bench still fails.
 * At the top and in the partition, a port that differs between the releases
-  stops the check. The unit bench lists such ports, and compares only the
+  stops the check. The unit bench lists such ports (release 2.0 adds
+  ``scan_enable`` to the configuration registers) and compares only the
   outputs that both releases have.
 
-The check was seen to fail on ``tests/faults/lockstep_missed_edge.patch``.
-Applied to the release 1.1 RTL, it loads the group output register only while
-a block is emitted, as a gate enabled by ``emit_valid`` alone would. Every
-partition and top run failed on a mismatch (``group_valid`` high in release
-2.0 at 463.800 ns in ``test=workload``), and the unit bench runs passed.
+The check was seen to fail on ``tests/faults/lockstep_missed_edge.patch``,
+which takes ``group_valid`` out of the enable of the partition's output gate,
+so the edge after a block's last word no longer clears the register. ``make
+lockstep-fault`` passes only when the comparison reports a mismatch.
+
+============================== =============================================
+bench                          result
+============================== =============================================
+partition, 8 runs              mismatch in every run, first ``group_valid``
+                               high at 463.800 ns in ``test=workload``
+top, 12 runs                   mismatch in every run, first ``uplink_data``
+                               at 8,075.000 ns in ``test=workload``
+configuration registers, 2     equal
+============================== =============================================
+
+The benches fail on this fault as well. At the top the merger's assertion
+that ``group_last`` agrees with the header count fires at 7,418 ns, before
+the uplink differs.
 
 Weaknesses we know of:
 
@@ -253,6 +267,10 @@ Weaknesses we know of:
   seen. A port that follows a clock through logic alone (``uplink_clk`` in
   scan mode) is compared in the same time step as the edge.
 * Nothing is compared before the first reset ends.
+* Only ports are compared. With the row code gate enabled only on
+  ``row_valid``, the record gate only one edge after it, or the block gate
+  without its last shift, every run stays equal. Those edges keep the
+  gated registers equal to release 1.1's but reach no port in any run.
 * The assertion ``groups_in_step`` of the trigger sequencer has no reset
   condition. From the random start of the reset sweep runs it fails at the
   first clk_core edge in the lockstep's hierarchy, before any reset. The
