@@ -71,7 +71,7 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb flow/scan.tcl
 $(BUILD)/%/pdn.odb: $(BUILD)/%/scan.odb flow/%/pdn.tcl
 	$(call stage,$*,flow/$*/pdn.tcl)
 
-$(BUILD)/%/place_global.odb: $(BUILD)/%/pdn.odb flow/global_place.tcl flow/stitch.tcl
+$(BUILD)/%/place_global.odb: $(BUILD)/%/pdn.odb flow/global_place.tcl flow/stitch.tcl flow/spares.tcl
 	$(call stage,$*,flow/global_place.tcl)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place_global.odb flow/place.tcl

@@ -15,4 +15,7 @@ global_connect
 # SCAN CHAINS
 source flow/stitch.tcl
 
+# SPARE CELLS
+source flow/spares.tcl
+
 write_db $build/place_global.odb

@@ -2,10 +2,13 @@ include = "signoff/straw_group.limits.toml"
 design = "designs/straw_group.json"
 patience = 2
 
+[vars]
+layout = "build/flow/straw_group"
+
 [files]
-synth = "build/flow/straw_group/synth.v"
-odb = "build/flow/straw_group/final.odb"
-gds = "build/flow/straw_group/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
