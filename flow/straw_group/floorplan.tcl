@@ -110,15 +110,10 @@ proc row_area {} {
 }
 
 # CORE
-# A trial core gives the area that the rings and their halos take; the core
-# height then follows from the starting utilization.
-set utilization 0.52
-set trial_top [expr {$strip + 180 * $row_height}]
-build_core $trial_top
-set core_width [ord::dbu_to_microns [[ord::get_db_core] dx]]
-set blocked [expr {$core_width * ($trial_top - $strip) - [row_area]}]
-
-set rows [expr {round(($cell_area / $utilization + $blocked) / $core_width / $row_height)}]
+# The outline is held at the 111 rows that the starting utilization of 52%
+# gave the release 1.0 netlist, since the top places the partition by that
+# outline. Later netlists only change the utilization of the same rows.
+set rows 111
 set core_top [expr {$strip + $rows * $row_height}]
 build_core $core_top
 foreach inst $macros {
