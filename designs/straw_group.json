@@ -48,7 +48,8 @@
       "+test=core_reset",
       "+test=bx_reset",
       "+test=both_resets",
-      "+test=dense_edges"
+      "+test=dense_edges",
+      "+test=operating"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,7 @@ module straw_group_tb;
     localparam real CORE_HALF_PERIOD = 3.636;
     localparam real BX_HALF_PERIOD = 12.5;
     localparam int CORE_RESET_CYCLES = 32;
-    localparam int MAX_CROSSINGS = 4096;
+    localparam int MAX_CROSSINGS = 8192;
     localparam int MAX_WORDS = 32768;
     localparam int TABLE_OFFSET = 16;
     localparam int BLOCK_STRIDE = 6;
@@ -27,6 +27,8 @@ module straw_group_tb;
     localparam int DENSE_STRAWS = 12;
     localparam int RECORD_BITS = 13;
     localparam int ENTRY_BITS = 17;
+    localparam int MAX_SCHEDULE = 128;
+    localparam logic [15:0] SCHEDULE_MAGIC = 16'h4F50;
 
     // DUT PORTS
     logic          clk_core = 1'b0;
@@ -81,6 +83,7 @@ module straw_group_tb;
     string        test_name = "";
     int           crossing_count = 0;
     int           config_count = 0;
+    logic [63:0]  schedule [0:MAX_SCHEDULE];      // {offer cycle, accept cycle, crossing} from entry 1
 
     // RUN STATE
     int           crossing = 0;             // last crossing driven on hit_data
@@ -89,6 +92,7 @@ module straw_group_tb;
     bit           always_offer = 1'b0;
     bit           config_every_cycle = 1'b0;
     bit           targets_only = 1'b0;
+    bit           operating = 1'b0;
     int           errors = 0;
     logic [31:0]  random_state = 32'h1234_5678;
 
@@ -111,6 +115,14 @@ module straw_group_tb;
     int           target_head = 0;
     int           target_tail = 0;
     int           targets_hit = 0;
+
+    // SCHEDULED WINDOWS
+    int           schedule_count = 0;
+    int           schedule_head = 0;
+    int           window_start = -1;
+    int           window_end = -1;
+    real          window_start_ns = 0.0;
+    real          window_end_ns = 0.0;
 
     // DIRECTED WINDOWS
     int           directed_count = 0;
@@ -214,8 +226,13 @@ module straw_group_tb;
             if (directed_crossing[d] == index)
                 add_target(index, directed_config[d]);
 
+        if (index == window_start)
+            window_start_ns = $realtime;
+        if (index == window_end)
+            window_end_ns = $realtime;
+
         // windows on the rows around each reset edge
-        if (index < FIRST_TARGET)
+        if (index < FIRST_TARGET || operating)
             return;
         if (control_bx_reset(index) && !control_bx_reset(index - 1))
             add_target(index - 2);
@@ -245,6 +262,7 @@ module straw_group_tb;
             "bx_reset":    begin always_offer = 1'b1; random_state = 32'h2718_2818; end
             "both_resets": begin always_offer = 1'b1; config_every_cycle = 1'b1; random_state = 32'h1618_0339; end
             "dense_edges": begin targets_only = 1'b1; config_every_cycle = 1'b1; random_state = 32'h0DE5_E0ED; end
+            "operating":   begin operating = 1'b1; random_state = 32'h0BE2_A71E; end
             default:       finish_fail({"unknown test ", test_name});
         endcase
 
@@ -272,6 +290,22 @@ module straw_group_tb;
         end
         if (targets_only && directed_count == 0)
             finish_fail("no directed windows in the case file");
+
+        // The operating run offers each window from the cycle after the top
+        // dispatches it, and holds trigger_row between windows as the top does.
+        if (operating) begin
+            $readmemh("tests/cases/group_operating_dispatch.hex", schedule);
+            if (schedule[0][63:48] != SCHEDULE_MAGIC)
+                finish_fail("window schedule not loaded");
+            schedule_count = int'(schedule[0][47:32]);
+            window_start = int'(schedule[0][31:16]);
+            window_end = int'(schedule[0][15:0]);
+            if (schedule_count < 1 || schedule_count > MAX_SCHEDULE || window_end >= crossing_count)
+                finish_fail("window schedule out of range");
+            for (int w = 1; w <= schedule_count; w++)
+                if (!window_known(0, int'(schedule[w][15:0])))
+                    finish_fail($sformatf("scheduled window %0d has no expected block", w));
+        end
 
         // both resets fall shortly after time zero, so that every flop sees an edge
         #0.5;
@@ -501,11 +535,17 @@ module straw_group_tb;
                 target_head++;
             end
         end
+        if (operating && schedule_head < schedule_count) begin
+            config_id = 0;
+            index = int'(schedule[1 + schedule_head][15:0]);
+        end
         if (!window_known(config_id, index))
             index = crossing - MIN_AGE;
 
         if (stimulus_done || !window_known(config_id, index))
             offer = 1'b0;
+        else if (operating)
+            offer = schedule_head < schedule_count && cycle + 1 >= int'(schedule[1 + schedule_head][63:40]);
         else if (targets_only)
             offer = targeted;
         else if (always_offer)
@@ -520,7 +560,8 @@ module straw_group_tb;
             config_format = expected[3 + config_id][13:12];
         end else begin
             trigger_valid = 1'b0;
-            trigger_row = next_random() & 8'hFF;
+            if (!operating)
+                trigger_row = next_random() & 8'hFF;
             if (config_every_cycle) begin
                 config_straw_mask = next_random() & 12'hFFF;
                 config_format = next_random() & 2'h3;
@@ -534,6 +575,12 @@ module straw_group_tb;
 
         // accepted at the next rising edge
         windows_accepted++;
+        if (operating) begin
+            if (cycle + 1 != int'(schedule[1 + schedule_head][39:16]))
+                report_error($sformatf("window at crossing %0d accepted at cycle %0d, the top's at cycle %0d", index,
+                                       cycle + 1, int'(schedule[1 + schedule_head][39:16])));
+            schedule_head++;
+        end
         if (targeted) begin
             targets_hit++;
             target_head++;
@@ -612,8 +659,10 @@ module straw_group_tb;
 
         if (queue_fill != 0)
             report_error($sformatf("%0d accepted windows never came out", queue_fill));
-        if (!targets_only && windows_checked < 200)
+        if (!targets_only && !operating && windows_checked < 200)
             report_error($sformatf("only %0d windows checked", windows_checked));
+        if (operating && windows_checked != schedule_count)
+            report_error($sformatf("%0d of %0d scheduled windows checked", windows_checked, schedule_count));
         if (targets_only && directed_checked == 0)
             report_error("no directed window checked");
         if (directed_checked != directed_count)
@@ -635,6 +684,10 @@ module straw_group_tb;
         if (test_name == "workload") begin
             $display("FIGURE dispatch_latency_cycles %0d", worst_latency);
             $display("FIGURE window_interval_cycles %0d", worst_interval);
+        end
+        if (operating) begin
+            $display("FIGURE operating_start_ns %0.1f", window_start_ns);
+            $display("FIGURE operating_end_ns %0.1f", window_end_ns);
         end
         if (errors != 0)
             $display("BENCH FAIL %0d errors", errors);

@@ -646,3 +646,26 @@ def test_top_cases_keep_their_folder(tmp_path):
     script = os.path.join(root, "model", "top_cases.py")
     assert subprocess.run([sys.executable, script, "--release", "1.0"], capture_output=True).returncode != 0
     assert subprocess.run([sys.executable, script, "--release", "1.3"], capture_output=True).returncode != 0
+
+
+def test_operating_case_is_current(tmp_path):
+    import subprocess
+    root = os.path.join(os.path.dirname(__file__), "..")
+    subprocess.run([sys.executable, os.path.join(root, "model", "group_cases.py"), "--out", str(tmp_path)],
+                   check=True)
+    for part in ("stimulus", "expect", "dispatch"):
+        name = "group_operating_%s.hex" % part
+        with open(os.path.join(root, "tests", "cases", name)) as committed:
+            assert committed.read() == (tmp_path / name).read_text(), name
+
+
+def test_operating_dispatches_match_the_top():
+    # Dispatch and accept edges of the top's workload run on release 1.1's RTL:
+    # the first trigger, and the only one that waits for receive FIFO room.
+    import top_cases
+    pairs = group_cases.top_dispatches(top_cases.workload(m.LATEST_RELEASE), 100)
+    assert len(pairs) == 100
+    assert pairs[0] == (1004, 1005)
+    assert pairs[21:24] == [(3895, 3896), (3902, 3903), (3934, 3935)]
+    for (dispatch, accept), (next_dispatch, next_accept) in zip(pairs, pairs[1:]):
+        assert accept > dispatch and next_dispatch > accept and next_accept - accept >= 6
