@@ -516,7 +516,91 @@ No chain hops between trees and no chain ends on a synchronizer's first stage.
 Power at the operating point
 ----------------------------
 
-(power targets and their derivation)
+The operating point is full occupancy with triggers at 1 MHz on average, as
+in the top's workload run. Its power is measured with two power-only
+configurations, which keep the sign-off layouts, port loads and typical
+corner and change only the activity:
+
+* ``straw_group-operating`` simulates the partition netlist with the bench
+  run ``test=operating``. That run replays group 0 of the top's workload
+  case, with the hits of every crossing and each window at the clk_core
+  cycle in which the top dispatches it, and the power is averaged between
+  its figures ``operating_start_ns`` and ``operating_end_ns``, the trigger
+  window.
+* ``jodhpur_src-operating`` simulates the top's workload over the same
+  trigger window (6,500 to 106,500 ns) and counts each partition at the
+  partition variant's figure, which is entered as ``power.macro_mw`` and
+  must come from the same partition layout.
+
+The sign-off configurations keep ``test=workload``, so that the static IR
+drop stays judged at the heaviest sustained load. The variants are run with
+``--only bench,placement,power,goals`` and split up by
+``scripts/power_breakdown.tcl``. Release 1.1's layouts give the following on
+both bases (typical corner, mW):
+
+============================== ================= ===============
+figure                         ``test=workload`` operating point
+============================== ================= ===============
+partition                      21.93             16.37
+top, own standard cells        31.80             32.03
+top, frame buffer macros       0.26              0.30
+top, total                     119.78            97.79
+============================== ================= ===============
+
+The partition's ``test=workload`` offers a window in every cycle. At the
+operating point its clk_core pipeline is busy for about 14 of the 137.5
+cycles between windows, while its clock tree (6.07 mW) and flip-flops
+(5.07 mW) are clocked in every cycle. The ring writes on clk_bx (4.75 mW)
+do not change with the trigger rate.
+
+Gating removes, in each cycle in which a gate is closed, the power that its
+flip-flops draw at their clock pins and the power of the clock tree below
+it. We estimate the tree below the gates as the leaves of release 1.1's tree,
+the cells that drive register or macro clock pins together with their nets,
+and keep the trunk as built. Each share is scaled by the fraction of the
+clock's flip-flops (or leaf sinks) that the gates cover and by the fraction
+of edges at which their enables are closed:
+
+* In the partition, 882 of 900 clk_core flip-flops are gated, and their
+  enables are high at 5.3 edges per window on average, 3.9% of the edges.
+* At the top, the gates cover 2,054 of 2,287 clk_core, 624 of 810 clk_bx
+  and 288 of 366 clk_up flip-flops. Their enables are high at 1.5%, 0.16%
+  and 8.4% of the edges, mostly for the merger, the CRC and the frame
+  buffer inputs during the 26 cycles of a frame, and for the uplink queue.
+
+================================== =========== ===============
+item (mW)                          partition   top, own cells
+================================== =========== ===============
+release 1.1, operating point       16.37       32.03
+flip-flop clock power removed      -4.46       -12.22
+clock tree leaves removed          -3.09       -8.78
+flip-flops and gates added         +0.07       +0.18
+estimate                           8.88        11.22
+allowance, 5% of release 1.1       +0.82       +1.60
+target                             9.7         12.8
+================================== =========== ===============
+
+The allowance covers what the estimate leaves out: the new clock tree with a
+gate in each path to a gated register, the enable logic, the spare cells and
+the buffers of a new layout. The top's total target is four partitions at
+9.7 mW, its own cells at 12.8 mW and the frame buffer macros at 0.3 mW,
+rounded to 52.0 mW. The targets are goals of the variant configurations:
+
+================================ ====================== ======== =============
+configuration                    figure                 at most  release 1.1
+================================ ====================== ======== =============
+``straw_group-operating``        ``power_mw``           9.7 mW   16.37 mW
+``jodhpur_src-operating``        ``power_mw``           52.0 mW  97.79 mW
+``jodhpur_src-operating``        ``own_cells_mw``       12.8 mW  32.03 mW
+================================ ====================== ======== =============
+
+The partition's target is 59% of release 1.1's figure, and the top's total
+is 47% below it, so both are within the release's limits of 60% and of at
+least 30% below. Note that the power check charges a ring macro's read
+energy in proportion to the product of the probabilities of ``B_MEN`` and
+``B_REN``, although the two are one signal, so the reads count at about
+0.01 mW per partition instead of 0.28 mW at the operating point. Both
+releases drive the read port alike, so the comparison holds.
 
 Clock gating
 ------------

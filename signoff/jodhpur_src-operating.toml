@@ -138,3 +138,16 @@ from_ns = 6500
 to_ns = 106500
 macro_mw.straw_group = 16.366
 
+# POWER TARGETS
+# Release 1.1 gives 97.79 mW here, of which 32.03 mW are the top's own cells.
+# Gating 2,966 of the top's flip-flops and the clock tree leaves that feed them
+# leaves an estimated 11.22 mW of own cells. Each bound adds 5% of the release
+# 1.1 figure, and the total takes four partitions at their 9.7 mW target.
+[[goal]]
+figure = "power_mw"
+max = 52.0
+
+[[goal]]
+figure = "own_cells_mw"
+value = "power_mw - macro_power_mw"
+max = 12.8

@@ -123,3 +123,11 @@ workload = "test=operating"
 from_ns = "operating_start_ns"
 to_ns = "operating_end_ns"
 
+# POWER TARGET
+# Release 1.1's partition gives 16.37 mW here. Gating 882 of its clk_core
+# flip-flops and the clock tree leaves that feed them, at the 3.9% of cycles
+# in which their enables are high, leaves an estimated 8.88 mW. The bound adds
+# 5% of the release 1.1 figure for the rebuilt tree and the gates' enables.
+[[goal]]
+figure = "power_mw"
+max = 9.7
