@@ -6,9 +6,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers
 
 # ELECTRICAL REPAIR
+# The clk_bx chain hops between hit flops up to 1,200 um apart, which
+# extraction gave 0.27 to 0.31 pF against the kit's 0.30 pF while the
+# estimate read under half of that. No net runs longer than 800 um unbuffered.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length 800
 detailed_placement
 optimize_mirroring
 
