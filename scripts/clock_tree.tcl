@@ -117,6 +117,56 @@ if {[catch {
     }
   }
 
+  # CLOCK GATES
+  # Each gate's clock pin arrival against the registers behind it, and the
+  # registers that no gate drives, so that the balance of the gated
+  # branches can be read. Only registers straight on a gate's output net or
+  # behind its buffers count as behind it.
+  set gated_sinks [dict create]
+  foreach pin [get_pins -hierarchical */GCLK] {
+    set gate [get_full_name [get_cells -of_objects $pin]]
+    set nets [list [get_nets -quiet -of_objects $pin]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $load is_register_clock] && ![string match *lgcp* [get_property $cell ref_name]]} {
+          dict lappend gated_sinks $gate [get_full_name $load]
+          continue
+        }
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]] || [string match sg13g2_inv_* [get_property $cell ref_name]]} {
+          lappend nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        }
+      }
+    }
+  }
+  set behind_gates [dict create]
+  foreach name [concat {*}[dict values $gated_sinks]] {
+    dict set behind_gates $name 1
+  }
+  dict for {clock pins} $sinks {
+    set free {}
+    foreach pin $pins {
+      if {![dict exists $behind_gates [get_full_name $pin]]} {
+        lappend free [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $free] > 0 && [dict size $gated_sinks] > 0} {
+      puts [format "clock_tree: %s %s %s free registers %d arrival %.3f to %.3f ns" \
+        $mode $corner $clock [llength $free] [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free]]
+    }
+  }
+  dict for {gate names} $gated_sinks {
+    set arrivals [lmap name $names {get_property [get_pins $name] arrival_max_rise}]
+    set gate_arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+    puts [format "clock_tree: %s %s gate %s clock pin %.3f ns, registers %d arrival %.3f to %.3f ns" \
+      $mode $corner $gate $gate_arrival [llength $names] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+
   # CLOCK PATH SLEW
   if {[dict size $clock_path_slew] > 0} {
     set checked 0
