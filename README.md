@@ -165,7 +165,8 @@ kit under `$PDK_ROOT`, Python 3 with pytest, and GNU make.
 
 It installs what it uses and runs `make ci`: the model's unit tests, the
 function checks of both levels (lock, design, bench, coverage and
-mutants), the partition through placement with its
+mutants), the lockstep comparison of every bench run with release 1.1's
+RTL and its missed-edge fault, the partition through placement with its
 constraint, macro and supply checks, the floorplan and scan target check, and
 `signoff run --early` on both levels.
 
