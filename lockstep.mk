@@ -15,5 +15,5 @@ lockstep-fault:
 		--out build/lockstep/fault || status=$$?; \
 	test $$status -eq 1 && grep -q ': MISMATCH' build/lockstep/fault/summary.txt
 
-ci-lockstep:
+ci-lockstep: lockstep-fault
 	scripts/lockstep.sh --out build/ci/lockstep
