@@ -30,6 +30,12 @@ top_eco_02       jodhpur_src   routed ECO +0.634   0.000    +0.064    not read  
 group_07         straw_group   routed     +0.421   0.000    +0.096    0         0     8,083    135,184 um2 64.2%
 top_route_04     jodhpur_src   routed ECO +0.635   0.000    +0.072    0         0     25,685   430,566 um2 41.2%
 eco_01           jodhpur_src   ECO 1      +0.261   0.000    +0.063    not read  0     26,216   436,688 um2 41.8%
+group_route_05   straw_group   routed     +0.421   0.000    +0.096    0         0     8,083    135,184 um2 64.2%
+group_route_06   straw_group   routed     +0.740   0.000    +0.100    0         0     8,233    138,876 um2 64.2%
+group_route_07   straw_group   routed     +0.609   0.000    +0.086    0         0     not read 140,040 um2 66.5%
+group_route_08   straw_group   routed     +0.613   0.000    +0.075    0         0     8,284    140,469 um2 66.7%
+group_route_09   straw_group   glob. rte. not read not read not read  0         n/a   not read not read    not read
+group_route_10   straw_group   routed     +0.702   0.000    +0.076    0         0     8,295    140,698 um2 66.8%
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -64,6 +70,15 @@ eco_01 is release 1.1: the functional ECO of register ``parity_errors`` on
 the routed database of top_route_04, in a clean checkout, judged by its own
 sign-off configuration.
 
+The rows from group_route_05 on are release 2.0's. group_route_05
+rebuilt release 1.1's partition in its own build folder and repeats
+group_07, whose sign-off figures it shows. group_route_06 is the first
+layout with spare cells, on a draft of the gated RTL, with 112 rows.
+group_route_07 to group_route_10 are the committed gated RTL on release
+1.1's outline. group_route_08 shows the flow's own report on its corner
+SPEF files, and group_route_09 stopped in global routing (GRT-0183) with
+0 overflow in its first pass.
+
 Records:
 
 * :doc:`function_01`, the testbenches, coverage and mutants on the RTL, and
@@ -97,3 +112,7 @@ Records:
 * :doc:`eco_01`, release 1.1: the cone of register ``parity_errors``
   brought into the routed top, its trials, and its sign-off.
 * :doc:`release_1_1`, the release run of release 1.1.
+* :doc:`group_route_06`, the spare cells and the partition's outline on
+  the gated netlist (runs group_route_05 and group_route_06).
+* :doc:`group_route_10`, the gated partition's clock tree, its electrical
+  misses and its sign-off (runs group_route_07 to group_route_10).

@@ -48,16 +48,18 @@ jodhpur_src_eco1,synth_cells,17749
 jodhpur_src_eco1,timed_endpoints,16624
 jodhpur_src_eco1,wire_length_um,1.91759e+06
 straw_group,bench_dispatch_latency_cycles,13
+straw_group,bench_operating_end_ns,106240
+straw_group,bench_operating_start_ns,6239.8
 straw_group,bench_window_interval_cycles,6
-straw_group,cell_area_um2,135184
+straw_group,cell_area_um2,140698
 straw_group,core_area_um2,637627
 straw_group,die_area_um2,706560
 straw_group,excepted_endpoints,0
 straw_group,exceptions,2
-straw_group,hold_slack_ns,0.095962
+straw_group,hold_slack_ns,0.075664
 straw_group,period_ns,7.272
-straw_group,power_mw,21.932
-straw_group,setup_slack_ns,0.420658
-straw_group,synth_cells,5096
-straw_group,timed_endpoints,4628
-straw_group,wire_length_um,532352
+straw_group,power_mw,22.8899
+straw_group,setup_slack_ns,0.70198
+straw_group,synth_cells,5049
+straw_group,timed_endpoints,4684
+straw_group,wire_length_um,552215
