@@ -371,3 +371,167 @@ The same-edge cases are tested in the unit bench only, and saturation cannot
 be reached from the ports in a short run (65,535 flagged blocks). The unit
 bench's catches are not counted by the sign-off mutant check, which plants its
 mutants in the top only.
+
+Review of release 2.0 (clock gating)
+------------------------------------
+
+Release 2.0 adds clock gates at both levels and must keep release 1.1's
+function at every port in every cycle. The plan of the change was reviewed
+before the RTL was written (P1 to P5). The RTL change was then reviewed on its
+own, with only the requirements, the change since the folded release 1.1 and
+the gating sections of the specification. We worked the
+cases through the gated RTL cycle by cycle and compared it with release 1.1 in
+simulations written for the review:
+
+* the partition beside its release 1.1 copy, with random hits at four
+  occupancies, triggers held until accepted or offered every cycle, mask and
+  format changes, and 300 resets of either domain or both at random points of
+  a window, comparing the ports and every gated register at every edge
+* the frame buffer beside its release 1.1 copy, with the clock control of the
+  top, and a core reset 1 ns after a clk_up read, 40 times
+* the twelve top benches in the lockstep pairing, comparing 190 gated
+  registers of both levels at every edge as well as the ports, with the reset
+  benches repeated on three more seeds
+* a synthesis of the merger and of the window reader with the slow corner
+  library and ideal clocks, to read the arrival at every gate's enable
+
+These simulations and the synthesis are not kept in the repository.
+``scripts/lockstep.sh`` passed its 22 runs on the reviewed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The gated ``group_output`` loses the falling edge of ``group_valid``.
+       With the gate open only while ``emit_valid`` is high, the register
+       keeps the last word and its valid flag after the block.
+     - high
+     - The output gate also opens while ``group_valid`` is high, so the edge
+       after the last word clears the register.
+     - The lockstep comparison with release 1.1 on every run
+       (``scripts/lockstep.sh``).
+   * - P2
+     - The packer's block register shifts at every edge, and ``captured`` and
+       the row codes load at every edge in release 1.1. A gate that opens only
+       for the load or the read leaves them different from release 1.1.
+     - high
+     - The block gate opens for the load and the six shifts after it. The read
+       gate opens at the edge after each read, and the row gate stays open two
+       edges after the last row.
+     - The lockstep comparison and the locked benches, on the RTL and on the
+       netlists.
+   * - P3
+     - Rebalancing the top's chains after gating would put flip-flops of more
+       than one clock tree in a chain.
+     - medium
+     - The top's chains keep one tree each, and the rebalancing is dropped.
+     - Scan shift through all 16 chains.
+   * - P4
+     - The power targets are set at the operating point, while sign-off
+       power and static IR drop are taken on the heavy load of
+       ``test=workload``.
+     - medium
+     - The sign-off ``[power]`` run stays on ``test=workload``. The figures at
+       the operating point come from variant power runs.
+     - Sign-off ``ir`` on the heavy load, and the variant power runs.
+   * - P5
+     - The trigger FIFO's 624 bits are on clk_bx, at 40 MHz, so gating them
+       saves less than the same bits on clk_core.
+     - low
+     - The top's expected saving is taken as smaller.
+     - The baseline power record ``runs/power_01.rst``.
+   * - P6
+     - A core reset asserted just after a frame buffer read. ``up_rst_n``
+       clears ``read_pending`` at once, but clk_up still gives one edge before
+       it stops. The capture register of the macro that was read keeps the
+       older word, while release 1.1 takes the new one, and it stays different
+       until that macro is read again. The Top gates section states that every
+       gated register equals release 1.1's. No port differs, because the queue
+       only takes a word captured after a read.
+     - low
+     - Open. A copy of ``read_pending`` without reset for the capture gates,
+       as ``read_done`` in the window reader, would remove the difference.
+       Otherwise the specification should name the exception.
+     - Review simulations only. The frame buffer pair showed 184 differing
+       register samples and no port difference. Top ``resets`` with register
+       comparison showed about 5,800 differing samples of ``captured_data``
+       with equal ports.
+   * - P7
+     - The enable of each receive FIFO word gate is ``group_valid`` from the
+       partition, after the band, and the write pointer decode. With
+       ``group_valid`` at the partition pin at its budgeted 3.67 ns and no
+       wire, the 48 enables arrive at 3.84 to 4.25 ns at the slow corner
+       against the 4.36 ns (60% of the period) allowed. That leaves 0.11 ns
+       for up to 2.4 mm of wire, which the budget between the levels places
+       in the top's half of the period.
+     - medium
+     - Open. The top's sign-off uses the partition's real output time, which is
+       earlier, so it can pass while the budget no longer covers a later
+       partition change. Opening each word gate on its write pointer alone and
+       keeping the ``write_valid`` multiplexer would take the port out of the
+       enable.
+     - Review synthesis with OpenSTA only. The top's setup check at sign-off
+       covers the real arrival.
+   * - P8
+     - ``scan_enable`` high while frames are in flight. The Top gates section
+       states that no port differs in an RTL simulation of shift mode. Gated
+       registers without a hold multiplexer load at every edge while the gates
+       are held open, so stored FIFO words, metadata and frame fields are
+       overwritten. We raised ``scan_enable`` for 50 ns on the functional
+       clocks at 15, 30 and 60 us of top ``workload``, ``burst`` and
+       ``frame_buffer``. In eight of the nine runs ``uplink_data`` differs
+       from release 1.1 within 40 ns and the bench fails.
+     - low
+     - Open. The text should say that register contents, and the frames built
+       from them, differ until the next core reset.
+     - Review lockstep pairing with ``scan_enable`` forced, only.
+   * - P9
+     - The sections Power at the operating point and Clock gating hold only
+       placeholders. The power targets and the rules for a gate are not
+       stated, the 60% enable budget appears only as a remark under Partition
+       gates, and no enable time is given for the top's 90 gates.
+     - low
+     - Open.
+     - Text.
+
+Cases that were worked through and hold:
+
+* every flag that falls (``group_valid``, ``window_valid``, ``record_valid``,
+  ``merge_valid``, ``reply_valid``, ``acknowledge``, ``trigger_valid``).
+  Only ``group_valid`` is gated, and its gate stays open for the clearing edge.
+* the packer's block for every hit count from 0 to 12 in the automatic,
+  dense and header-only formats, sparse blocks of 3 hits included, which is
+  zero after its six shifts
+* the capture of a window whose only hit is in row t after an empty window,
+  and windows every 6 cycles
+* receive FIFOs at 0 and 12 words with a write and a pop at one edge, and the
+  trigger FIFO full and empty
+* the configuration handshake from clk_bx, rejected writes, and the
+  ``parity_errors`` count and clear
+* each reset alone and both together at random points of a window or a frame,
+  and the first access after each release
+* the gate cell, whose latch takes ``GATE`` or ``SCE`` while the clock is low,
+  so a change of ``scan_enable`` or of an enable cannot shorten a pulse
+* no reset or data synchronizer, divider, crossing counter, ring row or state
+  machine is gated, and every gate is a ``clock_gate`` with ``scan_enable`` on
+  its test input
+* the ring macros' read port is enabled only before the three read edges, and
+  the frame buffer macros only for their own reads and writes
+* the merger's enables driven from flip-flops arrive by 2.41 ns, and the
+  partition's context and read gates at 3.80 and 3.86 ns with
+  ``trigger_valid`` at 3.6 ns
+
+In the partition the only register differences were at edges 4 and 5 of the
+first window after power-up. There the records take row codes and a mask that
+were never loaded, and the packer does not use them.
+
+Scan shift and capture were checked at the cell function only, because the RTL
+has no chains. Hold between gated and free subtrees in shift, the timing of
+``scan_enable`` at the gates' test pins, and enable times on placed designs
+need the netlists and layouts, and were not run in this review.
