@@ -605,7 +605,37 @@ releases drive the read port alike, so the comparison holds.
 Clock gating
 ------------
 
-(gating rules)
+Release 2.0 adds clock gates to both levels. At every port it behaves as
+release 1.1, cycle for cycle, in functional mode. Every gate is the
+``clock_gate`` wrapper around the kit's latch-based gate
+(``sg13g2_slgcp_1``), with ``scan_enable`` on its test input:
+
+* In functional mode a gate passes a clock edge only when its enable was
+  high in the cycle before. The latch holds the enable while the clock is
+  low, so the gated clock has no glitch when the enable changes.
+* In shift mode ``scan_enable`` is 1, so every gate is open and every
+  flip-flop shifts. In capture, with ``scan_enable`` low, the gates follow
+  their functional enables.
+
+A gate's enable is high before every edge at which any register of its
+group can take a new value: a load, a shift, a clear and a flag that falls.
+Where that needs the register's own state, the register stays on the free
+clock instead. Gated registers therefore hold release 1.1's values in every
+cycle once loaded, and the registers whose hold multiplexer is removed load
+at exactly the edges at which they did before. Note that while
+``scan_enable`` holds the gates open, registers without a hold multiplexer
+take a new value at every edge, so a functional comparison with release 1.1
+holds only with ``scan_enable`` low.
+
+Never gated are the reset and data synchronizers, the clk_up divider, the
+crossing counter and the ring row, and every state machine, pointer and
+counter that waits for a start or runs freely. The clk_bx side of the
+partition writes the ring at every crossing and is not gated either.
+
+The gate's clock pin is earlier than its flip-flops by the tree below it,
+so we budget each enable at about 60% of the clk_core period (4.36 ns),
+and the sign-off times the gating checks in both modes at every corner.
+Gates are placed at their groups, and the clock tree is built through them.
 
 Partition gates
 ~~~~~~~~~~~~~~~
