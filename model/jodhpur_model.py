@@ -41,9 +41,10 @@ REGISTER_PARITY_ERRORS = 0x06
 
 PARITY_COUNT_MAX = 0xFFFF
 
-# Release 1.1 adds parity_errors at 0x06, which release 1.0 rejects
-RELEASES = ("1.0", "1.1")
-LATEST_RELEASE = "1.1"
+# Release 1.1 adds parity_errors at 0x06, which release 1.0 rejects. Release
+# 2.0 gates clocks inside the block and is release 1.1 at every port.
+RELEASES = ("1.0", "1.1", "2.0")
+LATEST_RELEASE = "2.0"
 
 RING_SLICES = ((0, 31), (31, 31), (62, 31), (93, 15))
 
@@ -548,7 +549,7 @@ class ConfigRegisters:
     """The configuration registers with their reset values and write rules.
 
     release selects the register map: "1.0" has the latency, format and four
-    masks, "1.1" adds parity_errors.
+    masks, "1.1" and "2.0" add parity_errors.
     """
 
     WIDTHS = {REGISTER_LATENCY: 8, REGISTER_FORMAT: 2}

@@ -669,3 +669,15 @@ def test_operating_dispatches_match_the_top():
     assert pairs[21:24] == [(3895, 3896), (3902, 3903), (3934, 3935)]
     for (dispatch, accept), (next_dispatch, next_accept) in zip(pairs, pairs[1:]):
         assert accept > dispatch and next_dispatch > accept and next_accept - accept >= 6
+
+
+def test_release_2_0_is_release_1_1_at_the_ports(tmp_path):
+    import subprocess
+    root = os.path.join(os.path.dirname(__file__), "..")
+    script = os.path.join(root, "model", "top_cases.py")
+    subprocess.run([sys.executable, script, "--release", "1.1", "--out", str(tmp_path)], check=True,
+                   stdout=subprocess.DEVNULL)
+    for path in sorted(tmp_path.iterdir()):
+        with open(os.path.join(root, "tests", "cases", path.name)) as committed:
+            assert committed.read() == path.read_text(), path.name
+    assert m.ConfigRegisters("2.0").counts_parity
