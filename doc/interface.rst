@@ -187,8 +187,9 @@ their reset values with ``core_reset_n`` and keep their values through
 ``bx_reset_n``.
 
 Release 1.1 adds ``parity_errors`` at 0x06, which release 1.0 rejected like
-0x07 to 0x3F. Nothing else at the ports differs between the releases. The
-register counts group blocks, not frames. The merger takes the four group
+0x07 to 0x3F. Nothing else at the ports differs between the releases.
+Release 2.0 gates clocks inside the block and is release 1.1 at every port,
+cycle for cycle, in functional mode. The register counts group blocks, not frames. The merger takes the four group
 headers of a frame together, at the clk_core edge at which it starts the
 frame, and each header with any of its bits 26:24 (the parity flags of its
 three window rows) at 1 counts once, so one event frame adds 0 to 4. The
