@@ -15,6 +15,7 @@ $(BUILD)/$(GROUP)/$(GROUP)_slow.lib $(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/
 
 # The top is floorplanned on the routed partition's abstract and views.
 $(TOP_BUILD)/floorplan.odb: $(GROUP_FINAL)
+$(TOP_BUILD)/place_global.odb: flow/spares.tcl
 
 $(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb flow/$(TOP)/setup.tcl flow/$(TOP)/cts.tcl flow/$(TOP)/clock_report.tcl \
 		flow/$(TOP)/balance.tcl flow/$(TOP)/wire_rc.tcl $(GROUP_FINAL)

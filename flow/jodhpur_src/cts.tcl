@@ -211,15 +211,21 @@ set leaf_roots {}
 dict for {clock names} $taps {
   foreach tap $names {
     if {$tap ni $sram_taps} {
-      lappend leaf_roots [get_name [get_nets -of_objects [get_pins $tap/X]]]
+      lappend leaf_roots [[[[sta::sta_to_db_inst [get_cells $tap]] findITerm X] getNet] getName]
     }
   }
 }
-foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  lappend leaf_roots [get_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend leaf_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
 }
 puts "leaf trees: [llength $leaf_roots]"
-clock_tree_synthesis -clk_nets $leaf_roots \
+
+# A tap whose loads share a module gets its net inside that module. The
+# tree builder looks each name up as it stands in the database, escaped
+# brackets included, so the names are the database's, passed as plain text.
+clock_tree_synthesis -clk_nets [join $leaf_roots] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 150 -apply_ndr none
@@ -229,6 +235,56 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc flow/jodhpur_src/func.sdc
 estimate_parasitics -placement
+
+# LATE GATES
+# A gate whose registers lie far apart gets a long subtree, and its
+# registers can arrive later than the gate tap's delay cells allow: the
+# head word of receive FIFO 0 sits half at the FIFO and half at the merger,
+# 1,380 um apart, and arrived 0.45 ns after the other gates of its tap.
+# A gate more than 0.15 ns behind its tap's median moves to a tap of its own
+# at the gate, on the gate tap's parent net, so that it takes fewer delay
+# cells.
+set tap_names [dict create]
+dict for {clock names} $taps {
+  foreach tap $names {
+    dict set tap_names [[sta::sta_to_db_inst [get_cells $tap]] getName] $tap
+  }
+}
+set gate_taps [dict create]
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set gate [get_full_name $gate]
+  set driver [sta::sta_to_db_inst [get_cells $gate]]
+  set term [$driver findITerm CLK]
+  while {![dict exists $tap_names [$driver getName]]} {
+    set driver [[[$term getNet] getFirstOutput] getInst]
+    set term [$driver findITerm A]
+  }
+  dict lappend gate_taps [dict get $tap_names [$driver getName]] [list $gate [mean_arrival [tap_sinks $gate] slow]]
+}
+set late 0
+dict for {tap entries} $gate_taps {
+  set means [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  set median [lindex $means [expr {[llength $means] / 2}]]
+  set parent [get_nets -of_objects [get_pins $tap/A]]
+  set clock [get_name [get_property [get_pins [lindex [tap_sinks $tap] 0]] clocks]]
+  foreach entry $entries {
+    lassign $entry gate mean
+    if {$mean < $median + 0.15} {
+      continue
+    }
+    lassign [pin_location $gate/CLK] x y
+    set name [get_full_name [insert_buffer -load_pins [list $gate/CLK] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name ${clock}_late_gate_tap$late -net_name ${clock}_late_gate_tap${late}_out]]
+    disconnect_pin [get_nets -of_objects [get_pins $name/A]] [get_pins $name/A]
+    connect_pin $parent [get_pins $name/A]
+    dict lappend taps $clock $name
+    puts [format "late gate %s: %.3f ns against a median of %.3f ns, tap %s" $gate $mean $median $name]
+    incr late
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 source flow/jodhpur_src/clock_report.tcl
 puts "BEFORE BALANCING"
 clock_arrivals slow

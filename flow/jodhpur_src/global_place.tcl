@@ -32,4 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # SCAN CHAINS
 source flow/stitch.tcl
 
+# SPARE CELLS
+source flow/spares.tcl
+
 write_db $build/place_global.odb
