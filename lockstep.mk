@@ -1,7 +1,7 @@
 # LOCKSTEP COMPARISON WITH RELEASE 1.1
 # Both releases run side by side in every run of the benches, and every
 # output port is compared at every clock edge.
-.PHONY: lockstep lockstep-fault ci-lockstep
+.PHONY: lockstep lockstep-fault lockstep-frame-buffer lockstep-frame-buffer-fault ci-lockstep
 
 LOCKSTEP_FLAGS ?=
 
@@ -15,5 +15,17 @@ lockstep-fault:
 		--out build/lockstep/fault || status=$$?; \
 	test $$status -eq 1 && grep -q ': MISMATCH' build/lockstep/fault/summary.txt
 
-ci-lockstep: lockstep-fault
+# FRAME BUFFER UNIT CHECK
+# Both frame buffers behind the top's clock control, with core resets just
+# after reads, comparing the ports and the gated registers at every edge.
+lockstep-frame-buffer:
+	tests/lockstep/frame_buffer_lockstep.sh --out build/lockstep/frame_buffer
+
+# Capture gates that a core reset closes before the last clk_up edge
+lockstep-frame-buffer-fault:
+	status=0; tests/lockstep/frame_buffer_lockstep.sh --patch tests/lockstep/frame_buffer_capture_reset.patch \
+		--out build/lockstep/frame_buffer_fault || status=$$?; \
+	test $$status -eq 1 && grep -q 'mismatches of captured_data' build/lockstep/frame_buffer_fault/run.log
+
+ci-lockstep: lockstep-fault lockstep-frame-buffer lockstep-frame-buffer-fault
 	scripts/lockstep.sh --out build/ci/lockstep

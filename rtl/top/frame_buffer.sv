@@ -115,8 +115,16 @@ module frame_buffer (
     logic [MACROS-1:0]       macro_read_enable;
     logic [MACROS-1:0][31:0] macro_read_data;
     logic [MACROS-1:0][31:0] captured_data;
+    logic [MACROS-1:0]       capture_enable;    // the macro was read at the last edge
     logic                    read_pending;
     logic [1:0]              pending_macro;
+
+    // These flags have no reset. A core reset stops clk_up only after one more
+    // edge, and a macro read just before the reset must still be captured at
+    // that edge, as on the free clock.
+    always_ff @(posedge clk_up) begin
+        capture_enable <= macro_read_enable;
+    end
 
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
         ring_ram_256x32 u_frame_ram (
@@ -137,7 +145,7 @@ module frame_buffer (
 
         clock_gate u_gate_capture (
             .clk(clk_up),
-            .enable(read_pending & (pending_macro == 2'(m))),
+            .enable(capture_enable[m]),
             .test_enable(scan_enable),
             .gated_clk(capture_clk)
         );
