@@ -455,13 +455,17 @@ These simulations and the synthesis are not kept in the repository.
        gated register equals release 1.1's. No port differs, because the queue
        only takes a word captured after a read.
      - low
-     - Open. A copy of ``read_pending`` without reset for the capture gates,
-       as ``read_done`` in the window reader, would remove the difference.
-       Otherwise the specification should name the exception.
-     - Review simulations only. The frame buffer pair showed 184 differing
-       register samples and no port difference. Top ``resets`` with register
-       comparison showed about 5,800 differing samples of ``captured_data``
-       with equal ports.
+     - Each capture gate takes its enable from a flip-flop without reset,
+       ``capture_enable``, which holds the macro's read enable for one clk_up
+       edge, as ``read_done`` does in the window reader. A word read just
+       before a core reset is captured at the last clk_up edge, as in release
+       1.1, and the enable now comes straight from a flip-flop.
+     - ``make lockstep-frame-buffer`` (in CI) runs both frame buffers behind
+       the top's clock control through 400 core resets, 243 of them 0.1 to
+       6 ns after a read, and compares the ports and the macro input, capture
+       and queue registers at every edge: 401 passed, 0 failed. With the
+       former enable (``make lockstep-frame-buffer-fault``) 368 of 401 fail,
+       on ``captured_data`` of all four macros and at no port.
    * - P7
      - The enable of each receive FIFO word gate is ``group_valid`` from the
        partition, after the band, and the write pointer decode. With
@@ -471,13 +475,13 @@ These simulations and the synthesis are not kept in the repository.
        for up to 2.4 mm of wire, which the budget between the levels places
        in the top's half of the period.
      - medium
-     - Open. The top's sign-off uses the partition's real output time, which is
-       earlier, so it can pass while the budget no longer covers a later
-       partition change. Opening each word gate on its write pointer alone and
-       keeping the ``write_valid`` multiplexer would take the port out of the
+     - Open, with the RTL unchanged. The sign-off gating check of the laid-out
+       top decides it, with the partition's real output time. If it fails,
+       each word gate opens on its write pointer alone and the
+       ``write_valid`` multiplexer is kept, which takes the port out of the
        enable.
-     - Review synthesis with OpenSTA only. The top's setup check at sign-off
-       covers the real arrival.
+     - Gating checks of the top's sign-off timing at every mode and corner,
+       *not run yet*. Review synthesis with OpenSTA only so far.
    * - P8
      - ``scan_enable`` high while frames are in flight. The Top gates section
        states that no port differs in an RTL simulation of shift mode. Gated
@@ -488,16 +492,21 @@ These simulations and the synthesis are not kept in the repository.
        ``frame_buffer``. In eight of the nine runs ``uplink_data`` differs
        from release 1.1 within 40 ns and the bench fails.
      - low
-     - Open. The text should say that register contents, and the frames built
-       from them, differ until the next core reset.
-     - Review lockstep pairing with ``scan_enable`` forced, only.
+     - Top gates now says that while ``scan_enable`` holds the gates open,
+       registers without a hold multiplexer are overwritten, so stored words,
+       the frames built from them and ``uplink_data`` differ from release 1.1,
+       and that the comparison with release 1.1 holds only with
+       ``scan_enable`` low.
+     - Text. Review lockstep pairing with ``scan_enable`` forced, only.
    * - P9
      - The sections Power at the operating point and Clock gating hold only
        placeholders. The power targets and the rules for a gate are not
        stated, the 60% enable budget appears only as a remark under Partition
        gates, and no enable time is given for the top's 90 gates.
      - low
-     - Open.
+     - Sections written. Power at the operating point gives the targets, and
+       Clock gating the rules for a gate and the 60% enable budget. The
+       enable times of the top's gates come from its layout (P7).
      - Text.
 
 Cases that were worked through and hold:

@@ -700,7 +700,7 @@ edge only charges the pin's 3.8 fF.
 Top gates
 ~~~~~~~~~
 
-The top has 90 gates, which clock 2,966 of its 3,463 flip-flops (counted in
+The top has 90 gates, which clock 2,966 of its 3,467 flip-flops (counted in
 the synthesized netlist). Every gated register loads at the same edges as in
 release 1.1, or at more edges with an unchanged value, so its content equals
 release 1.1's in every functional cycle. Where the gate gives exactly the old
@@ -736,7 +736,7 @@ gate                             count registers                                
                                        ``crossing_number``,
                                        ``first_after_bx_reset``
 ``u_gate_macro_input``           1     frame buffer write address and data      40    ``write_moved``
-``u_gate_capture``               4     read data at each macro, on clk_up       128   ``read_pending`` for the macro
+``u_gate_capture``               4     read data at each macro, on clk_up       128   ``capture_enable`` of the macro
 ``u_gate_queue``                 4     one uplink queue word each, on clk_up    128   ``read_captured`` with the write pointer
                                                                                       at the word
 ``u_gate_reply`` (uplink)        1     ``reply_held``, on clk_up                32    free word slot between frames with
@@ -781,23 +781,31 @@ The frame buffer's macro input registers follow ``frame_write_data`` and the
 write pointer one edge later, so their gate takes the merger's
 ``merge_word`` enable delayed by one edge (``write_moved``, which resets to
 1). The read data of a macro changes only at an edge that reads it, so each
-capture register is clocked in the cycle after a read of its own macro. The
-uplink's reply gate leaves out ``reply_valid``. It is a clk_core register,
-and in simulation it changes in the same step as the clk_up edge, so the
-hold multiplexer keeps that choice.
+capture register is clocked in the cycle after a read of its own macro. Its
+enable is the macro's read enable delayed by one clk_up edge in a flip-flop
+without reset (``capture_enable``). A core reset stops clk_up one edge after
+``up_rst_n`` falls, and a word read just before the reset must still be
+captured at that edge, as in release 1.1.
+
+The uplink's reply gate leaves out ``reply_valid``. It is a clk_core
+register, and in simulation it changes in the same step as the clk_up edge,
+so the hold multiplexer keeps that choice.
 
 The reset and data synchronizers, the divider, the crossing counter with the
 trigger entry register, the downlink decoder and the clk_bx request fields of
 the configuration registers stay on the free clock. So do the state machines,
 the pointers and counters, the flags that fall (``merge_valid``,
 ``reply_valid``, ``acknowledge``, ``trigger_valid``), the frame buffer's space
-accounting, which follows the read pointer in every cycle, and the uplink
-output halves, which change in most cycles at the operating point.
+accounting, which follows the read pointer in every cycle, its capture
+enables, and the uplink output halves, which change in most cycles at the
+operating point.
 
-While ``scan_enable`` is high every gate is open. In an RTL simulation of
-shift mode the gated registers without a hold multiplexer then load their
-functional input at every edge, so their content can differ from release
-1.1's until their next functional load. No port differs.
+While ``scan_enable`` is high every gate is open, and the gated registers
+without a hold multiplexer load their functional input at every edge. Stored
+FIFO words, the merger's metadata and the frame fields are overwritten, so
+the frames built from them and ``uplink_data`` differ from release 1.1. This
+is expected, and the top is compared with release 1.1 only with
+``scan_enable`` low.
 
 Size
 ----
