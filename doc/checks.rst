@@ -275,3 +275,23 @@ Weaknesses we know of:
   condition. From the random start of the reset sweep runs it fails at the
   first clk_core edge in the lockstep's hierarchy, before any reset. The
   plain bench passes only because its start values differ.
+
+Frame buffer unit comparison
+----------------------------
+
+Only ports are compared above, so a gated register that differs from
+release 1.1 without reaching a port passes. The frame buffer's capture
+registers are such a case: a word read just before a core reset must still
+be captured at the last clk_up edge. ``tests/lockstep/frame_buffer_lockstep.sh``
+(``make lockstep-frame-buffer``) runs both releases' frame buffers behind
+the real ``clock_control`` with the kit's SRAM models and 400 core resets,
+about two in three of them 0.1 to 6 ns after a read. At every edge it
+compares the ports, the macro input registers, the capture registers and
+the uplink queue words, and it closes with ``N passed, M failed``. A driver
+stands in for the merger, so the macro input registers are checked under
+the write rule of the specification, not with the real merger.
+
+It was seen to fail on ``tests/lockstep/frame_buffer_capture_reset.patch``,
+the capture enable with its reset, in 368 of 401 runs, all in the capture
+registers and none at a port (``make lockstep-frame-buffer-fault``). Both
+targets run in CI.
