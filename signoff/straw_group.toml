@@ -113,6 +113,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the chains are stitched after global placement"
 
+# SPARE CELLS
+# Eight groups of spares are placed among the units' logic after global
+# placement (flow/spares.tcl). Each group has two inverters, two NAND2, two
+# NOR2, a multiplexer, a buffer and a flip-flop, named spare_N_KIND_COPY
+# (spare_3_nand2_1_0), with tie cells spare_N_tie_M driving nets spare_N_low_M.
+# Their inputs are tied low and their outputs left open, and the flip-flop is
+# held in reset on the clock of a nearby free flop. The structure check finds
+# nothing on them, and it refuses an [[allow]] entry that matches no finding,
+# so the spares have no entry here.
+
 # POWER
 [power]
 mode = "func"
