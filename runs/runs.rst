@@ -36,6 +36,7 @@ group_route_07   straw_group   routed     +0.609   0.000    +0.086    0         
 group_route_08   straw_group   routed     +0.613   0.000    +0.075    0         0     8,284    140,469 um2 66.7%
 group_route_09   straw_group   glob. rte. not read not read not read  0         n/a   not read not read    not read
 group_route_10   straw_group   routed     +0.702   0.000    +0.076    0         0     8,295    140,698 um2 66.8%
+group_route_11   straw_group   routed     +0.691   0.000    +0.076    0         0     8,360    141,052 um2 67.0%
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -77,7 +78,8 @@ layout with spare cells, on a draft of the gated RTL, with 112 rows.
 group_route_07 to group_route_10 are the committed gated RTL on release
 1.1's outline. group_route_08 shows the flow's own report on its corner
 SPEF files, and group_route_09 stopped in global routing (GRT-0183) with
-0 overflow in its first pass.
+0 overflow in its first pass. group_route_11 adds the antenna margin for the
+stricter deck and was rebuilt from synthesis.
 
 Records:
 
@@ -116,3 +118,5 @@ Records:
   the gated netlist (runs group_route_05 and group_route_06).
 * :doc:`group_route_10`, the gated partition's clock tree, its electrical
   misses and its sign-off (runs group_route_07 to group_route_10).
+* :doc:`group_route_11`, the antenna margin that clears the stricter deck
+  on the partition, and its sign-off.
