@@ -32,6 +32,7 @@ checks-top: $(T)/final.odb $(T)/final.gds $(T)/final_typ.spef
 	scripts/hold_buffers.sh --odb $(T)/final.odb --spef $(T)/final_fast.spef --sdc flow/$(TOP)/func.sdc \
 		--liberty $(G)/$(GROUP)_fast.lib --out $(CHECKS)/hold_buffers/$(TOP)
 	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(T)/final.gds --report $(CHECKS)/topmetal2_spacing.txt
+	scripts/antenna_strict.sh $(T)/final.gds $(TOP) $(CHECKS)/antenna_strict
 	LEVEL=$(TOP) ODB=$(T)/place.odb CHAINS=$(T)/reports/chains.txt $(OPENROAD) scripts/floorplan_targets.tcl
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(T)/final.v --netlist $(G)/final.v --top $(TOP) \
 		--chains $(T)/reports/chains.txt --group-chains $(G)/reports/chains.txt --out $(CHECKS)/scan_shift/$(TOP)
@@ -62,6 +63,7 @@ drc-extra-top: $(T)/final.gds
 
 # STRICTER ANTENNA DECK
 # The kit's antenna deck with a diode or driver counted only from the layer
-# that joins it to the gate, on the merged top. It takes about seven minutes.
+# that joins it to the gate, on the merged top. It takes about seven minutes,
+# and checks-top runs it too.
 antenna-strict: $(T)/final.gds
 	scripts/antenna_strict.sh $(T)/final.gds $(TOP) $(CHECKS)/antenna_strict

@@ -2,10 +2,15 @@ include = "signoff/jodhpur_src.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/jodhpur_src"
+group = "build/flow/straw_group"
+group_report = "build/signoff/straw_group/report.json"
+
 [files]
-synth = "build/flow/jodhpur_src/synth.v"
-odb = "build/flow/jodhpur_src/final.odb"
-gds = "build/flow/jodhpur_src/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [timing]
 max_delay_ns = 7.272                     # every crossing is bounded by one clk_core period
@@ -43,9 +48,10 @@ model = "tb/ring_macro_model.sv"         # the kit's model with stored bits that
 
 [[macro]]
 name = "straw_group"
-lef = "build/flow/straw_group/straw_group.lef"
-gds = "build/flow/straw_group/final.gds"
-lib = { slow = "build/flow/straw_group/straw_group_slow.lib", typical = "build/flow/straw_group/straw_group_typ.lib", fast = "build/flow/straw_group/straw_group_fast.lib" }
+lef = "$group/straw_group.lef"
+gds = "$group/final.gds"
+lib = { slow = "$group/straw_group_slow.lib", typical = "$group/straw_group_typ.lib", fast = "$group/straw_group_fast.lib" }
+report = "$group_report"
 
 # UNIT BENCH OF THE CONFIGURATION REGISTERS
 # Saturation and a count at the edge of an access cannot be reached from the

@@ -11,7 +11,7 @@ GROUP_GDS := $(BUILD)/$(GROUP)/final.gds
 $(BUILD)/$(GROUP)/$(GROUP)_slow.lib $(BUILD)/$(GROUP)/$(GROUP)_typ.lib $(BUILD)/$(GROUP)/$(GROUP)_fast.lib: \
 		$(BUILD)/$(GROUP)/$(GROUP).lef
 
-.PHONY: cts-top route-top eco-top finish-top congestion-top signoff-top signoff-quick-top
+.PHONY: cts-top route-top eco-top finish-top congestion-top picture-top signoff-top signoff-quick-top
 
 # The top is floorplanned on the routed partition's abstract and views.
 $(TOP_BUILD)/floorplan.odb: $(GROUP_FINAL)
@@ -97,11 +97,20 @@ eco-top: $(TOP_BUILD)/final.odb
 finish-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final_typ.spef
 
 # SIGN-OFF
+# The configuration takes both levels' layout folders from the build.
+TOP_SIGNOFF_VARS = -D layout=$(TOP_BUILD) -D group=$(BUILD)/$(GROUP)
+
 signoff-quick-top: $(TOP_BUILD)/final.gds
-	signoff run signoff/$(TOP).toml --only timing,layout --out build/signoff_runs/top_quick
+	signoff run signoff/$(TOP).toml --only timing,layout --out build/signoff_runs/top_quick $(TOP_SIGNOFF_VARS)
 
 signoff-top: $(TOP_BUILD)/final.gds
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) $(TOP_SIGNOFF_VARS)
+
+# LAYOUT PICTURE
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb flow/$(TOP)/picture.tcl
+	$(call TOP_STAGE,flow/$(TOP)/picture.tcl)
+
+picture-top: $(TOP_BUILD)/reports/final.png
 
 # ROUTING CONGESTION MAP
 $(TOP_BUILD)/reports/congestion.png: $(TOP_BUILD)/route_global.odb flow/$(TOP)/congestion.tcl

@@ -162,3 +162,69 @@ proc balance_taps {taps corner} {
   }
   return $added
 }
+
+# CLOCK FANOUT
+# The tree builder can leave a buffer over the fanout limit of 8, such as a
+# root that drives sixteen leaf buffers at once, and the trunk head takes
+# every tap near the root. Such a buffer gets copies beside it on its own
+# input net, and its loads are cut into groups of eight along their longer
+# extent, so the tree keeps its depth.
+proc split_clock_fanout {max_fanout} {
+  set crowded {}
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "" && [llength $loads] > $max_fanout} {
+      lappend crowded [list $net $driver $loads]
+    }
+  }
+  set copies 0
+  foreach entry $crowded {
+    lassign $entry net driver loads
+    set inst [$driver getInst]
+    set points [lmap iterm $loads {list $iterm {*}[[$iterm getInst] getLocation]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$height > $width ? 2 : 1}] $points]
+    set groups [expr {([llength $points] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $points] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name [$inst getName]_copy$group
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set output [odb::dbNet_create $block [$net getName]_copy$group]
+      $output setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        set pin [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+          $pin connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          $pin connect $output
+        }
+      }
+      foreach member $members {
+        set load [lindex $member 0]
+        $load disconnect
+        $load connect $output
+      }
+      $copy setLocation {*}[$inst getLocation]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "clock buffers over fanout $max_fanout: [llength $crowded], copies added: $copies"
+  return $copies
+}

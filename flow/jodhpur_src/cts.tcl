@@ -282,6 +282,7 @@ dict for {tap entries} $gate_taps {
     incr late
   }
 }
+split_clock_fanout 8
 detailed_placement
 estimate_parasitics -placement
 
