@@ -136,7 +136,7 @@ mode = "func"
 workload = "test=workload"
 from_ns = 6500
 to_ns = 106500
-macro_mw.straw_group = 16.366
+macro_mw.straw_group = 8.092                 # straw_group-operating on the partition layout of group_route_11 (16.366 on release 1.1's)
 
 # POWER TARGETS
 # Release 1.1 gives 97.79 mW here, of which 32.03 mW are the top's own cells.
