@@ -475,13 +475,13 @@ These simulations and the synthesis are not kept in the repository.
        for up to 2.4 mm of wire, which the budget between the levels places
        in the top's half of the period.
      - medium
-     - Open, with the RTL unchanged. The sign-off gating check of the laid-out
-       top decides it, with the partition's real output time. If it fails,
-       each word gate opens on its write pointer alone and the
-       ``write_valid`` multiplexer is kept, which takes the port out of the
-       enable.
-     - Gating checks of the top's sign-off timing at every mode and corner,
-       *not run yet*. Review synthesis with OpenSTA only so far.
+     - None. The gate's clock pin arrives about 0.65 ns before its 32
+       flip-flops, so the enable has more than the 60% budget assumed, and
+       the partition's real output time is early. The RTL stays as it is.
+     - Sign-off timing of the first routed gated top (top_route_05): the
+       worst word gate enable, ``u_group3/group_valid`` into
+       ``g_receive[3]`` word 9, has +2.60 ns of gating setup slack at the
+       slow corner.
    * - P8
      - ``scan_enable`` high while frames are in flight. The Top gates section
        states that no port differs in an RTL simulation of shift mode. Gated
