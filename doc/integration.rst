@@ -331,6 +331,55 @@ block, against +0.635 ns in release 1.0.
 Software that reads the registers sees 0x06 answer where release 1.0 rejected
 it. Nothing else at the ports changes.
 
+Release 2.0
+-----------
+
+Release 2.0 adds clock gates at both levels to lower the power at the
+operating point. It is release 1.1 at every port, cycle for cycle, and both
+levels are laid out again from synthesis, so an integrator takes every view
+of both levels again: GDS, LEF, Liberty timing models per corner, gate
+netlists, SPEF per corner, the constraints of both modes, the pin orders and
+the hold-buffer reports (``make handoff``).
+
+What stays the same:
+
+* the outline of each level, the pin positions and their order, the power
+  straps and their feed points at the east and west ends
+* the clock and reset ports, the port budgets and the 16 scan chains on
+  ``scan_in[15:0]`` and ``scan_out[15:0]``, each on one clock tree
+* the register map of ``interface.rst``
+
+What changes:
+
+* Scan patterns must be regenerated, because every chain is stitched again.
+  In shift mode every clock gate is open (``scan_enable`` on its test input).
+  In capture, with ``scan_enable`` low, the gates follow their functional
+  enables, so a pattern set must be generated with the gates' enable logic
+  in the model.
+* Each partition has 72 spare cells in 8 groups (inverters, NAND2, NOR2,
+  2:1 multiplexers, buffers and one flip-flop each) with 16 tie cells, named
+  ``spare_N_KIND_COPY``, for a later metal-only change. Their inputs are
+  tied low and their outputs are open. The top has its own groups, named the
+  same way.
+* The partition's clk_core insertion delay is 1.496 ns at the slow corner
+  (1.059 ns in release 1.1), because each gated flip-flop is reached through
+  its gate. The top's tree takes this into account in its balance.
+
+The partition's chains in release 2.0 (run group_route_11):
+
+==================== ========== =========== ============
+chain                tree       level       flip-flops
+==================== ========== =========== ============
+3g                   clk_bx     group g     117
+3g+1                 clk_core   group g     455
+3g+2                 clk_core   group g     456
+==================== ========== =========== ============
+
+The top's chains were 810 (clk_bx), 1,143 and 1,143 (clk_core) and 370
+(clk_up) flip-flops in the first routed gated top, top_route_05. The top is
+not yet signed off in release 2.0, so its views and figures are not a
+hand-off yet (README).
+
 Sign-off status
 ---------------
 
