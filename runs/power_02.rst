@@ -1,0 +1,91 @@
+power_02: release 2.0 against release 1.1
+=========================================
+
+We measured the gated layouts of release 2.0 on the bases of
+:doc:`power_01`: the power-only variants at the operating point (full
+occupancy, triggers at 1 MHz) and the sign-off configurations on
+``test=workload``, which also give the static IR drop. The partition is the
+signed-off layout of :doc:`group_route_11`. The top is the first routed
+gated top, top_route_05, which does not pass sign-off yet (its timing
+misses are listed in ``signoff/pending``), so its figures are those of an
+unfinished layout. Both are typical-corner figures, as in the baseline.
+
+::
+
+  signoff run signoff/straw_group-operating.toml --only power --out build/fg2/oper
+  signoff run signoff/jodhpur_src-operating.toml --only bench,placement,power,goals --out build/lead/top_oper
+  signoff run signoff/straw_group.toml --out build/fg2/signoff
+  signoff run signoff/jodhpur_src.toml --out build/lead/top_signoff
+  RUN=... openroad -no_splash -threads 1 -exit scripts/power_breakdown.tcl
+
+The top variant counts each partition at 8.092 mW, the partition variant's
+figure on the same partition layout.
+
+Operating point
+---------------
+
+============================== =========== =========== ========= ========
+figure (mW)                    release 1.1 release 2.0 change    target
+============================== =========== =========== ========= ========
+partition                      16.37       8.09        -50.6%    9.7
+top, own standard cells        32.03       10.43       -67.4%    12.8
+top, frame buffer macros       0.30        0.30
+top, total                     97.79       43.10       -55.9%    52.0
+============================== =========== =========== ========= ========
+
+Both targets are met, the partition at 49.4% of its release 1.1 figure
+(at most 60% allowed) and the top 55.9% below release 1.1 (at least 30%).
+
+By kind:
+
+============================== ========= ========= ========= =========
+kind (mW)                      partition partition top, own  top, own
+                               1.1       2.0       1.1       2.0
+============================== ========= ========= ========= =========
+clock tree                     6.08      2.00      16.26     6.08
+flip-flops                     5.07      0.85      14.16     2.79
+logic                          0.35      0.37      1.61      1.56
+macros                         4.88      4.88      0.30      0.30
+============================== ========= ========= ========= =========
+
+By clock, the top's own cells (P5):
+
+========= ============== ============== ============== ==============
+clock     flip-flops 1.1 flip-flops 2.0 total mW 1.1   total mW 2.0
+========= ============== ============== ============== ==============
+clk_core  2,287          2,300          25.86          7.37
+clk_bx    810            813            3.10           1.26
+clk_up    366            372            3.00           1.73
+========= ============== ============== ============== ==============
+
+The partition's clk_core tree fell from 5.59 to 1.52 mW and its leaves
+from 3.30 to 0.50 mW. What is left of it is the trunk above the six gates
+and the delay buffers that balance the gated branches (0.41 mW). The ring
+macros are unchanged at 4.88 mW, since the writes on clk_bx go on at every
+crossing and the read clock costs nothing without a read. At the top the
+trigger FIFO's words on clk_bx save less than the clk_core FIFOs, as P5 of
+the design review foresaw: clk_bx falls from 3.10 to 1.26 mW.
+
+Heavy load (sign-off basis)
+---------------------------
+
+=========================== ============ ============
+figure                      release 1.1  release 2.0
+=========================== ============ ============
+partition power             21.93 mW     22.90 mW
+partition IR drop           0.13%        0.13%
+top power                   119.78 mW    102.00 mW
+top IR drop, VDD / VSS      0.61 / 0.66% 0.29 / 0.31%
+=========================== ============ ============
+
+At ``test=workload`` a window is offered in every cycle, so the
+partition's gates stay open and it draws 1 mW more than release 1.1, for
+its gates, the delay buffers of the gated branches and its spare cells. The
+top's own cells save at this load as well, because its FIFO words and frame
+logic are idle in most cycles even then. The IR drops stay well inside the
+2.0% and 1.0% shares of the specification's 3%.
+
+Not measured: power at the slow and fast corners, glitch power (the
+activity comes from a simulation without cell delays), and IR drop at the
+operating point. The top's figures will move with the closure of its
+timing, which adds hold and clock buffers.
