@@ -14,16 +14,77 @@ four two-port ring macros each) under the top level `jodhpur_src`, which holds
 the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 1,024-word frame buffer in four more macros.
 
-![The routed top, jodhpur_src, with its four partitions](runs/top_route_04.png)
+![The routed top of release 1.1, jodhpur_src, with its four partitions](runs/top_route_04.png)
 
 ## Status
 
-Release 2.0 is in progress: clock gates at both levels to lower the power
-at the operating point (full occupancy, triggers at 1 MHz), with release
-1.1's function cycle for cycle at every port, and both levels laid out
-again. The sources are release 1.1's with its ECO folded in
-(`runs/fold_1_1.rst`): the folded top synthesizes to the same netlist as
-release 1.1's patched top, and the locked benches pass on it.
+Release 2.0 puts clock gates into both levels to lower the power at the
+operating point (full occupancy, triggers at 1 MHz), keeps release 1.1's
+function cycle for cycle at every port, and lays out both levels again from
+synthesis. It is not signed off yet:
+
+* The partition `straw_group` gives SIGNOFF PASS (30 checks), and every
+  project check passes on it. One `make signoff-group` in a checkout laid
+  out empty rebuilt the same netlist and DEF and gave the same verdict
+  (run group_route_11). It draws 8.09 mW at the operating point, 49% of
+  release 1.1's 16.37 mW, against a target of at most 9.7 mW.
+* The top `jodhpur_src` is routed with its 90 gates (run top_route_05) but
+  fails sign-off on hold into the trigger FIFO's gated words, two setup
+  endpoints, the uplink output hold, two frame-buffer read pins over their
+  capacitance limit, and one crossing entry. Each stands in
+  `signoff/pending` with its figure and cause. Its power at the operating
+  point is 43.1 mW against 97.8 mW for release 1.1 (target at most 52.0 mW).
+* The lockstep comparison with release 1.1's RTL passes on every run of
+  both benches, and the locked benches, coverage and mutants pass on the
+  gated RTL at both levels.
+
+The sources are release 1.1's with its ECO folded in (`runs/fold_1_1.rst`):
+the folded top synthesizes to the same netlist as release 1.1's patched top.
+
+## Targets and results, release 2.0
+
+Figures name the run and the commit of its sources. group_route_11 is the
+partition built in a folder of its own at commit d8dd105 and again from an
+empty checkout at 1785d12 (identical netlist and DEF); top_route_05 is the
+first routed gated top, built on the gated partition's views.
+
+| target | limit | measured | run | commit | status |
+|---|---|---|---|---|---|
+| `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within bounds | group_route_11 | 1785d12 | closed |
+| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; slack, electrical, crossings and record fail | top_route_05 | 10497a7 | open |
+| Power at the operating point, partition (`straw_group-operating`) | at most 9.7 mW (60% of 1.1 allowed: 9.82) | 8.09 mW (release 1.1: 16.37 mW) | group_route_11 | d8dd105 | closed |
+| Power at the operating point, top (`jodhpur_src-operating`) | at most 52.0 mW (30% below 1.1 allowed: 68.5) | 43.10 mW, own cells 10.43 mW against 12.8 (release 1.1: 97.79 and 32.03 mW) | top_route_05 | abdc410 | met on an unsigned layout |
+| Power at the heavy load (`test=workload`) | recorded | partition 22.90 mW (1.1: 21.93), top 102.00 mW (1.1: 119.78) | group_route_11, top_route_05 | d8dd105 | recorded |
+| Lockstep with release 1.1's RTL, every bench run | no difference at any port | 22 of 22 runs equal; fails on the missed-edge fault in 20 runs | lockstep | 9818d6b | closed |
+| Function, partition (lock, design, bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass; 8 bench runs with `test=operating`; 30 of 30 and 20 of 20 mutants | group_route_11 | d8dd105 | closed |
+| Function, top (lock, design, bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass; 17 bench runs; lines 100%, branches 99.2%; 29 of 30 and 20 of 20 mutants | top_route_05 | 9818d6b | closed |
+| Setup at slow, partition | WNS >= 0 | +0.691 ns, TNS 0 | group_route_11 | d8dd105 | closed |
+| Hold, partition, both modes | WNS >= 0 | +0.086 ns func fast, +0.076 ns shift fast | group_route_11 | d8dd105 | closed |
+| Setup at slow, top | WNS >= 0 | -0.063 ns on 2 endpoints (`u_trigger_fifo/read_address[0]` to the sequencer) | top_route_05 | 10497a7 | open |
+| Hold, top, both modes | WNS >= 0 | -0.411 ns at slow on 107 endpoints into gated trigger FIFO words; uplink output hold -0.085 ns at fast | top_route_05 | 10497a7 | open |
+| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup -0.208 ns; hold -0.459 ns at slow in both modes (`scripts/flat_timing.sh`) | top_route_05 | 10497a7 | open |
+| Clock skew in the partition | 0.6 ns | 0.133 ns clk_core, 0.073 ns clk_bx (slow) | group_route_11 | d8dd105 | closed |
+| Insertion delay in the partition | 2.7 ns | 1.496 ns clk_core, 0.981 ns clk_bx (slow) | group_route_11 | d8dd105 | closed |
+| Clock skew flat | 0.8 ns | clk_core 0.682 ns, clk_up 0.372 ns; clk_bx 0.948 ns | top_route_05 | 10497a7 | open |
+| Insertion delay from the block pin | 5.1 ns | 3.589 ns clk_core, 3.268 ns clk_bx, 3.322 ns clk_up (slow, flat) | top_route_05 | 10497a7 | closed on an unsigned layout |
+| Hold buffers, partition | at most 10% of cell area | 5.47% | group_route_11 | d8dd105 | closed |
+| Static IR drop | 2.0% partition, 1.0% top | 0.13% partition; top VDD 0.29%, VSS 0.31% | group_route_11, top_route_05 | d8dd105, 10497a7 | closed |
+| Stricter antenna deck | no marker | partition clean (26 markers on 6 gates before the margin step); top cell clean | group_route_11, top_route_05 | d8dd105 | closed |
+| DRC and LVS | clean | clean at both levels (kit deck) | group_route_11, top_route_05 | d8dd105, 10497a7 | closed |
+| Starting utilization of the partition | 52% | 51.64% (52 +/- 2) | group_route_11 | d8dd105 | closed |
+| Outline, both levels | release 1.1's | partition 111 rows as before; top unchanged | group_route_11, top_route_05 | d8dd105 | closed |
+| Scan shift through every chain | 16 chains | no wrong bit; chains 117, 455, 456 per partition, 810, 1,143, 1,143, 370 at the top | top_route_05 | 10497a7 | closed |
+| Spare cells | about 1% per level | partition 72 cells and 16 ties in 8 groups (0.9%) | group_route_11 | d8dd105 | closed |
+| Four-state reset simulation | no unknown control output | pass on the gated RTL and the partition netlist | group_route_11 | d8dd105 | closed |
+| Kit's extra DRC rules on the merged 2.0 top | run to the end | not run: no final top | | | open |
+| `make signoff` from a clean checkout, both levels | SIGNOFF PASS | partition only (`make signoff-group`) | group_route_11 | 1785d12 | open |
+| Hand-off views of release 2.0 | every view | not built: no final top | | | open |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 334 s | fresh clone | d8dd105 | closed |
+
+The spare cells are not listed in the structure check of `signoff`: their
+outputs are open, so the check finds nothing on them, and it refuses an
+`[[allow]]` entry that matches no finding. `signoff/straw_group.toml` says
+so beside the check's settings.
 
 ## Releases
 
