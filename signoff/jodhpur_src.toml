@@ -107,7 +107,7 @@ reason = "Gray-coded crossing count for the age check at dispatch"
 # keeps one register for both, under the binary name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*crossing_counter.crossing_count[11]", "*trigger_fifo.read_address[4]", "*trigger_fifo.write_address[4]"]
+from = ["*crossing_counter.crossing_count[11]", "*trigger_fifo.write_address[4]"]
 reason = "most significant bit of a Gray-coded count, shared with its binary count"
 
 # CONFIGURATION HANDSHAKE

@@ -40,12 +40,11 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.t
 # uplink data with the fast corner alone, and routes the changed nets. Each
 # session logs its figures in a
 # report of its own, and a further round extracts the previous one's output,
-# so that every buffer is sized on its routed wire. A second round's detailed
-# route broke the wide-rule trunk nets, which it had not touched (DRT-0206),
-# so the stage runs one round. A last session repairs antennas and writes the
-# database, layout and netlist.
+# so that every buffer and clock delay cell is judged on its routed wire.
+# Two rounds run. A last session repairs antennas and writes the database,
+# layout and netlist.
 ECO_SOURCES := flow/$(TOP)/eco.tcl flow/$(TOP)/balance.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
-ECO_ROUNDS := 1
+ECO_ROUNDS := 1 2
 
 define eco_round
 $$(TOP_BUILD)/eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(ECO_SOURCES)

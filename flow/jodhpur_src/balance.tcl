@@ -84,6 +84,19 @@ proc delay_to {load pins target name corner {at {}}} {
   set added 0
   set index 0
 
+  # A group ahead of its target sheds the delay cells in front of it, the
+  # nearest first, while it stays ahead. An earlier round put them there on
+  # nets that had no extracted wire yet.
+  while {[mean_arrival $pins $corner] > $target + $tolerance} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]]
+    if {![string match *_delay* [get_full_name $driver]]} {
+      break
+    }
+    remove_buffers [get_full_name $driver]
+    incr added -1
+    estimate_clock_parasitics
+  }
+
   while {$added < 16} {
     set mean [mean_arrival $pins $corner]
     if {$mean > $target - $tolerance} {

@@ -188,18 +188,20 @@ set cells_before [cell_state]
 set nets_before [net_pins]
 
 # CLOCK FANOUT
-if {$mode eq "func" && $::env(INPUT) eq "route"} {
+set balance [expr {$mode eq "func" && ![info exists ::env(UPLINK)]}]
+if {$balance} {
   source flow/jodhpur_src/balance.tcl
   split_clock_fanout 8
 }
 
 # CLOCK BALANCE
-# The first round holds each partition pin and each tap's cluster to its
-# target on the extracted clock nets. New nets have no parasitics until the
-# next round extracts them. Later rounds leave the clock nets alone: a second
-# round of delay cells on the wide trunk nets stopped the detailed router on
-# them (DRT-0206).
-if {$mode eq "func" && $::env(INPUT) eq "route"} {
+# Each round holds each partition pin, each tap's cluster and each clock
+# gate to its target on the extracted clock nets. New nets have no
+# parasitics until the next round extracts them, and a delay cell that the
+# legalizer moved away from its tap drove up to 30 fF of routed wire: the
+# first round of the gated top put the trigger FIFO's gated registers
+# 0.8 ns late that way. The second round sheds such cells again.
+if {$balance} {
   source flow/jodhpur_src/clock_report.tcl
   proc estimate_clock_parasitics {} {}
   puts "CLOCKS BEFORE"

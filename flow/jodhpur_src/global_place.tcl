@@ -11,10 +11,47 @@ source flow/jodhpur_src/regions.tcl
 global_placement -timing_driven -routability_driven -density 0.75
 global_connect
 
+# READ CAPTURE
+# A register that an SRAM output drives, directly or through the placer's
+# buffers, stands under that output pin below the macro's halo, and so do
+# those buffers. Left to the placer, the frame buffer's capture registers
+# drifted 2.4 mm to the merger, and the macros' data outputs, whose limit
+# is 64 fF, drove up to 72 fF of wire to a buffer.
+set block [ord::get_db_block]
+set capture_gap [ord::microns_to_dbu 24.0]
+foreach inst [$block getInsts] {
+  if {![string match RM_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set place [list [$box xMin] [expr {[[$inst getBBox] yMin] - $capture_gap}]]
+    set nets [list [$iterm getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {![$load isInputSignal]} {
+          continue
+        } elseif {[string match sg13g2_buf_* $master]} {
+          $cell setLocation {*}$place
+          lappend nets [[$cell findITerm X] getNet]
+        } elseif {[string match sg13g2_*df* $master]} {
+          $cell setLocation {*}$place
+        }
+      }
+    }
+  }
+}
+
 # CLOCK GATES
 # Each gate stands at the centre of the registers that it clocks, so that
 # its subtree stays short and the tap of their cluster reaches its clock pin.
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
