@@ -37,6 +37,7 @@ group_route_08   straw_group   routed     +0.613   0.000    +0.075    0         
 group_route_09   straw_group   glob. rte. not read not read not read  0         n/a   not read not read    not read
 group_route_10   straw_group   routed     +0.702   0.000    +0.076    0         0     8,295    140,698 um2 66.8%
 group_route_11   straw_group   routed     +0.691   0.000    +0.076    0         0     8,360    141,052 um2 67.0%
+top_route_05     jodhpur_src   routed ECO -0.063   -0.065   -0.411    0         0     20,350   408,215 um2 not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -120,3 +121,11 @@ Records:
   misses and its sign-off (runs group_route_07 to group_route_10).
 * :doc:`group_route_11`, the antenna margin that clears the stricter deck
   on the partition, and its sign-off.
+* :doc:`fold_1_1`, release 1.1's ECO folded into the sources.
+* :doc:`power_01`, release 1.1's power at the operating point, the baseline
+  of release 2.0's power targets.
+* :doc:`top_antenna_01`, the stricter antenna deck on the release 1.1 top
+  and the margin step of the top's last session.
+* :doc:`top_route_05`, the first routed gated top, its sign-off misses and
+  the fixes that followed.
+* :doc:`power_02`, release 2.0's power against release 1.1.

@@ -8,7 +8,9 @@ registers, the frame buffer's capture registers and queue, and the uplink
 reply. We built the top from the gated RTL (commits 7ab0ad0 to 9818d6b)
 with 8 threads in a folder of its own, first on the release 1.1
 partition's views and then on the gated partition of
-:doc:`group_route_11`. This record covers both and the whole sign-off run
+:doc:`group_route_10` (the partition netlist and views before the antenna
+margin of :doc:`group_route_11`, which changes only diodes and their
+routes). This record covers both and the whole sign-off run
 of the second build.
 
 Clock tree through the gates
@@ -114,3 +116,19 @@ power, test=workload      119.5 mW             102.0 mW
 IR drop                   0.66%                0.31%
 sign-off                  SIGNOFF PASS         SIGNOFF FAIL
 ========================= ==================== ====================
+
+Detailed route stall
+--------------------
+
+Twice the detailed route that follows an incremental global route of a few
+nets (the antenna rounds of the route stage, then the antenna session after
+two ECO rounds) stopped advancing in its third iteration, the "guides
+tiles" pass, with 47 and 75 violations left. The first time it held 11 GB
+for 40 minutes at 20% of the iteration and was stopped by hand. The second
+run of the fixed flow was still in that iteration after 10 minutes when
+this record was written. The cause is not known yet.
+
+Not run on this layout: the hold-buffer count, TopMetal2 spacing, the
+four-state simulation on the netlist, the floorplan targets and the kit's
+extra DRC rules. The flat checks ran with the partition of group_route_11,
+whose views differ from group_route_10's only by the diodes.
