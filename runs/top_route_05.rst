@@ -117,6 +117,8 @@ IR drop                   0.66%                0.31%
 sign-off                  SIGNOFF PASS         SIGNOFF FAIL
 ========================= ==================== ====================
 
+.. image:: top_route_05.png
+
 Detailed route stall
 --------------------
 

@@ -14,7 +14,7 @@ four two-port ring macros each) under the top level `jodhpur_src`, which holds
 the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 1,024-word frame buffer in four more macros.
 
-![The routed top of release 1.1, jodhpur_src, with its four partitions](runs/top_route_04.png)
+![The first routed top of release 2.0, jodhpur_src, with its four partitions (run top_route_05, not signed off)](runs/top_route_05.png)
 
 ## Status
 
