@@ -81,7 +81,7 @@ first routed gated top, built on the gated partition's views.
 | Kit's extra DRC rules on the merged 2.0 top | run to the end | not run: no final top | | | open |
 | `make signoff` from a clean checkout, both levels | SIGNOFF PASS | partition only (`make signoff-group`) | group_route_11 | 1785d12 | open |
 | Hand-off views of release 2.0 | every view | not built: no final top | | | open |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 334 s | fresh clone | d8dd105 | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 249 s | fresh clone | e977a3e | closed |
 
 The spare cells are not listed in the structure check of `signoff`: their
 outputs are open, so the check finds nothing on them, and it refuses an
