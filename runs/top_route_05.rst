@@ -127,8 +127,12 @@ nets (the antenna rounds of the route stage, then the antenna session after
 two ECO rounds) stopped advancing in its third iteration, the "guides
 tiles" pass, with 47 and 75 violations left. The first time it held 11 GB
 for 40 minutes at 20% of the iteration and was stopped by hand. The second
-run of the fixed flow was still in that iteration after 10 minutes when
-this record was written. The cause is not known yet.
+run of the fixed flow passed that iteration in its first two antenna rounds
+and stalled again in the third. Each round picked the same four pins again:
+the LEF gives the antenna limit without a diffusion term, so a diode does
+not lower what ``check_antennas`` reads, and every round put one more diode
+beside the same gate. The ANTENNA session now leaves out a pin that has a
+diode within 20 um. That change is not yet shown on a run.
 
 Not run on this layout: the hold-buffer count, TopMetal2 spacing, the
 four-state simulation on the netlist, the floorplan targets and the kit's

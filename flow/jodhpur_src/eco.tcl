@@ -17,7 +17,11 @@ if {[info exists ::env(ANTENNA)]} {
   # address pin), and read 202.5 where check_antennas read 74. So every gate
   # pin above 90% of a limit, and every SRAM input above 25%, gets a diode
   # beside it, and its net is routed again. repair_antennas ignores its ratio
-  # margin on a detailed route, so the diodes are placed here.
+  # margin on a detailed route, so the diodes are placed here. The LEF gives
+  # the limit without a diffusion term, so a diode does not lower what
+  # check_antennas reads: a pin with a diode within 20 um is left alone,
+  # since a third round of diodes beside the same pins stalled the detailed
+  # router.
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set rounds 0
   while {$rounds < 3} {
@@ -37,6 +41,16 @@ if {[info exists ::env(ANTENNA)]} {
       }
     }
     close $report
+    dict for {pin_name net_name} $near {
+      lassign [[$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]] getLocation] x y
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        lassign [[$iterm getInst] getLocation] diode_x diode_y
+        if {[[$iterm getInst] getMaster] eq $diode && abs($diode_x - $x) + abs($diode_y - $y) < [ord::microns_to_dbu 20.0]} {
+          dict unset near $pin_name
+          break
+        }
+      }
+    }
     puts "antenna round $rounds: [dict size $near] gate pins near a limit"
     if {[dict size $near] == 0} {
       break
