@@ -38,6 +38,7 @@ group_route_09   straw_group   glob. rte. not read not read not read  0         
 group_route_10   straw_group   routed     +0.702   0.000    +0.076    0         0     8,295    140,698 um2 66.8%
 group_route_11   straw_group   routed     +0.691   0.000    +0.076    0         0     8,360    141,052 um2 67.0%
 top_route_05     jodhpur_src   routed ECO -0.063   -0.065   -0.411    0         0     20,350   408,215 um2 not read
+top_route_06     jodhpur_src   routed ECO +0.003   0.000    -0.620    0         0     20,488   411,843 um2 not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -128,4 +129,7 @@ Records:
   and the margin step of the top's last session.
 * :doc:`top_route_05`, the first routed gated top, its sign-off misses and
   the fixes that followed.
+* :doc:`top_route_06`, the top rebuilt with the read capture under the
+  SRAM outputs and two ECO rounds, and the doubled names that hid the
+  clock delay cells' wires from the ECO.
 * :doc:`power_02`, release 2.0's power against release 1.1.

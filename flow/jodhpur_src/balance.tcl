@@ -74,6 +74,11 @@ set balance_tolerance 0.04
 
 proc delay_to {load pins target name corner {at {}}} {
   global balance_tolerance
+  # insert_buffer puts a cell into its load's module and prefixes the
+  # module path again, so a name that holds the path came out doubled
+  # (u_trigger_fifo/u_trigger_fifo/...), and the next session's SPEF reader
+  # found no such net and timed those delay cells without their wire.
+  set name [regsub -all {[^A-Za-z0-9_]+} [lindex [split $name /] end] _]
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
   set tolerance $balance_tolerance
   set level 0

@@ -87,6 +87,18 @@ if {[info exists ::env(ANTENNA)]} {
     detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
     incr rounds
   }
+  # The last margin round's routes can break the rule elsewhere, so the
+  # kit-rule repair runs on what is left.
+  set rounds 0
+  while {[check_antennas] && $rounds < 2} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
+    incr rounds
+  }
   check_antennas -report_file $build/reports/antenna_eco.rpt
   check_placement -verbose
 
