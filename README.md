@@ -34,7 +34,12 @@ synthesis. It is not signed off yet:
   their capacitance limit. Each stands in `signoff/pending` with its figure
   and cause. The flow now has a fix for each (`runs/top_route_05.rst`),
   not yet shown on a routed layout; its crossing entry fix passes
-  `signoff`'s crossings check on top_route_05. Its power at the operating
+  `signoff`'s crossings check on top_route_05. The second build,
+  top_route_06 (`runs/top_route_06.rst`), met setup (+0.003 ns) and the
+  capacitance limits, but hold into the gated trigger FIFO words fell to
+  -0.620 ns and four frame-buffer nets broke the antenna rule. The causes
+  (delay cells timed without their wire, no kit-rule repair after the last
+  margin round) have fixes in commit 1022247, not yet shown on a run. Its power at the operating
   point is 43.1 mW against 97.8 mW for release 1.1 (target at most 52.0 mW).
 * The lockstep comparison with release 1.1's RTL passes on every run of
   both benches, and the locked benches, coverage and mutants pass on the
@@ -54,6 +59,7 @@ first routed gated top, built on the gated partition's views.
 |---|---|---|---|---|---|
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within bounds | group_route_11 | 1785d12 | closed |
 | `signoff` whole run, top | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; slack, electrical, crossings and record fail (crossings passes with the entry of 5244ccb) | top_route_05 | 10497a7 | open |
+| `signoff` whole run, top, second build | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; setup +0.003 ns and electrical pass, hold -0.620 ns on 579 endpoints, antenna on 4 nets, record | top_route_06 | 5244ccb | open |
 | Power at the operating point, partition (`straw_group-operating`) | at most 9.7 mW (60% of 1.1 allowed: 9.82) | 8.09 mW (release 1.1: 16.37 mW) | group_route_11 | d8dd105 | closed |
 | Power at the operating point, top (`jodhpur_src-operating`) | at most 52.0 mW (30% below 1.1 allowed: 68.5) | 43.10 mW, own cells 10.43 mW against 12.8 (release 1.1: 97.79 and 32.03 mW) | top_route_05 | abdc410 | met on an unsigned layout |
 | Power at the heavy load (`test=workload`) | recorded | partition 22.90 mW (1.1: 21.93), top 102.00 mW (1.1: 119.78) | group_route_11, top_route_05 | d8dd105 | recorded |
