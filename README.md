@@ -59,7 +59,7 @@ first routed gated top, built on the gated partition's views.
 |---|---|---|---|---|---|
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within bounds | group_route_11 | 1785d12 | closed |
 | `signoff` whole run, top | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; slack, electrical, crossings and record fail (crossings passes with the entry of 5244ccb) | top_route_05 | 10497a7 | open |
-| `signoff` whole run, top, second build | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; setup +0.003 ns and electrical pass, hold -0.620 ns on 579 endpoints, antenna on 4 nets, record | top_route_06 | 5244ccb | open |
+| `signoff` whole run, top, second build | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; setup +0.003 ns and electrical pass, hold -0.620 ns on 579 endpoints, antenna on 4 nets, record | top_route_06 | flow of 5244ccb with the antenna change of e352fdf, built before both were committed | open |
 | Power at the operating point, partition (`straw_group-operating`) | at most 9.7 mW (60% of 1.1 allowed: 9.82) | 8.09 mW (release 1.1: 16.37 mW) | group_route_11 | d8dd105 | closed |
 | Power at the operating point, top (`jodhpur_src-operating`) | at most 52.0 mW (30% below 1.1 allowed: 68.5) | 43.10 mW, own cells 10.43 mW against 12.8 (release 1.1: 97.79 and 32.03 mW) | top_route_05 | abdc410 | met on an unsigned layout |
 | Power at the heavy load (`test=workload`) | recorded | partition 22.90 mW (1.1: 21.93), top 102.00 mW (1.1: 119.78) | group_route_11, top_route_05 | d8dd105 | recorded |
