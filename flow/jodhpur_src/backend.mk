@@ -29,7 +29,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_tree.odb flow/$(TOP)/repair.tcl flow/$(TO
 $(TOP_BUILD)/route_global.odb: $(TOP_BUILD)/cts.odb flow/$(TOP)/global_route.tcl
 	$(call TOP_STAGE,flow/$(TOP)/global_route.tcl)
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.tcl flow/$(TOP)/route_again.tcl
 	$(call TOP_STAGE,flow/$(TOP)/detail_route.tcl)
 
 # ECO
@@ -41,10 +41,13 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb flow/$(TOP)/detail_route.t
 # session logs its figures in a
 # report of its own, and a further round extracts the previous one's output,
 # so that every buffer and clock delay cell is judged on its routed wire.
-# Two rounds run. A last session repairs antennas and writes the database,
-# layout and netlist.
-ECO_SOURCES := flow/$(TOP)/eco.tcl flow/$(TOP)/balance.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
-ECO_ROUNDS := 1 2
+# Three rounds run: after two, one setup endpoint (-0.057 ns) and one
+# uplink output hold (-0.005 ns) were left that the second round's own
+# estimate had read as met, and only a round on the second one's
+# extraction sees them. A last session repairs antennas and writes the
+# database, layout and netlist.
+ECO_SOURCES := flow/$(TOP)/eco.tcl flow/$(TOP)/route_again.tcl flow/$(TOP)/balance.tcl flow/$(TOP)/clock_report.tcl flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
+ECO_ROUNDS := 1 2 3
 
 define eco_round
 $$(TOP_BUILD)/eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(ECO_SOURCES)

@@ -1,4 +1,5 @@
 source flow/jodhpur_src/setup.tcl
+source flow/jodhpur_src/route_again.tcl
 read_db $build/route_global.odb
 source $platform/setRC.tcl
 
@@ -23,7 +24,7 @@ while {[check_antennas] && $rounds < 3} {
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  route_again $build/reports/route_drc.rpt
   incr rounds
 }
 check_antennas -report_file $build/reports/antenna.rpt

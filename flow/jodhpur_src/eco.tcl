@@ -1,4 +1,5 @@
 source flow/jodhpur_src/setup.tcl
+source flow/jodhpur_src/route_again.tcl
 set mode $::env(MODE)
 read_db $build/$::env(INPUT).odb
 source $platform/setRC.tcl
@@ -84,7 +85,7 @@ if {[info exists ::env(ANTENNA)]} {
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
+    route_again $build/reports/eco_drc.rpt -save_guide_updates
     incr rounds
   }
   # The last margin round's routes can break the rule elsewhere, so the
@@ -96,7 +97,7 @@ if {[info exists ::env(ANTENNA)]} {
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
+    route_again $build/reports/eco_drc.rpt -save_guide_updates
     incr rounds
   }
   check_antennas -report_file $build/reports/antenna_eco.rpt
@@ -266,8 +267,11 @@ if {$balance} {
 if {$uplink} {
   set hold_target 0.1e-9
   set prefix uplink_hold
+  # find_timing_paths takes its slack in ns: given the target in seconds,
+  # it listed only the misses, and endpoints between 0 and 0.1 ns were left
+  # out (one read -0.005 ns in sign-off).
   set endpoints [lmap path [find_timing_paths -path_delay min -to [get_ports uplink_data*] -group_path_count 100 \
-    -endpoint_path_count 1 -slack_max $hold_target] {
+    -endpoint_path_count 1 -slack_max [expr {$hold_target * 1e9}]] {
     get_full_name [$path pin]
   }]
 } elseif {$mode eq "func"} {
@@ -277,8 +281,12 @@ if {$uplink} {
   foreach corner $corners {
     read_spef -corner $corner ${spef}_$corner.spef
   }
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10 -skip_pin_swap
+  # Margins: the second round's estimate read +0.128 ns on the trigger FIFO
+  # read path into the sequencer, which the sign-off run of the routed top
+  # read at -0.058 ns and the flat check at -0.181 ns; hold at fast read
+  # up to 0.05 ns worse in the flat check than here.
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.12 -max_buffer_percent 10 -skip_pin_swap
 
   # SLEW ON THE EXTRACTION
   # repair_design judges a routed net on its own estimate, and a 200 um wire
@@ -331,9 +339,11 @@ if {$uplink} {
     }
   }
 
-  set hold_target 0.05e-9
+  # The flat check read shift hold at fast up to 0.09 ns below this
+  # session's figure, so the target leaves 0.12 ns.
+  set hold_target 0.12e-9
   set prefix shift_hold
-  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0.05] {
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0.12] {
     get_full_name [$path pin]
   }]
 }
@@ -350,16 +360,22 @@ if {$uplink || $mode eq "shift"} {
       set box [[sta::sta_to_db_pin $endpoint] getBBox]
     }
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for {set count 0} {$count < 4} {incr count} {
+    # A shift hold cell also lies on the endpoint's functional paths, which
+    # this session does not time: in top_route_07 a 0.70 ns cell in front of
+    # a sequencer register, whose shift miss was 0.03 ns, took its func
+    # setup slack below zero. The smallest delay cell goes in first, and a
+    # larger one only where the miss is larger.
+    for {set count 0} {$count < 6} {incr count} {
       set slack [[lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
       if {$slack >= $hold_target} {
         break
       }
+      set cell [expr {$slack < -0.3e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
       if {$port ne ""} {
-        insert_buffer -net [[[$block findBTerm $pin] getNet] getName] -buffer_cell sg13g2_dlygate4sd3_1 \
+        insert_buffer -net [[[$block findBTerm $pin] getNet] getName] -buffer_cell $cell \
           -location $location -buffer_name ${prefix}_$delays -net_name ${prefix}_$delays
       } else {
-        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
+        insert_buffer -load_pins [list $pin] -buffer_cell $cell -location $location \
           -buffer_name ${prefix}_$delays -net_name ${prefix}_$delays
       }
       incr delays
@@ -450,6 +466,6 @@ if {![info exists ::env(FINISH)]} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
-detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
+route_again $build/reports/eco_drc.rpt -save_guide_updates
 
 write_db $build/$::env(FINISH).odb

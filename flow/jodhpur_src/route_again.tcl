@@ -1,0 +1,52 @@
+# DETAILED ROUTE AFTER A CHANGE
+# After antenna diodes or an ECO the router works from the routed layout.
+# Its guide-tile pass, the fourth, stalled on this top more than once: on
+# the build of commit feeb9ed it sat 30 minutes at half of that pass, with
+# 94 shorts left by the first three passes and 8 GB and climbing. Run again
+# from the same layout, the first three passes moved none of the 94. With
+# the wires of every net that they named taken out, one full run routed
+# them clean in a minute.
+#
+# So the first three passes run alone. If the router's report still holds a
+# violation, the wires of the nets that it names (the supplies apart) are
+# destroyed, their guides kept, and the router runs in full.
+proc route_again {report args} {
+  set block [ord::get_db_block]
+  file delete -force $report
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 2 {*}$args
+  if {![file exists $report]} {
+    error "route_again: the router wrote no report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set violations [regexp -all {violation type} $text]
+  puts "route_again: $violations violations after three passes"
+  if {$violations == 0} {
+    return
+  }
+  set names [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  set destroyed 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route_again: the router's report names net $name, which the layout does not hold"
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "route_again: wires of $destroyed nets destroyed, routing in full"
+  detailed_route -output_drc $report -verbose 1 {*}$args
+}
