@@ -9,7 +9,8 @@
 #
 # So the first three passes run alone. If the router's report still holds a
 # violation, the wires of the nets that it names (the supplies apart) are
-# destroyed, their guides kept, and the router runs in full.
+# destroyed, their guides kept, and the router runs in full. Every call in a
+# session names its end iteration, since the router keeps the last one.
 proc route_again {report args} {
   set block [ord::get_db_block]
   file delete -force $report
@@ -47,6 +48,8 @@ proc route_again {report args} {
       incr destroyed
     }
   }
+  # The router keeps its last end iteration for the rest of the session, so
+  # the full run names the default of 64 again.
   puts "route_again: wires of $destroyed nets destroyed, routing in full"
-  detailed_route -output_drc $report -verbose 1 {*}$args
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 64 {*}$args
 }
