@@ -39,6 +39,8 @@ group_route_10   straw_group   routed     +0.702   0.000    +0.076    0         
 group_route_11   straw_group   routed     +0.691   0.000    +0.076    0         0     8,360    141,052 um2 67.0%
 top_route_05     jodhpur_src   routed ECO -0.063   -0.065   -0.411    0         0     20,350   408,215 um2 not read
 top_route_06     jodhpur_src   routed ECO +0.003   0.000    -0.620    0         0     20,488   411,843 um2 not read
+top_route_07     jodhpur_src   routed ECO -0.058   -0.058   met       0         n/a   not read not read    not read
+top_route_08     jodhpur_src   routed ECO -0.057   -0.057   -0.005    0         n/a   not read not read    not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -132,4 +134,9 @@ Records:
 * :doc:`top_route_06`, the top rebuilt with the read capture under the
   SRAM outputs and two ECO rounds, and the doubled names that hid the
   clock delay cells' wires from the ECO.
+* :doc:`top_route_07`, the top with its clock delay cells timed on their
+  wire: hold and antennas pass, one setup endpoint behind a shift hold
+  cell; and the router's stall in the clean build of feeb9ed.
+* :doc:`top_route_08`, wider ECO margins, which did not move that endpoint,
+  and the uplink session's slack bound.
 * :doc:`power_02`, release 2.0's power against release 1.1.

@@ -58,6 +58,7 @@ if {[info exists ::env(ANTENNA)]} {
     }
 
     remove_fillers
+    set before [placed_cells]
     set_routing_layers -signal $signal_layers -clock Metal4-TopMetal1
     set_global_routing_layer_adjustment Metal2 0.5
     set_global_routing_layer_adjustment Metal3 0.25
@@ -75,7 +76,7 @@ if {[info exists ::env(ANTENNA)]} {
       lappend nets $net
       puts "antenna diode beside $pin_name"
     }
-    detailed_placement
+    legalize_new $before
     foreach net [lsort -unique $nets] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -93,8 +94,9 @@ if {[info exists ::env(ANTENNA)]} {
   set rounds 0
   while {[check_antennas] && $rounds < 2} {
     remove_fillers
+    set before [placed_cells]
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-    detailed_placement
+    legalize_new $before
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     route_again $build/reports/eco_drc.rpt -save_guide_updates

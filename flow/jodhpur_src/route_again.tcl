@@ -53,3 +53,34 @@ proc route_again {report args} {
   puts "route_again: wires of $destroyed nets destroyed, routing in full"
   detailed_route -output_drc $report -verbose 1 -droute_end_iter 64 {*}$args
 }
+
+# LEGALIZING NEW CELLS ONLY
+# repair_antennas puts its diodes on top of the cells beside each pin, and
+# detailed_placement then moved whatever overlapped, up to 500 sites away,
+# so that the router had to mend every net on a moved cell as well. Every
+# cell placed before the change is locked around the legalization, so that
+# only the new ones move.
+proc placed_cells {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+
+proc legalize_new {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "legalize_new: [llength $locked] cells held in place"
+}
