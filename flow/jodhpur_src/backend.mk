@@ -58,8 +58,14 @@ $$(TOP_BUILD)/eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(ECO_SOURCES)
 endef
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),route,eco_$(shell expr $(round) - 1)))))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_$(lastword $(ECO_ROUNDS)).odb
-	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=eco_$(lastword $(ECO_ROUNDS)) ANTENNA=1,_antenna)
+# A last session only resizes cells on the last round's extraction.
+ECO_LAST := eco_$(lastword $(ECO_ROUNDS))
+$(TOP_BUILD)/eco_size.odb: $(TOP_BUILD)/$(ECO_LAST).odb $(ECO_SOURCES)
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=$(ECO_LAST) EXTRACT=1,_size_extract)
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=$(ECO_LAST) SIZE_ONLY=1 OUTPUT=eco_size_func FINISH=eco_size,_size)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_size.odb
+	$(call TOP_STAGE,flow/$(TOP)/eco.tcl,MODE=func INPUT=eco_size ANTENNA=1,_antenna)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 

@@ -21,7 +21,7 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   remove_fillers
   set before [placed_cells]
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
   legalize_new $before
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect

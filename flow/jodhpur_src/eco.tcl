@@ -95,7 +95,7 @@ if {[info exists ::env(ANTENNA)]} {
   while {[check_antennas] && $rounds < 2} {
     remove_fillers
     set before [placed_cells]
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
     legalize_new $before
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
@@ -217,7 +217,8 @@ set cells_before [cell_state]
 set nets_before [net_pins]
 
 # CLOCK FANOUT
-set balance [expr {$mode eq "func" && ![info exists ::env(UPLINK)]}]
+set size_only [info exists ::env(SIZE_ONLY)]
+set balance [expr {$mode eq "func" && ![info exists ::env(UPLINK)] && !$size_only}]
 if {$balance} {
   source flow/jodhpur_src/balance.tcl
   split_clock_fanout 8
@@ -276,6 +277,16 @@ if {$uplink} {
     -endpoint_path_count 1 -slack_max [expr {$hold_target * 1e9}]] {
     get_full_name [$path pin]
   }]
+} elseif {$size_only} {
+  # SIZING ON THE LAST ROUND'S EXTRACTION
+  # Each round's repair times the nets that it changes on estimates, and the
+  # shift and uplink sessions add delay cells after it, so a round's last
+  # setup figure is not what its routed layout gives. A last session reads
+  # the extraction of the last round and only resizes cells on the paths
+  # that still lack 0.1 ns of setup: no cell is added, so no new net needs
+  # a route, and the clock trees are left alone.
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
 } elseif {$mode eq "func"} {
   repair_design
   estimate_parasitics -placement
@@ -288,7 +299,7 @@ if {$uplink} {
   # read at -0.058 ns and the flat check at -0.181 ns; hold at fast read
   # up to 0.05 ns worse in the flat check than here.
   repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.12 -max_buffer_percent 10 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.12 -setup_margin 0.25 -max_buffer_percent 10 -skip_pin_swap
 
   # SLEW ON THE EXTRACTION
   # repair_design judges a routed net on its own estimate, and a 200 um wire
