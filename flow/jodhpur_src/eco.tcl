@@ -86,7 +86,7 @@ if {[info exists ::env(ANTENNA)]} {
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    route_again $build/reports/eco_drc.rpt -save_guide_updates
+    route_from_guides $build/reports/eco_drc.rpt -save_guide_updates
     incr rounds
   }
   # The last margin round's routes can break the rule elsewhere, so the
@@ -94,12 +94,13 @@ if {[info exists ::env(ANTENNA)]} {
   set rounds 0
   while {[check_antennas] && $rounds < 2} {
     remove_fillers
-    set before [placed_cells]
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
-    legalize_new $before
+    with_cells_held {
+      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
+      detailed_placement
+    }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    route_again $build/reports/eco_drc.rpt -save_guide_updates
+    route_from_guides $build/reports/eco_drc.rpt -save_guide_updates
     incr rounds
   }
   check_antennas -report_file $build/reports/antenna_eco.rpt

@@ -54,12 +54,29 @@ proc route_again {report args} {
   detailed_route -output_drc $report -verbose 1 -droute_end_iter 64 {*}$args
 }
 
-# LEGALIZING NEW CELLS ONLY
-# repair_antennas puts its diodes on top of the cells beside each pin, and
-# detailed_placement then moved whatever overlapped, up to 500 sites away,
-# so that the router had to mend every net on a moved cell as well. Every
-# cell placed before the change is locked around the legalization, so that
-# only the new ones move.
+# NEW CELLS ONLY
+# repair_antennas legalizes after each of its iterations, and on the clean
+# build that moved every cell of the top (20,029) while its diodes went in,
+# so that the router had to mend the nets of moved cells as well and was
+# left with over 1,700 violations. Every placed cell is locked while the
+# script runs, so that only the new cells move.
+proc with_cells_held {script} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  uplevel 1 $script
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "with_cells_held: [llength $locked] cells held in place"
+}
+
+# Cells placed by the script itself, such as margin diodes, are legalized
+# with every cell that stood before them held.
 proc placed_cells {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -83,4 +100,35 @@ proc legalize_new {before} {
     $inst setPlacementStatus PLACED
   }
   puts "legalize_new: [llength $locked] cells held in place"
+}
+
+# ROUTE AGAIN FROM THE GUIDES
+# After antenna diodes, every signal wire is destroyed, the guides kept, and
+# the layout is routed as at first: a first detailed route of the top has
+# always ended clean, where a repair of the routed layout did not.
+proc route_from_guides {report args} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "route_from_guides: wires of $destroyed nets destroyed"
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 64 {*}$args
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+  }
+  return $net
 }
