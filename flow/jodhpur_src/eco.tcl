@@ -42,6 +42,30 @@ if {[info exists ::env(ANTENNA)]} {
       }
     }
     close $report
+    # A partition's output is driven from inside its abstract, which gives
+    # check_antennas no driver, so a gate that the repair sessions put on
+    # such a net has no diode: the stricter deck read 260.2 on a fanout
+    # buffer of group_data[48] on Metal4 (top_route_09). In the first round
+    # every gate on a partition output gets one, unless it has a diode
+    # within 20 um already.
+    if {$rounds == 0} {
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "straw_group"} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+          }
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+              dict set near [[$load getInst] getName]/[[$load getMTerm] getName] [$net getName]
+            }
+          }
+        }
+      }
+    }
     dict for {pin_name net_name} $near {
       lassign [[$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]] getLocation] x y
       foreach iterm [[$block findNet $net_name] getITerms] {
