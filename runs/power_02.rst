@@ -89,3 +89,24 @@ Not measured: power at the slow and fast corners, glitch power (the
 activity comes from a simulation without cell delays), and IR drop at the
 operating point. The top's figures will move with the closure of its
 timing, which adds hold and clock buffers.
+
+The signed-off top
+------------------
+
+The top of :doc:`top_route_09`, which gives SIGNOFF PASS, measured on the
+same bases (``signoff run signoff/jodhpur_src-operating.toml --only power
+--out build/t14/signoff/oper``, and its whole sign-off run with
+``--record``):
+
+============================== =========== ============= ============
+figure                         release 1.1 top_route_05  top_route_09
+============================== =========== ============= ============
+top, operating point           97.79 mW    43.10 mW      43.39 mW
+top, ``test=workload``         119.78 mW   102.00 mW     102.31 mW
+top IR drop, VDD / VSS         0.61/0.66%  0.29/0.31%    0.29/0.32%
+============================== =========== ============= ============
+
+Its closure added 0.29 mW at the operating point. The top stays 55.6%
+below release 1.1 there (target at least 30% below, and at most
+52.0 mW). The breakdown by kind and clock above was not run again on this
+layout.

@@ -41,6 +41,8 @@ top_route_05     jodhpur_src   routed ECO -0.063   -0.065   -0.411    0         
 top_route_06     jodhpur_src   routed ECO +0.003   0.000    -0.620    0         0     20,488   411,843 um2 not read
 top_route_07     jodhpur_src   routed ECO -0.058   -0.058   met       0         n/a   not read not read    not read
 top_route_08     jodhpur_src   routed ECO -0.057   -0.057   -0.005    0         n/a   not read not read    not read
+top_route_09     jodhpur_src   routed ECO +0.102   0.000    +0.011    0         0     not read 411,448 um2 not read
+top_route_10     jodhpur_src   ECO 2      not read not read not read  not read  n/a   not read not read    not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -139,4 +141,8 @@ Records:
   cell; and the router's stall in the clean build of feeb9ed.
 * :doc:`top_route_08`, wider ECO margins, which did not move that endpoint,
   and the uplink session's slack bound.
+* :doc:`top_route_09`, a sizing session on top_route_07's layout: the first
+  gated top with SIGNOFF PASS.
+* :doc:`top_route_10`, the clean builds of this flow, the router after
+  antenna repair, and where the last one stopped.
 * :doc:`power_02`, release 2.0's power against release 1.1.

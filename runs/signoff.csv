@@ -4,24 +4,26 @@ jodhpur_src,bench_burst1_first_loss,20
 jodhpur_src,bench_burst1_frames,31
 jodhpur_src,bench_event_rate_khz,1000
 jodhpur_src,bench_frame_wait_max_ns,3705
-jodhpur_src,bench_parity_frames,6
+jodhpur_src,bench_parity_blocks,35
+jodhpur_src,bench_parity_frames,16
+jodhpur_src,bench_parity_reads,7
 jodhpur_src,bench_slot_checked,63
 jodhpur_src,bench_slot_oldest_sent,254.88
 jodhpur_src,bench_slot_youngest_discarded,255.86
 jodhpur_src,bench_uplink_load_pct,75.64
-jodhpur_src,cell_area_um2,430566
+jodhpur_src,cell_area_um2,411448
 jodhpur_src,core_area_um2,4.37299e+06
 jodhpur_src,die_area_um2,4.43399e+06
-jodhpur_src,excepted_endpoints,308
+jodhpur_src,excepted_endpoints,352
 jodhpur_src,exceptions,12
-jodhpur_src,hold_slack_ns,0.072179
+jodhpur_src,hold_slack_ns,0.011318
 jodhpur_src,max_delays_ns,7.272
 jodhpur_src,period_ns,7.272
-jodhpur_src,power_mw,119.461
-jodhpur_src,setup_slack_ns,0.634866
-jodhpur_src,synth_cells,17590
-jodhpur_src,timed_endpoints,16486
-jodhpur_src,wire_length_um,1.85153e+06
+jodhpur_src,power_mw,102.306
+jodhpur_src,setup_slack_ns,0.102403
+jodhpur_src,synth_cells,10784
+jodhpur_src,timed_endpoints,16786
+jodhpur_src,wire_length_um,2.26392e+06
 jodhpur_src_eco1,bench_age_discards,9
 jodhpur_src_eco1,bench_burst1_first_loss,20
 jodhpur_src_eco1,bench_burst1_frames,31

@@ -93,7 +93,13 @@ if {[info exists ::env(ANTENNA)]} {
       set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
       set net [$block findNet $net_name]
       set box [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getBBox]
-      set cell [odb::dbInst_create $block $diode antenna_margin_${rounds}_[llength $nets]]
+      # A layout that has been through this session before holds these
+      # names already, and dbInst_create gives no cell for a name in use.
+      set index [llength $nets]
+      while {[$block findInst antenna_margin_${rounds}_$index] ne "NULL"} {
+        incr index 1000
+      }
+      set cell [odb::dbInst_create $block $diode antenna_margin_${rounds}_$index]
       $cell setLocation [$box xMin] [$box yMin]
       $cell setPlacementStatus PLACED
       [$cell findITerm A] connect $net
