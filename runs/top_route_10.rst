@@ -58,3 +58,18 @@ The cause was not found in this session. The signed-off top of
 :doc:`top_route_09` does not come from this flow's last commit, and one
 ``make signoff`` of both levels from an empty checkout remains open
 (``signoff/pending``, row ``clean_build``).
+
+The antenna session routed again from its guides
+------------------------------------------------
+
+Commit d2b1aba also made the ECO's antenna session route the whole layout
+again from its guides after each round. Run on top_route_09's layout with
+the partition-output diodes of c815e16 (``build/t14b``, 8 threads, one
+session of 28 minutes): 63 pins got a diode in the first margin round, and
+each full route after a round left other nets over the rule, 9, 8, 9, 3
+and finally 2 after the second kit-rule round, where the session stops.
+That layout was not signed off. The antenna loops of the ECO route only
+what they changed again, as in top_route_07 and top_route_09, whose
+sessions ended with no net over the rule; the main route keeps the full
+route from the guides, which ended clean on the clean build's layout and
+left 13 nets over the rule to the ECO.

@@ -116,11 +116,14 @@ if {[info exists ::env(ANTENNA)]} {
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    route_from_guides $build/reports/eco_drc.rpt -save_guide_updates
+    route_again $build/reports/eco_drc.rpt -save_guide_updates
     incr rounds
   }
   # The last margin round's routes can break the rule elsewhere, so the
-  # kit-rule repair runs on what is left.
+  # kit-rule repair runs on what is left. Both loops route only what they
+  # changed: routed again in full from its guides after each round, the
+  # layout of top_route_09 broke the rule on 9, 8, 9, 3 and 2 other nets
+  # and ended with 2 (build t14b, runs/top_route_10.rst).
   set rounds 0
   while {[check_antennas] && $rounds < 2} {
     remove_fillers
@@ -130,7 +133,7 @@ if {[info exists ::env(ANTENNA)]} {
     }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    route_from_guides $build/reports/eco_drc.rpt -save_guide_updates
+    route_again $build/reports/eco_drc.rpt -save_guide_updates
     incr rounds
   }
   check_antennas -report_file $build/reports/antenna_eco.rpt
