@@ -39,8 +39,8 @@ is not released:
   checks fail on it: flat timing across the hierarchy misses by 0.002 to
   0.044 ns on four top-level endpoints that sign-off passes, and the
   stricter antenna deck marks two gates at 260.2 (limit 220) on a
-  partition output; the fix for the second is committed (c815e16) and not
-  yet shown on a signed-off layout.
+  partition output; the fix for the second (c815e16, diodes beside every
+  gate on a partition output) is not yet shown on a signed-off layout.
 * top_route_09 was built by stages (`runs/top_route_09.rst`), not by one
   `make signoff`. The flow's clean builds this session rebuilt and signed
   off the partition, then stopped in the top: first in the detailed
