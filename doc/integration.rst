@@ -375,10 +375,12 @@ chain                tree       level       flip-flops
 3g+2                 clk_core   group g     456
 ==================== ========== =========== ============
 
-The top's chains were 810 (clk_bx), 1,143 and 1,143 (clk_core) and 370
-(clk_up) flip-flops in the first routed gated top, top_route_05. The top is
-not yet signed off in release 2.0, so its views and figures are not a
-hand-off yet (README).
+The top's chains are 810 (clk_bx), 1,143 and 1,143 (clk_core) and 370
+(clk_up) flip-flops in the signed-off gated top, top_route_09 (scan shift
+through all 16 chains, no wrong bit). That top was built by stages, not by
+one ``make signoff`` from an empty checkout, and release 2.0's hand-off
+views have not been built, so its views and figures are not a hand-off yet
+(README).
 
 Sign-off status
 ---------------

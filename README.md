@@ -95,7 +95,7 @@ sizing session and antenna session of the flow of d2b1aba, run by stages.
 | Kit's extra DRC rules on the merged 2.0 top | run to the end | 0 errors, 63 minutes on one thread | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
 | `make signoff` from a clean checkout, both levels | SIGNOFF PASS | partition SIGNOFF PASS with identical DEF; the top stopped in its second ECO round (GRT-0703) | top_route_10 | d2b1aba | open |
 | Hand-off views and `signoff run --release` of release 2.0 | every view, SIGNOFF PASS | not built: they wait for the clean build | | | open |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 261 s | fresh clone | e905b9a | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 227 s | fresh clone | 6e1a77f | closed |
 
 The spare cells are not listed in the structure check of `signoff`: their
 outputs are open, so the check finds nothing on them, and it refuses an
