@@ -43,6 +43,7 @@ top_route_07     jodhpur_src   routed ECO -0.058   -0.058   met       0         
 top_route_08     jodhpur_src   routed ECO -0.057   -0.057   -0.005    0         n/a   not read not read    not read
 top_route_09     jodhpur_src   routed ECO +0.102   0.000    +0.011    0         0     not read 411,448 um2 not read
 top_route_10     jodhpur_src   ECO 2      not read not read not read  not read  n/a   not read not read    not read
+top_route_11     jodhpur_src   routed ECO +0.103   0.000    +0.012    0         0     not read 411,790 um2 not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -145,4 +146,6 @@ Records:
   gated top with SIGNOFF PASS.
 * :doc:`top_route_10`, the clean builds of this flow, the router after
   antenna repair, and where the last one stopped.
+* :doc:`top_route_11`, diodes on the partition outputs: SIGNOFF PASS with the
+  stricter antenna deck clean.
 * :doc:`power_02`, release 2.0's power against release 1.1.

@@ -14,7 +14,7 @@ four two-port ring macros each) under the top level `jodhpur_src`, which holds
 the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 1,024-word frame buffer in four more macros.
 
-![The gated top of release 2.0, jodhpur_src, with its four partitions (run top_route_09, SIGNOFF PASS)](runs/top_route_09.png)
+![The gated top of release 2.0, jodhpur_src, with its four partitions (run top_route_11, SIGNOFF PASS)](runs/top_route_11.png)
 
 ## Status
 
@@ -30,18 +30,19 @@ is not released:
   feeb9ed and d2b1aba (runs group_route_11, top_route_10). It draws
   8.09 mW at the operating point, 49% of release 1.1's 16.37 mW, against a
   target of at most 9.7 mW.
-* The top `jodhpur_src` of run top_route_09 gives SIGNOFF PASS (30 checks,
-  its figures recorded in `runs/signoff.csv`): setup +0.102 ns, hold
-  +0.011 ns, DRC, LVS and antenna clean, and the kit's extra DRC rules give
-  0 errors. It draws 43.39 mW at the operating point against 97.79 mW for
-  release 1.1 (target at most 52.0 mW). Its flat clock tree, hold buffers,
-  scan shift, TopMetal2 spacing and floorplan checks pass. Two project
-  checks fail on it: flat timing across the hierarchy misses by 0.002 to
-  0.044 ns on four top-level endpoints that sign-off passes, and the
-  stricter antenna deck marks two gates at 260.2 (limit 220) on a
-  partition output; the fix for the second (c815e16, diodes beside every
-  gate on a partition output) is not yet shown on a signed-off layout.
-* top_route_09 was built by stages (`runs/top_route_09.rst`), not by one
+* The top `jodhpur_src` of run top_route_11 gives SIGNOFF PASS (31
+  checks, its figures within the record that top_route_09's run wrote to
+  `runs/signoff.csv`): setup +0.103 ns, hold +0.012 ns, DRC, LVS and
+  antenna clean, and the stricter antenna deck marks nothing. It draws
+  43.39 mW at the operating point against 97.79 mW for release 1.1
+  (target at most 52.0 mW). Its flat clock tree, hold buffers, scan shift,
+  TopMetal2 spacing and floorplan checks pass. The kit's extra DRC rules
+  gave 0 errors on top_route_09, the same layout before its antenna
+  diodes; their run on top_route_11 had not ended at landing. One project
+  check fails on it: flat timing across the hierarchy misses by 0.002 to
+  0.044 ns on four top-level endpoints that sign-off passes.
+* top_route_09 and top_route_11 were built by stages
+  (`runs/top_route_09.rst`, `runs/top_route_11.rst`), not by one
   `make signoff`. The flow's clean builds this session rebuilt and signed
   off the partition, then stopped in the top: first in the detailed
   router after antenna repair, then, after that was changed, in the second
@@ -60,39 +61,40 @@ the folded top synthesizes to the same netlist as release 1.1's patched top.
 Figures name the run and the commit of its sources. group_route_11 is the
 partition built in a folder of its own at commit d8dd105 and again from an
 empty checkout at 1785d12, feeb9ed and d2b1aba (identical netlist and DEF);
-top_route_09 is the signed-off gated top: the clock tree, route and two ECO
-rounds of top_route_07 (flow of 1022247 on group_route_11's views) and a
-sizing session and antenna session of the flow of d2b1aba, run by stages.
+top_route_11 is the signed-off gated top: the clock tree, route and two ECO
+rounds of top_route_07 (flow of 1022247 on group_route_11's views), the
+sizing session of the flow of d2b1aba (top_route_09) and the antenna
+session of a7b502f, run by stages.
 
 | target | limit | measured | run | commit | status |
 |---|---|---|---|---|---|
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within bounds | group_route_11 | 1785d12 | closed |
-| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded (`--record`) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed on a build by stages |
+| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record within bounds (recorded by top_route_09's run with `--record`) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed on a build by stages |
 | Power at the operating point, partition (`straw_group-operating`) | at most 9.7 mW (60% of 1.1 allowed: 9.82) | 8.09 mW (release 1.1: 16.37 mW) | group_route_11 | d8dd105 | closed |
-| Power at the operating point, top (`jodhpur_src-operating`) | at most 52.0 mW (30% below 1.1 allowed: 68.5) | 43.39 mW (release 1.1: 97.79 mW); own cells 10.43 mW against 12.8 on top_route_05 | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Power at the heavy load (`test=workload`) | recorded | partition 22.90 mW (1.1: 21.93), top 102.31 mW (1.1: 119.78) | group_route_11, top_route_09 | d8dd105, flow of 1022247, sizing of d2b1aba | recorded |
+| Power at the operating point, top (`jodhpur_src-operating`) | at most 52.0 mW (30% below 1.1 allowed: 68.5) | 43.39 mW (release 1.1: 97.79 mW); own cells 10.43 mW against 12.8 on top_route_05 | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
+| Power at the heavy load (`test=workload`) | recorded | partition 22.90 mW (1.1: 21.93), top 102.31 mW (1.1: 119.78) | group_route_11, top_route_11 | d8dd105, flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | recorded |
 | Lockstep with release 1.1's RTL, every bench run | no difference at any port | 22 of 22 runs equal; fails on the missed-edge fault in 20 runs | lockstep | 9818d6b | closed |
 | Function, partition (lock, design, bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass; 8 bench runs with `test=operating`; 30 of 30 and 20 of 20 mutants | group_route_11 | d8dd105 | closed |
 | Function, top (lock, design, bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass; 17 bench runs; lines 100%, branches 99.2%; 29 of 30 and 20 of 20 mutants | top_route_05 | 9818d6b | closed |
 | Setup at slow, partition | WNS >= 0 | +0.691 ns, TNS 0 | group_route_11 | d8dd105 | closed |
 | Hold, partition, both modes | WNS >= 0 | +0.086 ns func fast, +0.076 ns shift fast | group_route_11 | d8dd105 | closed |
-| Setup at slow, top | WNS >= 0 | +0.102 ns | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Hold, top, both modes | WNS >= 0 | +0.011 ns (worst of both modes and all corners in sign-off) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup -0.023 ns, func fast hold -0.002 ns, shift hold -0.019 ns typical and -0.044 ns fast, all on top-level endpoints that sign-off passes (`scripts/flat_timing.sh`) | top_route_09 | flow of 1022247, sizing of d2b1aba | open |
+| Setup at slow, top | WNS >= 0 | +0.103 ns | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
+| Hold, top, both modes | WNS >= 0 | +0.012 ns (worst of both modes and all corners in sign-off) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
+| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup -0.022 ns, func fast hold -0.002 ns, shift hold -0.018 ns typical and -0.044 ns fast, all on top-level endpoints that sign-off passes (`scripts/flat_timing.sh`) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | open |
 | Clock skew in the partition | 0.6 ns | 0.133 ns clk_core, 0.073 ns clk_bx (slow) | group_route_11 | d8dd105 | closed |
 | Insertion delay in the partition | 2.7 ns | 1.496 ns clk_core, 0.981 ns clk_bx (slow) | group_route_11 | d8dd105 | closed |
-| Clock skew flat | 0.8 ns | clk_core 0.611 ns, clk_bx 0.326 ns, clk_up 0.452 ns (slow) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Insertion delay from the block pin | 5.1 ns | 3.730 ns clk_core, 2.913 ns clk_bx, 3.723 ns clk_up (slow, flat) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
+| Clock skew flat | 0.8 ns | clk_core 0.609 ns, clk_bx 0.326 ns, clk_up 0.451 ns (slow) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
+| Insertion delay from the block pin | 5.1 ns | 3.728 ns clk_core, 2.913 ns clk_bx, 3.722 ns clk_up (slow, flat) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
 | Hold buffers, partition | at most 10% of cell area | 5.47% | group_route_11 | d8dd105 | closed |
-| Static IR drop | 2.0% partition, 1.0% top | 0.13% partition; top VDD 0.29%, VSS 0.32% | group_route_11, top_route_09 | d8dd105, flow of 1022247, sizing of d2b1aba | closed |
-| Stricter antenna deck | no marker | partition clean (26 markers on 6 gates before the margin step); top: 8 markers on 2 gates at 260.2, a buffer on partition output `group_data[48]` (fix in c815e16, not yet on a signed-off layout) | group_route_11, top_route_09 | d8dd105, flow of 1022247, sizing of d2b1aba | open at the top |
-| DRC and LVS | clean | clean at both levels (kit deck) | group_route_11, top_route_09 | d8dd105, flow of 1022247, sizing of d2b1aba | closed |
+| Static IR drop | 2.0% partition, 1.0% top | 0.13% partition; top VDD 0.29%, VSS 0.32% | group_route_11, top_route_11 | d8dd105, flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
+| Stricter antenna deck | no marker | partition clean (26 markers on 6 gates before the margin step); top 0 markers (top_route_09: 8 markers on 2 gates at 260.2) | group_route_11, top_route_11 | d8dd105, flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
+| DRC and LVS | clean | clean at both levels (kit deck) | group_route_11, top_route_11 | d8dd105, flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
 | Starting utilization of the partition | 52% | 51.64% (52 +/- 2) | group_route_11 | d8dd105 | closed |
 | Outline, both levels | release 1.1's | partition 111 rows as before; top unchanged | group_route_11, top_route_05 | d8dd105 | closed |
-| Scan shift through every chain | 16 chains | no wrong bit; chains 117, 455, 456 per partition, 810, 1,143, 1,143, 370 at the top | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
+| Scan shift through every chain | 16 chains | no wrong bit; chains 117, 455, 456 per partition, 810, 1,143, 1,143, 370 at the top | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
 | Spare cells | about 1% per level | partition 72 cells and 16 ties in 8 groups (0.9%) | group_route_11 | d8dd105 | closed |
 | Four-state reset simulation | no unknown control output | pass on the gated RTL and the partition netlist | group_route_11 | d8dd105 | closed |
-| Kit's extra DRC rules on the merged 2.0 top | run to the end | 0 errors, 63 minutes on one thread | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
+| Kit's extra DRC rules on the merged 2.0 top | run to the end | 0 errors on top_route_09 (63 minutes on one thread); the run on top_route_11 had not ended at landing | top_route_09 | flow of 1022247, sizing of d2b1aba | closed on top_route_09 |
 | `make signoff` from a clean checkout, both levels | SIGNOFF PASS | partition SIGNOFF PASS with identical DEF; the top stopped in its second ECO round (GRT-0703) | top_route_10 | d2b1aba | open |
 | Hand-off views and `signoff run --release` of release 2.0 | every view, SIGNOFF PASS | not built: they wait for the clean build | | | open |
 | CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 227 s | fresh clone | 6e1a77f | closed |
@@ -106,7 +108,7 @@ so beside the check's settings.
 
 | release | commit | what it is |
 |---|---|---|
-| 2.0 | not released yet | release 1.1's function with clock gates at both levels, laid out again. Operating point: partition 8.09 mW (1.1: 16.37), top 43.39 mW (1.1: 97.79). Heavy load (`test=workload`): partition 22.90 mW (1.1: 21.93), top 102.31 mW (1.1: 119.78). Runs group_route_11 and top_route_09 |
+| 2.0 | not released yet | release 1.1's function with clock gates at both levels, laid out again. Operating point: partition 8.09 mW (1.1: 16.37), top 43.39 mW (1.1: 97.79). Heavy load (`test=workload`): partition 22.90 mW (1.1: 21.93), top 102.31 mW (1.1: 119.78). Runs group_route_11 and top_route_11 |
 | 1.1 | 0f295ca | release 1.0 with register `parity_errors` at 0x06, as a functional ECO on the routed top |
 | 1.0 | 48067a4 | first sign-off of both levels |
 
@@ -155,11 +157,11 @@ targets. The partition is that of release 1.0.
 | Frozen release layout (ports, pins, pin order, outline, placement, clock tree) | unchanged but the listed cells | pass; 150 removed cells and 26 clock-tree changes listed, 0 cells moved, 0 resized | eco_01 | 58b37aa | closed |
 | ECO size (own bounds) | at most 720 cells added, 1,600 nets routed again | 663 cells added, 1,500 nets | eco_01 | 58b37aa | closed |
 | Function on the patched RTL (lock, design, bench, coverage, mutants) | pass | pass; 17 bench runs with the register unit bench, lines 100%, branches 99.3%, 28 of 30 and 19 of 20 mutants, survivors 23, 29, 98 | eco_01 | 58b37aa | closed |
-| Setup at slow, top | WNS >= 0 | +0.102 ns | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Hold, top, both modes | WNS >= 0 | +0.011 ns (worst of both modes and all corners in sign-off) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup -0.023 ns, func fast hold -0.002 ns, shift hold -0.019 ns typical and -0.044 ns fast, all on top-level endpoints that sign-off passes (`scripts/flat_timing.sh`) | top_route_09 | flow of 1022247, sizing of d2b1aba | open |
-| Clock skew flat | 0.8 ns | clk_core 0.611 ns, clk_bx 0.326 ns, clk_up 0.452 ns (slow) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Insertion delay from the block pin | 5.1 ns | 3.730 ns clk_core, 2.913 ns clk_bx, 3.723 ns clk_up (slow, flat) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
+| Setup at slow, top | WNS >= 0 | +0.261 ns (func, `held_address` to `reply_word` under the one-period maximum delay) | eco_01 | 58b37aa | closed |
+| Hold, top, both modes | WNS >= 0 | +0.063 ns (shift, fast), +0.083 ns func fast | eco_01 | 58b37aa | closed |
+| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup +0.110 ns; hold +0.060 ns func fast, +0.020 ns shift fast | eco_01 | 58b37aa | closed |
+| Clock skew flat | 0.8 ns | clk_core 0.570 ns, clk_bx 0.302 ns, clk_up 0.297 ns (slow, divider as through pin) | eco_01 | 58b37aa | closed |
+| Insertion delay from the block pin | 5.1 ns | 3.045 ns clk_core, 2.359 ns clk_bx, 2.920 ns clk_up (slow, flat) | eco_01 | 58b37aa | closed |
 | Hold buffers, top | at most 10% of cell area | 0.91% (244 cells named `*hold*`; release 1.0 counts 233, 0.88%, the same way) | eco_01 | 58b37aa | closed |
 | Static IR drop, top | 1.0% | VDD 0.61%, VSS 0.66%; 119.8 mW | eco_01 | 58b37aa | closed |
 | DRC and LVS, top | clean | clean (kit deck) | eco_01 | 58b37aa | closed |
@@ -182,7 +184,7 @@ top's whole run, both with `--record`.
 | target | limit | measured | run | commit | status |
 |---|---|---|---|---|---|
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | group_07 in top_route_04 | af892a1 | closed |
-| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded (`--record`) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed on a build by stages |
+| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top_route_04 | af892a1 | closed |
 | Function, top (lock, design, bench, coverage, mutants) | pass | pass; 28 of 30 and 19 of 20 mutants caught, survivors 23, 29, 98 | top_route_04 | af892a1 | closed |
 | Function, partition | pass | pass; 30 of 30 and 20 of 20 mutants | group_07 | af892a1 | closed |
 | Dispatch to a group's last word | at most 19 cycles | 13 cycles at the partition, accept within 6 of dispatch asserted at the top | partition bench `+test=workload` | fea4d72 | closed |
@@ -194,13 +196,13 @@ top's whole run, both with `--record`.
 | Starting utilization of the partition | 52% | 51.22% (`scripts/utilization.sh`, 52 +/- 2) | top_route_04 | af892a1 | closed |
 | Setup at slow with 5% OCV, partition | WNS >= 0 | +0.421 ns (func), TNS 0 | group_07 | af892a1 | closed |
 | Hold, both modes, partition | WNS >= 0 | +0.096 ns func and +0.121 ns shift at fast | group_07 | af892a1 | closed |
-| Setup at slow, top | WNS >= 0 | +0.102 ns | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Hold, top, both modes | WNS >= 0 | +0.011 ns (worst of both modes and all corners in sign-off) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
+| Setup at slow, top | WNS >= 0 | +0.635 ns (func, at `scan_out[1]`), +0.878 ns register to register | top_route_04 | af892a1 | closed |
+| Hold, top, both modes | WNS >= 0 | +0.072 ns (shift, fast), +0.077 ns func fast (`uplink_data` against `uplink_clk`) | top_route_04 | af892a1 | closed |
 | Slew, capacitance, fanout, port buffers, top | Liberty and SDC limits | met; worst SRAM pin slew 0.570 against 0.595 ns, worst fanout 8 | top_route_04 | af892a1 | closed |
-| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup -0.023 ns, func fast hold -0.002 ns, shift hold -0.019 ns typical and -0.044 ns fast, all on top-level endpoints that sign-off passes (`scripts/flat_timing.sh`) | top_route_09 | flow of 1022247, sizing of d2b1aba | open |
+| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup +0.192 ns; hold +0.060 ns func fast, +0.031 ns shift fast (`scripts/flat_timing.sh`) | top_route_04 | af892a1 | closed |
 | Clock skew in the partition | 0.6 ns | 0.10 ns clk_core, 0.08 ns clk_bx (slow) | top_route_04 | af892a1 | closed |
-| Clock skew flat | 0.8 ns | clk_core 0.611 ns, clk_bx 0.326 ns, clk_up 0.452 ns (slow) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
-| Insertion delay from the block pin | 5.1 ns | 3.730 ns clk_core, 2.913 ns clk_bx, 3.723 ns clk_up (slow, flat) | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
+| Clock skew flat | 0.8 ns | clk_core 0.569 ns, clk_bx 0.294 ns, clk_up 0.297 ns (slow); the clk_up divider register counts as a through pin of the clk_up tree (2.566 ns with it counted) | top_route_04 | af892a1 | closed |
+| Insertion delay from the block pin | 5.1 ns | 3.012 ns clk_core, 2.347 ns clk_bx, 2.903 ns clk_up (slow, flat) | top_route_04 | af892a1 | closed |
 | Clock pin slew, top | 150 ps at typical | met on every pin | top_route_04 | af892a1 | closed |
 | 2:1 handoff clk_core and clk_up, one corner a session | slack >= 0 | clk_up to clk_core setup +1.546 ns slow, hold +0.491 ns fast; clk_core to clk_up hold +0.655 ns fast | top_route_04 (`scripts/clock_figures.tcl`) | af892a1 | closed |
 | Hold buffers, partition | at most 10% of cell area | 5.48% | top_route_04 | af892a1 | closed |
@@ -213,7 +215,7 @@ top's whole run, both with `--record`.
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | top_route_04 | af892a1 | closed |
 | Floorplan targets, both levels | halos, pin sides, macro orientation, chains, layers | pass | top_route_04, group_place_01 | af892a1 | closed |
 | Four-state reset simulation | no unknown control output | pass on RTL and on the partition netlist | top_route_04 | af892a1 | closed |
-| Scan shift through every chain | 16 chains | no wrong bit; chains 117, 455, 456 per partition, 810, 1,143, 1,143, 370 at the top | top_route_09 | flow of 1022247, sizing of d2b1aba | closed |
+| Scan shift through every chain | every chain | 16 chains, no wrong bit | top_route_04 | af892a1 | closed |
 | Global route of the top | no overflow | 0 overflow, 21.5% of resources | top_route_04 | af892a1 | closed |
 | Hand-off views (`make handoff`) | every view of both levels | HANDOFF PASS: GDS, LEF, Liberty per corner, netlists, SPEF, resolved SDC read back, pin orders and hold-buffer summaries (`doc/handoff/`) | top_route_04 | af892a1 | closed |
 | CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 5 passed, 0 failed` in 173 s | fresh clone | 48067a4 | closed |
