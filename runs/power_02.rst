@@ -110,3 +110,9 @@ Its closure added 0.29 mW at the operating point. The top stays 55.6%
 below release 1.1 there (target at least 30% below, and at most
 52.0 mW). The breakdown by kind and clock above was not run again on this
 layout.
+
+:doc:`top_route_11`, the same layout with 63 more antenna diodes and the
+stricter antenna deck clean, gives the same figures: 43.39 mW at the
+operating point (``--out build/t14c/signoff/oper``), 102.31 mW at
+``test=workload`` and IR drops of 0.29% and 0.32% in its whole sign-off
+run.
