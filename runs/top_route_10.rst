@@ -73,3 +73,14 @@ what they changed again, as in top_route_07 and top_route_09, whose
 sessions ended with no net over the rule; the main route keeps the full
 route from the guides, which ended clean on the clean build's layout and
 left 13 nets over the rule to the ECO.
+
+GRT-0703 reproduced
+-------------------
+
+The second round's func session, run again on the clean build's
+``eco_1.odb`` with the clock balance not shedding delay cells
+(``/work/scratch``, 8 threads), ran through: 116 cells added, setup
++0.278 ns and hold +0.120 ns at fast on its estimate. With shedding it
+stops at the first removal, as in the build. The ECO now keeps the delay
+cells that a round finds ahead of their target; the clock tree stage still
+sheds them. Not yet shown on a whole clean build.

@@ -71,6 +71,11 @@ proc tap_sinks {tap} {
 
 # A group within the tolerance of its target is left alone.
 set balance_tolerance 0.04
+# Delay cells ahead of their target are shed, except in the ECO: there,
+# removing one inside the incremental global route stopped a clean build
+# with GRT-0703 (a pin with no connecting segment), and the same session
+# without shedding ran through (top_route_10).
+set ::balance_shed 1
 
 proc delay_to {load pins target name corner {at {}}} {
   global balance_tolerance
@@ -92,7 +97,7 @@ proc delay_to {load pins target name corner {at {}}} {
   # A group ahead of its target sheds the delay cells in front of it, the
   # nearest first, while it stays ahead. An earlier round put them there on
   # nets that had no extracted wire yet.
-  while {[mean_arrival $pins $corner] > $target + $tolerance} {
+  while {$::balance_shed && [mean_arrival $pins $corner] > $target + $tolerance} {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]]
     if {![string match *_delay* [get_full_name $driver]]} {
       break

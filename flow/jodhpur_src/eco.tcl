@@ -282,6 +282,7 @@ if {$balance} {
   # cells only where a group lags its target by more than 0.1 ns, so that the
   # rounds settle instead of chasing the last picosecond.
   set balance_tolerance 0.1
+  set ::balance_shed 0
   puts "tap delay cells added: [balance_taps $taps slow]"
 }
 
