@@ -97,7 +97,7 @@ session of a7b502f, run by stages.
 | Kit's extra DRC rules on the merged 2.0 top | run to the end | 0 errors on top_route_09 (63 minutes on one thread); the run on top_route_11 had not ended at landing | top_route_09 | flow of 1022247, sizing of d2b1aba | closed on top_route_09 |
 | `make signoff` from a clean checkout, both levels | SIGNOFF PASS | partition SIGNOFF PASS with identical DEF; the top stopped in its second ECO round (GRT-0703) | top_route_10 | d2b1aba | open |
 | Hand-off views and `signoff run --release` of release 2.0 | every view, SIGNOFF PASS | not built: they wait for the clean build | | | open |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` in 227 s | fresh clone | 6e1a77f | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clone | c09c93d | closed |
 
 The spare cells are not listed in the structure check of `signoff`: their
 outputs are open, so the check finds nothing on them, and it refuses an
