@@ -36,8 +36,8 @@ Own checks
 * Flat timing: as on top_route_09, func slow setup -0.022 ns, func fast
   hold -0.002 ns, shift hold -0.018 ns typical and -0.044 ns fast, on the
   same top-level endpoints, which sign-off passes. Open.
-* The kit's extra DRC rules: started on this GDS at landing, not finished
-  here; on top_route_09's GDS, 0 errors.
+* The kit's extra DRC rules on the merged GDS (``scripts/drc_extra.sh``,
+  one thread, 54 minutes): 0 errors.
 
 Like top_route_09, this layout was built by stages, not by one ``make
 signoff``.

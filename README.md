@@ -36,9 +36,8 @@ is not released:
   antenna clean, and the stricter antenna deck marks nothing. It draws
   43.39 mW at the operating point against 97.79 mW for release 1.1
   (target at most 52.0 mW). Its flat clock tree, hold buffers, scan shift,
-  TopMetal2 spacing and floorplan checks pass. The kit's extra DRC rules
-  gave 0 errors on top_route_09, the same layout before its antenna
-  diodes; their run on top_route_11 had not ended at landing. One project
+  TopMetal2 spacing and floorplan checks pass, and the kit's extra DRC
+  rules give 0 errors on its merged GDS. One project
   check fails on it: flat timing across the hierarchy misses by 0.002 to
   0.044 ns on four top-level endpoints that sign-off passes.
 * top_route_09 and top_route_11 were built by stages
@@ -94,7 +93,7 @@ session of a7b502f, run by stages.
 | Scan shift through every chain | 16 chains | no wrong bit; chains 117, 455, 456 per partition, 810, 1,143, 1,143, 370 at the top | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
 | Spare cells | about 1% per level | partition 72 cells and 16 ties in 8 groups (0.9%) | group_route_11 | d8dd105 | closed |
 | Four-state reset simulation | no unknown control output | pass on the gated RTL and the partition netlist | group_route_11 | d8dd105 | closed |
-| Kit's extra DRC rules on the merged 2.0 top | run to the end | 0 errors on top_route_09 (63 minutes on one thread); the run on top_route_11 had not ended at landing | top_route_09 | flow of 1022247, sizing of d2b1aba | closed on top_route_09 |
+| Kit's extra DRC rules on the merged 2.0 top | run to the end | 0 errors on top_route_11 (54 minutes on one thread) and on top_route_09 (63 minutes) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
 | `make signoff` from a clean checkout, both levels | SIGNOFF PASS | partition SIGNOFF PASS with identical DEF; the top stopped in its second ECO round (GRT-0703) | top_route_10 | d2b1aba | open |
 | Hand-off views and `signoff run --release` of release 2.0 | every view, SIGNOFF PASS | not built: they wait for the clean build | | | open |
 | CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clone | c09c93d | closed |
