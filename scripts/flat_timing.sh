@@ -15,6 +15,7 @@ while [ $# -gt 0 ]; do
     --liberty) CHECK_LIBERTY=$2; shift 2 ;;
     --mode) modes+=("$2"); shift 2 ;;
     --corners) corners=$2; shift 2 ;;
+    --cell-liberty) export CHECK_CELL_LIBERTY=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "flat_timing: unknown argument $1" >&2; exit 2 ;;
   esac

@@ -8,7 +8,21 @@ if {![dict exists $cell_views $corner]} {
   error "unknown corner $corner"
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set liberty_files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib]
+
+# CELL VIEWS
+# The flow and sign-off time the standard cells on the flow platform's copy
+# of the kit's Liberty (revision 0.1.3), and so do these checks by default.
+# CHECK_CELL_LIBERTY=kit reads the kit's own files instead (revision 0.1.4),
+# whose input pins carry capacitance ranges: with them, early paths come out
+# faster and late ones slower than on the copy.
+set cell_source [expr {[info exists ::env(CHECK_CELL_LIBERTY)] && $::env(CHECK_CELL_LIBERTY) ne "" ? $::env(CHECK_CELL_LIBERTY) : "flow"}]
+switch -- $cell_source {
+  flow { set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib }
+  kit { set cell_dir $kit/sg13g2_stdcell/lib }
+  default { error "CHECK_CELL_LIBERTY must be flow or kit, not $cell_source" }
+}
+puts "note: cell Liberty from the $cell_source copy, $cell_dir"
+set liberty_files [list $cell_dir/sg13g2_stdcell_[dict get $cell_views $corner].lib]
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
   lappend liberty_files $kit/sg13g2_sram/lib/${macro}_[dict get $memory_views $corner].lib
 }
