@@ -172,6 +172,29 @@ and fast corners, one corner a session, and fails on a negative slack or
 on a mode without a constrained path. The worst paths are written to the
 log of the failing session.
 
+The standard cells are timed on the flow platform's copy of the kit's
+Liberty (revision 0.1.3), which the flow and ``signoff`` read too
+(``scripts/timing_setup.tcl``, shared by the clock tree and hold buffer
+scripts). The kit's own files are revision 0.1.4, whose input pins carry
+capacitance ranges, so early arrivals come out faster and late ones slower
+than on the copy. ``--cell-liberty kit`` times on them. On the top of run
+top_route_11 the two give (platform copy: the script of ec223df; kit's
+files: the same script before ec223df, which read only those):
+
+=============== ====================== ======================
+mode and corner platform copy (0.1.3)  kit's files (0.1.4)
+=============== ====================== ======================
+func slow       setup +0.103 ns        setup -0.022 ns
+func fast       hold +0.018 ns         hold -0.002 ns
+shift typical   hold +0.056 ns         hold -0.018 ns
+shift fast      hold +0.012 ns         hold -0.044 ns
+=============== ====================== ======================
+
+The first column equals sign-off's slack on that layout (+0.103 ns setup,
++0.012 ns hold). On the kit's 0.1.4 files four top-level endpoints miss: the
+layout holds no margin for that revision, and it stands as a weakness in
+the README.
+
 Release 1.1
 -----------
 
