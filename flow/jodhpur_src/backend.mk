@@ -52,7 +52,7 @@ ECO_ROUNDS := 1 2 3
 define eco_round
 $$(TOP_BUILD)/eco_$(1).odb: $$(TOP_BUILD)/$(2).odb $$(ECO_SOURCES)
 	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func INPUT=$(2) EXTRACT=1,_$(1)_extract)
-	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func INPUT=$(2) OUTPUT=eco_$(1)_func,_$(1)_func)
+	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func INPUT=$(2) OUTPUT=eco_$(1)_func$(if $(filter $(1),$(lastword $(ECO_ROUNDS))), BALANCE=0),_$(1)_func)
 	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=shift INPUT=eco_$(1)_func SPEF=$(2) OUTPUT=eco_$(1)_shift,_$(1)_shift)
 	$$(call TOP_STAGE,flow/$$(TOP)/eco.tcl,MODE=func CORNERS=fast UPLINK=1 INPUT=eco_$(1)_shift SPEF=$(2) OUTPUT=eco_$(1)_uplink FINISH=eco_$(1),_$(1)_uplink)
 endef

@@ -252,7 +252,14 @@ set nets_before [net_pins]
 
 # CLOCK FANOUT
 set size_only [info exists ::env(SIZE_ONLY)]
-set balance [expr {$mode eq "func" && ![info exists ::env(UPLINK)] && !$size_only}]
+# The last round leaves the trees alone (BALANCE=0). Its delay cells would
+# be timed on estimated wire until the next extraction, after which nothing
+# repairs hold: in a clean build, the third round's cells on a clk_bx tap
+# drove 42 fF each, and the scan hop from the trigger FIFO into the
+# configuration registers missed hold by 0.061 ns at slow in sign-off,
+# where this session had read +0.27 ns.
+set balance [expr {$mode eq "func" && ![info exists ::env(UPLINK)] && !$size_only
+  && !([info exists ::env(BALANCE)] && $::env(BALANCE) eq "0")}]
 if {$balance} {
   source flow/jodhpur_src/balance.tcl
   split_clock_fanout 8
@@ -322,6 +329,53 @@ if {$uplink} {
   # a route, and the clock trees are left alone.
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
+
+  # CAPACITANCE ON THE EXTRACTION
+  # The rounds' repair judges a net's load on its estimate, and the
+  # antenna session after this one adds diodes, which count as load: a
+  # receive FIFO's write pointer flop drove 301.2 fF against its 300 fF
+  # limit at slow in sign-off. A driver loaded past 90% of its limit here
+  # takes the next drive strength of its own kind.
+  set_max_capacitance 0.27 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set upsized 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> kind strength]} {
+      continue
+    }
+    set larger {}
+    foreach lib_cell [get_lib_cells -quiet */${kind}_*] {
+      set candidate [get_name $lib_cell]
+      set size [string range $candidate [expr {[string length $kind] + 1}] end]
+      if {[string is integer -strict $size] && $size > $strength
+          && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+        lappend larger [list $size $candidate]
+      }
+    }
+    if {$larger eq ""} {
+      puts "capacitance at $name: no larger $kind"
+      continue
+    }
+    set next [lindex [lsort -integer -index 0 $larger] 0 1]
+    replace_cell $cell $next
+    puts "capacitance at $name: [get_full_name $cell] $master to $next"
+    incr upsized
+  }
+  puts "capacitance: drivers upsized $upsized"
+  # The limit is taken off again, so that the session's report reads the
+  # Liberty limits.
+  set_max_capacitance 1000 [current_design]
 } elseif {$mode eq "func"} {
   repair_design
   estimate_parasitics -placement
