@@ -334,15 +334,31 @@ if {$uplink} {
   # The rounds' repair judges a net's load on its estimate, and the
   # antenna session after this one adds diodes, which count as load: a
   # receive FIFO's write pointer flop drove 301.2 fF against its 300 fF
-  # limit at slow in sign-off. A driver loaded past 90% of its limit here
-  # takes the next drive strength of its own kind.
-  set_max_capacitance 0.27 [current_design]
+  # limit at slow in sign-off. A driver loaded past 90% of its Liberty
+  # limit here takes the next drive strength of its own kind. The limits
+  # are read from the slow view; a design limit of 0.2 pF only lists the
+  # pins to look at, with their load.
+  set limits [dict create]
+  set source [open $platform/lib/sg13g2_stdcell_[dict get $cell_views slow].lib]
+  set cell_name ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell_name]} {
+      continue
+    }
+    if {$cell_name ne "" && ![dict exists $limits $cell_name]
+        && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell_name $value
+    }
+  }
+  close $source
+  set_max_capacitance 0.2 [current_design]
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -violators -digits 4
   set text [sta::redirect_string_end]
+  set_max_capacitance 1000 [current_design]
   set upsized 0
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name load]} {
       continue
     }
     set pin [get_pins -quiet $name]
@@ -351,7 +367,12 @@ if {$uplink} {
     }
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {![regexp {^(.*)_([0-9]+)$} $master -> kind strength]} {
+    if {![dict exists $limits $master] || $load <= 0.9 * [dict get $limits $master]} {
+      continue
+    }
+    # Clock cells keep their size: the trees are left alone.
+    if {![regexp {^(.*)_([0-9]+)$} $master -> kind strength] || [string match -nocase *clk* [get_full_name $cell]]} {
+      puts "capacitance at $name: $load pF, [get_full_name $cell] left as it is"
       continue
     }
     set larger {}
@@ -364,18 +385,15 @@ if {$uplink} {
       }
     }
     if {$larger eq ""} {
-      puts "capacitance at $name: no larger $kind"
+      puts "capacitance at $name: $load pF, no larger $kind"
       continue
     }
     set next [lindex [lsort -integer -index 0 $larger] 0 1]
     replace_cell $cell $next
-    puts "capacitance at $name: [get_full_name $cell] $master to $next"
+    puts "capacitance at $name: $load pF against [dict get $limits $master], [get_full_name $cell] $master to $next"
     incr upsized
   }
   puts "capacitance: drivers upsized $upsized"
-  # The limit is taken off again, so that the session's report reads the
-  # Liberty limits.
-  set_max_capacitance 1000 [current_design]
 } elseif {$mode eq "func"} {
   repair_design
   estimate_parasitics -placement
