@@ -44,6 +44,7 @@ top_route_08     jodhpur_src   routed ECO -0.057   -0.057   -0.005    0         
 top_route_09     jodhpur_src   routed ECO +0.102   0.000    +0.011    0         0     not read 411,448 um2 not read
 top_route_10     jodhpur_src   ECO 2      not read not read not read  not read  n/a   not read not read    not read
 top_route_11     jodhpur_src   routed ECO +0.103   0.000    +0.012    0         0     not read 411,790 um2 not read
+top_route_12     jodhpur_src   routed ECO +0.280   0.000    -0.061    0         0     20,921   417,717 um2 not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -148,4 +149,6 @@ Records:
   antenna repair, and where the last one stopped.
 * :doc:`top_route_11`, diodes on the partition outputs: SIGNOFF PASS with the
   stricter antenna deck clean.
+* :doc:`top_route_12`, the first make signoff from an empty checkout that ran
+  every stage: hold on one scan hop and one load limit missed in sign-off.
 * :doc:`power_02`, release 2.0's power against release 1.1.
