@@ -11,19 +11,19 @@ jodhpur_src,bench_slot_checked,63
 jodhpur_src,bench_slot_oldest_sent,254.88
 jodhpur_src,bench_slot_youngest_discarded,255.86
 jodhpur_src,bench_uplink_load_pct,75.64
-jodhpur_src,cell_area_um2,411448
+jodhpur_src,cell_area_um2,415278
 jodhpur_src,core_area_um2,4.37299e+06
 jodhpur_src,die_area_um2,4.43399e+06
-jodhpur_src,excepted_endpoints,352
+jodhpur_src,excepted_endpoints,350
 jodhpur_src,exceptions,12
-jodhpur_src,hold_slack_ns,0.011318
+jodhpur_src,hold_slack_ns,0.041429
 jodhpur_src,max_delays_ns,7.272
 jodhpur_src,period_ns,7.272
-jodhpur_src,power_mw,102.306
-jodhpur_src,setup_slack_ns,0.102403
+jodhpur_src,power_mw,101.878
+jodhpur_src,setup_slack_ns,0.248087
 jodhpur_src,synth_cells,10784
-jodhpur_src,timed_endpoints,16786
-jodhpur_src,wire_length_um,2.26392e+06
+jodhpur_src,timed_endpoints,16785
+jodhpur_src,wire_length_um,2.27147e+06
 jodhpur_src_eco1,bench_age_discards,9
 jodhpur_src_eco1,bench_burst1_first_loss,20
 jodhpur_src_eco1,bench_burst1_frames,31
@@ -53,15 +53,15 @@ straw_group,bench_dispatch_latency_cycles,13
 straw_group,bench_operating_end_ns,106240
 straw_group,bench_operating_start_ns,6239.8
 straw_group,bench_window_interval_cycles,6
-straw_group,cell_area_um2,140698
+straw_group,cell_area_um2,141051
 straw_group,core_area_um2,637627
 straw_group,die_area_um2,706560
 straw_group,excepted_endpoints,0
 straw_group,exceptions,2
-straw_group,hold_slack_ns,0.075664
+straw_group,hold_slack_ns,0.076126
 straw_group,period_ns,7.272
-straw_group,power_mw,22.8899
-straw_group,setup_slack_ns,0.70198
+straw_group,power_mw,22.8957
+straw_group,setup_slack_ns,0.690857
 straw_group,synth_cells,5049
 straw_group,timed_endpoints,4684
-straw_group,wire_length_um,552215
+straw_group,wire_length_um,552657
