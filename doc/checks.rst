@@ -195,6 +195,22 @@ The first column equals sign-off's slack on that layout (+0.103 ns setup,
 layout holds no margin for that revision, and it stands as a weakness in
 the README.
 
+On release 2.0's layout (run top_route_13, ``--out
+build/checks/flat_timing_kit`` for the kit's files) the two give:
+
+=============== ====================== ======================
+mode and corner platform copy (0.1.3)  kit's files (0.1.4)
+=============== ====================== ======================
+func slow       setup +0.248 ns        setup +0.124 ns
+func fast       hold +0.081 ns         hold +0.055 ns
+shift typical   hold +0.149 ns         hold +0.082 ns
+shift fast      hold +0.041 ns         hold -0.009 ns
+=============== ====================== ======================
+
+The platform copy is what the project's check and sign-off judge, and it
+passes; on the kit's revision one shift-mode hold path at the fast corner
+misses by 0.009 ns.
+
 Release 1.1
 -----------
 

@@ -361,11 +361,13 @@ What changes:
   ``spare_N_KIND_COPY``, for a later metal-only change. Their inputs are
   tied low and their outputs are open. The top has its own groups, named the
   same way.
-* The partition's clk_core insertion delay is 1.496 ns at the slow corner
-  (1.059 ns in release 1.1), because each gated flip-flop is reached through
-  its gate. The top's tree takes this into account in its balance.
+* The partition's clk_core insertion delay is 1.484 ns at the slow corner
+  (run top_route_13, on the flow's Liberty; release 1.1: 1.059 ns), because
+  each gated flip-flop is reached through its gate. The top's tree takes
+  this into account in its balance.
 
-The partition's chains in release 2.0 (run group_route_11):
+The partition's chains in release 2.0 (run top_route_13, the release
+build; the same as group_route_11):
 
 ==================== ========== =========== ============
 chain                tree       level       flip-flops
@@ -376,14 +378,16 @@ chain                tree       level       flip-flops
 ==================== ========== =========== ============
 
 The top's chains are 810 (clk_bx), 1,143 and 1,143 (clk_core) and 370
-(clk_up) flip-flops in the signed-off gated top, top_route_09 (scan shift
-through all 16 chains, no wrong bit). That top was built by stages, not by
-one ``make signoff`` from an empty checkout, and release 2.0's hand-off
-views have not been built, so its views and figures are not a hand-off yet
-(README).
+(clk_up) flip-flops in the release build top_route_13 (scan shift through
+all 16 chains, no wrong bit).
+
+The release 2.0 views come from one ``make signoff`` in an empty checkout
+(run top_route_13) and ``make handoff`` on that build
+(``runs/release_2_0.rst``).
 
 Sign-off status
 ---------------
 
-Both levels give ``SIGNOFF PASS`` in run top_route_04. The README lists
-the figures of every target with the run that measured it.
+Release 2.0: both levels give ``SIGNOFF PASS`` in run top_route_13, the
+release build (release 1.0: top_route_04). The README lists the figures of
+every target with the run that measured it.

@@ -116,3 +116,31 @@ stricter antenna deck clean, gives the same figures: 43.39 mW at the
 operating point (``--out build/t14c/signoff/oper``), 102.31 mW at
 ``test=workload`` and IR drops of 0.29% and 0.32% in its whole sign-off
 run.
+
+The release build
+-----------------
+
+:doc:`top_route_13`, release 2.0 from one ``make signoff`` in an empty
+checkout of 0b60879, measured the same way on its own layouts
+(``signoff run signoff/straw_group-operating.toml --only power --out
+build/signoff/oper_group`` and the same for ``jodhpur_src-operating`` with
+``--out build/signoff/oper_top``, in that build), and in its whole sign-off
+runs:
+
+============================== =========== ============= ============
+figure                         release 1.1 top_route_11  top_route_13
+============================== =========== ============= ============
+partition, operating point     16.37 mW    8.09 mW       8.092 mW
+top, operating point           97.79 mW    43.39 mW      42.96 mW
+top, own cells at the op. pt.  32.03 mW    10.43 mW      10.30 mW
+partition, ``test=workload``   21.93 mW    22.90 mW      22.90 mW
+top, ``test=workload``         119.78 mW   102.31 mW     101.88 mW
+top IR drop, VDD / VSS         0.61/0.66%  0.29/0.32%    0.32/0.31%
+============================== =========== ============= ============
+
+The partition layout is group_route_11's (its DEF is the same byte for
+byte), so ``power.macro_mw`` (8.092) is the partition variant's figure on
+the same layout. The top is 56.1% below release 1.1 at the operating point
+(target at least 30% below, and at most 52.0 mW); the partition is at 49.4%
+of its release 1.1 figure (at most 60%). The breakdown by kind and clock
+above was not run again on this layout.

@@ -45,6 +45,7 @@ top_route_09     jodhpur_src   routed ECO +0.102   0.000    +0.011    0         
 top_route_10     jodhpur_src   ECO 2      not read not read not read  not read  n/a   not read not read    not read
 top_route_11     jodhpur_src   routed ECO +0.103   0.000    +0.012    0         0     not read 411,790 um2 not read
 top_route_12     jodhpur_src   routed ECO +0.280   0.000    -0.061    0         0     20,921   417,717 um2 not read
+top_route_13     jodhpur_src   routed ECO +0.248   0.000    +0.041    0         0     20,759   415,278 um2 not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -151,4 +152,7 @@ Records:
   stricter antenna deck clean.
 * :doc:`top_route_12`, the first make signoff from an empty checkout that ran
   every stage: hold on one scan hop and one load limit missed in sign-off.
+* :doc:`top_route_13`, release 2.0: one make signoff from an empty checkout,
+  SIGNOFF PASS at both levels and every own check passing.
+* :doc:`release_2_0`, the release runs of 2.0.
 * :doc:`power_02`, release 2.0's power against release 1.1.

@@ -14,89 +14,100 @@ four two-port ring macros each) under the top level `jodhpur_src`, which holds
 the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 1,024-word frame buffer in four more macros.
 
-![The gated top of release 2.0, jodhpur_src, with its four partitions (run top_route_11, SIGNOFF PASS)](runs/top_route_11.png)
+![The gated top of release 2.0, jodhpur_src, with its four partitions (run top_route_13, the release build, SIGNOFF PASS)](runs/top_route_13.png)
 
 ## Status
 
 Release 2.0 puts clock gates into both levels to lower the power at the
 operating point (full occupancy, triggers at 1 MHz), keeps release 1.1's
 function cycle for cycle at every port, and lays out both levels again from
-synthesis. Both levels now have a layout with SIGNOFF PASS, but release 2.0
-is not released:
+synthesis. It is built and signed off:
 
-* The partition `straw_group` gives SIGNOFF PASS (30 checks), and every
-  project check passes on it. `make signoff` in an empty checkout rebuilt
-  the same netlist and DEF and gave the same verdict, at commits 1785d12,
-  feeb9ed and d2b1aba (runs group_route_11, top_route_10). It draws
-  8.09 mW at the operating point, 49% of release 1.1's 16.37 mW, against a
-  target of at most 9.7 mW.
-* The top `jodhpur_src` of run top_route_11 gives SIGNOFF PASS (31
-  checks, its figures within the record that top_route_09's run wrote to
-  `runs/signoff.csv`): setup +0.103 ns, hold +0.012 ns, DRC, LVS and
-  antenna clean, and the stricter antenna deck marks nothing. It draws
-  43.39 mW at the operating point against 97.79 mW for release 1.1
-  (target at most 52.0 mW). Its flat clock tree, hold buffers, scan shift,
-  TopMetal2 spacing and floorplan checks pass, and the kit's extra DRC
-  rules give 0 errors on its merged GDS. One project
-  check fails on it: flat timing across the hierarchy misses by 0.002 to
-  0.044 ns on four top-level endpoints that sign-off passes.
-* top_route_09 and top_route_11 were built by stages
-  (`runs/top_route_09.rst`, `runs/top_route_11.rst`), not by one
-  `make signoff`. The flow's clean builds this session rebuilt and signed
-  off the partition, then stopped in the top: first in the detailed
-  router after antenna repair, then, after that was changed, in the second
-  ECO round (GRT-0703). `runs/top_route_10.rst` has the record. So one
-  `make signoff` of both levels from an empty checkout, `signoff run
-  --release` and the 2.0 hand-off views remain open (`signoff/pending`).
+* One `make -k signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a fresh
+  clone of commit 0b60879 with `build/` empty built both levels in 2 h 03
+  min and gave SIGNOFF PASS for the partition `straw_group` (29 checks) and
+  the top `jodhpur_src` (30 checks), and every project check passed on
+  its layouts, flat timing and the flat clock tree included (run
+  top_route_13). Its figures are the record in `runs/signoff.csv`
+  (commit f4db60a).
+* The partition draws 8.09 mW at the operating point, 49% of release 1.1's
+  16.37 mW (target at most 9.7 mW); the top 42.96 mW against 97.79 mW for
+  release 1.1 (target at most 52.0 mW).
 * The lockstep comparison with release 1.1's RTL passes on every run of
   both benches, and the locked benches, coverage and mutants pass on the
   gated RTL at both levels.
+* Release 2.0 is commit e63152f: `signoff run --release` gives SIGNOFF
+  PASS for the partition (30 checks) and the top (31 checks), each with its
+  record within bounds, and `make handoff` builds the 2.0 views of both
+  levels on the same build, with the pin orders of release 1.1
+  (`runs/release_2_0.rst`).
+
+Known weaknesses of release 2.0, none of which fails a target:
+
+* The flat clk_core skew is 0.721 ns against its 0.8 ns limit. The ECO's
+  clock balance adds delay cells and sheds none, so each round's target
+  rises to its latest tap.
+* The flow and sign-off time the standard cells on the flow platform's
+  copy of the kit's Liberty (revision 0.1.3). On the kit's own files
+  (revision 0.1.4, with pin capacitance ranges) the flat check of the
+  release layout reads setup +0.124 ns and shift-mode hold -0.009 ns at the
+  fast corner, against +0.248 and +0.041 ns on the copy (`doc/checks.rst`).
+* The lockstep comparison compares ports only; release 1.1's locked
+  assertion `groups_in_step` has no reset condition; the sign-off power of
+  the ring macros counts no read energy beyond their Liberty; the top
+  variant's `power.macro_mw` is entered by hand (8.092, the partition
+  variant's figure on the same layout); the placement regions of the
+  units are barely honoured; the 25% antenna threshold at the SRAM pins
+  rests on one pin's figure.
+* The ECO's own setup estimate is not what the routed layout gives (it read
+  +0.18 ns where sign-off read -0.06 ns on top_route_07), so the last sizing
+  session, on an extraction, is what closes setup. Detailed routing after a
+  change stays fragile: the antenna session falls back to a full route of
+  the nets it names, and earlier clean builds stopped in the router and in
+  an incremental global route (`runs/top_route_10.rst`).
 
 The sources are release 1.1's with its ECO folded in (`runs/fold_1_1.rst`):
 the folded top synthesizes to the same netlist as release 1.1's patched top.
 
 ## Targets and results, release 2.0
 
-Figures name the run and the commit of its sources. group_route_11 is the
-partition built in a folder of its own at commit d8dd105 and again from an
-empty checkout at 1785d12, feeb9ed and d2b1aba (identical netlist and DEF);
-top_route_11 is the signed-off gated top: the clock tree, route and two ECO
-rounds of top_route_07 (flow of 1022247 on group_route_11's views), the
-sizing session of the flow of d2b1aba (top_route_09) and the antenna
-session of a7b502f, run by stages.
+Figures name the run and the commit of its sources. top_route_13 is the
+release build: one `make signoff` of both levels in an empty checkout of
+0b60879, whose partition DEF equals group_route_11's byte for byte (as did
+the builds at 1785d12, feeb9ed and d2b1aba).
 
 | target | limit | measured | run | commit | status |
 |---|---|---|---|---|---|
-| `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within bounds | group_route_11 | 1785d12 | closed |
-| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record within bounds (recorded by top_route_09's run with `--record`) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed on a build by stages |
-| Power at the operating point, partition (`straw_group-operating`) | at most 9.7 mW (60% of 1.1 allowed: 9.82) | 8.09 mW (release 1.1: 16.37 mW) | group_route_11 | d8dd105 | closed |
-| Power at the operating point, top (`jodhpur_src-operating`) | at most 52.0 mW (30% below 1.1 allowed: 68.5) | 43.39 mW (release 1.1: 97.79 mW); own cells 10.43 mW against 12.8 on top_route_05 | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| Power at the heavy load (`test=workload`) | recorded | partition 22.90 mW (1.1: 21.93), top 102.31 mW (1.1: 119.78) | group_route_11, top_route_11 | d8dd105, flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | recorded |
+| `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` | top_route_13 | 0b60879 | closed |
+| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record` | top_route_13 | 0b60879 | closed |
+| `make signoff` from a clean checkout, both levels | SIGNOFF PASS, every own check passing | both, in 2 h 03 min on 8 threads a stage | top_route_13 | 0b60879 | closed |
+| Power at the operating point, partition (`straw_group-operating`) | at most 9.7 mW (60% of 1.1 allowed: 9.82) | 8.092 mW (release 1.1: 16.37 mW) | top_route_13 | 0b60879 | closed |
+| Power at the operating point, top (`jodhpur_src-operating`) | at most 52.0 mW (30% below 1.1 allowed: 68.5) | 42.96 mW (release 1.1: 97.79 mW); own cells 10.30 mW against 12.8 | top_route_13 | 0b60879 | closed |
+| Power at the heavy load (`test=workload`) | recorded | partition 22.90 mW (1.1: 21.93), top 101.88 mW (1.1: 119.78) | top_route_13 | 0b60879 | recorded |
 | Lockstep with release 1.1's RTL, every bench run | no difference at any port | 22 of 22 runs equal; fails on the missed-edge fault in 20 runs | lockstep | 9818d6b | closed |
 | Function, partition (lock, design, bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass; 8 bench runs with `test=operating`; 30 of 30 and 20 of 20 mutants | group_route_11 | d8dd105 | closed |
-| Function, top (lock, design, bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass; 17 bench runs; lines 100%, branches 99.2%; 29 of 30 and 20 of 20 mutants | top_route_05 | 9818d6b | closed |
-| Setup at slow, partition | WNS >= 0 | +0.691 ns, TNS 0 | group_route_11 | d8dd105 | closed |
-| Hold, partition, both modes | WNS >= 0 | +0.086 ns func fast, +0.076 ns shift fast | group_route_11 | d8dd105 | closed |
-| Setup at slow, top | WNS >= 0 | +0.103 ns | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| Hold, top, both modes | WNS >= 0 | +0.012 ns (worst of both modes and all corners in sign-off) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| Setup and hold flat across the hierarchy | WNS >= 0 | func slow setup -0.022 ns, func fast hold -0.002 ns, shift hold -0.018 ns typical and -0.044 ns fast, all on top-level endpoints that sign-off passes (`scripts/flat_timing.sh`) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | open |
-| Clock skew in the partition | 0.6 ns | 0.133 ns clk_core, 0.073 ns clk_bx (slow) | group_route_11 | d8dd105 | closed |
-| Insertion delay in the partition | 2.7 ns | 1.496 ns clk_core, 0.981 ns clk_bx (slow) | group_route_11 | d8dd105 | closed |
-| Clock skew flat | 0.8 ns | clk_core 0.609 ns, clk_bx 0.326 ns, clk_up 0.451 ns (slow) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| Insertion delay from the block pin | 5.1 ns | 3.728 ns clk_core, 2.913 ns clk_bx, 3.722 ns clk_up (slow, flat) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| Hold buffers, partition | at most 10% of cell area | 5.47% | group_route_11 | d8dd105 | closed |
-| Static IR drop | 2.0% partition, 1.0% top | 0.13% partition; top VDD 0.29%, VSS 0.32% | group_route_11, top_route_11 | d8dd105, flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| Stricter antenna deck | no marker | partition clean (26 markers on 6 gates before the margin step); top 0 markers (top_route_09: 8 markers on 2 gates at 260.2) | group_route_11, top_route_11 | d8dd105, flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| DRC and LVS | clean | clean at both levels (kit deck) | group_route_11, top_route_11 | d8dd105, flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| Starting utilization of the partition | 52% | 51.64% (52 +/- 2) | group_route_11 | d8dd105 | closed |
+| Function, top (lock, design, bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass; 17 bench runs; lines 100%, branches 99.6%; 29 of 30 mutants by the design's bench (survivor: `hit_packer.emitting` never reset), control mutants 100% | top_route_13 | 0b60879 | closed |
+| Setup at slow, partition | WNS >= 0 | +0.691 ns, TNS 0 | top_route_13 | 0b60879 | closed |
+| Hold, partition, both modes | WNS >= 0 | +0.076 ns | top_route_13 | 0b60879 | closed |
+| Setup at slow, top | WNS >= 0 | +0.248 ns | top_route_13 | 0b60879 | closed |
+| Hold, top, both modes | WNS >= 0 | +0.041 ns (shift fast; func fast +0.101 ns) | top_route_13 | 0b60879 | closed |
+| Setup and hold flat across the hierarchy | WNS >= 0 | setup +0.248 ns; hold +0.081 ns func fast, +0.041 ns shift fast (`scripts/flat_timing.sh`) | top_route_13 | 0b60879 | closed |
+| Clock skew in the partition | 0.6 ns | 0.141 ns clk_core, 0.070 ns clk_bx (slow) | top_route_13 | 0b60879 | closed |
+| Insertion delay in the partition | 2.7 ns | 1.484 ns clk_core, 0.970 ns clk_bx (slow) | top_route_13 | 0b60879 | closed |
+| Clock skew flat | 0.8 ns | clk_core 0.721 ns, clk_bx 0.443 ns, clk_up 0.432 ns (slow) | top_route_13 | 0b60879 | closed |
+| Insertion delay from the block pin | 5.1 ns | 3.704 ns clk_core, 3.248 ns clk_bx, 3.574 ns clk_up (slow, flat) | top_route_13 | 0b60879 | closed |
+| Hold buffers | at most 10% of cell area | partition 5.47%, top 2.58% | top_route_13 | 0b60879 | closed |
+| Static IR drop | 2.0% partition, 1.0% top | 0.13% partition; top VDD 0.32%, VSS 0.31% | top_route_13 | 0b60879 | closed |
+| Stricter antenna deck | no marker | top 0 markers (top_route_13); partition clean on group_route_11, whose DEF the release build repeats byte for byte | top_route_13, group_route_11 | 0b60879, d8dd105 | closed |
+| DRC and LVS | clean | clean at both levels (kit deck) | top_route_13 | 0b60879 | closed |
+| Starting utilization of the partition | 52% | 51.64% (52 +/- 2) | top_route_13 | 0b60879 | closed |
 | Outline, both levels | release 1.1's | partition 111 rows as before; top unchanged | group_route_11, top_route_05 | d8dd105 | closed |
-| Scan shift through every chain | 16 chains | no wrong bit; chains 117, 455, 456 per partition, 810, 1,143, 1,143, 370 at the top | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
+| Scan shift through every chain | 16 chains | no wrong bit; chains 117, 455, 456 per partition, 810, 1,143, 1,143, 370 at the top | top_route_13 | 0b60879 | closed |
 | Spare cells | about 1% per level | partition 72 cells and 16 ties in 8 groups (0.9%) | group_route_11 | d8dd105 | closed |
-| Four-state reset simulation | no unknown control output | pass on the gated RTL and the partition netlist | group_route_11 | d8dd105 | closed |
-| Kit's extra DRC rules on the merged 2.0 top | run to the end | 0 errors on top_route_11 (54 minutes on one thread) and on top_route_09 (63 minutes) | top_route_11 | flow of 1022247, sizing of d2b1aba, antenna session of a7b502f | closed |
-| `make signoff` from a clean checkout, both levels | SIGNOFF PASS | partition SIGNOFF PASS with identical DEF; the top stopped in its second ECO round (GRT-0703) | top_route_10 | d2b1aba | open |
-| Hand-off views and `signoff run --release` of release 2.0 | every view, SIGNOFF PASS | not built: they wait for the clean build | | | open |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clone | c09c93d | closed |
+| Four-state reset simulation | no unknown control output | pass on the gated RTL and the partition netlist | top_route_13 | 0b60879 | closed |
+| Kit's extra DRC rules on the merged 2.0 top | run to the end | release layout: sign-off's DRC of the make run, 862 KLayout rules, 0 markers; `scripts/drc_extra.sh` alone: 0 errors on top_route_11 (54 minutes on one thread) and top_route_09, not run to its end on the release layout | top_route_13, top_route_11 | 0b60879 | closed |
+| `signoff run --release` of release 2.0, hand-off views | SIGNOFF PASS, every view | SIGNOFF PASS straw_group (30 checks) and jodhpur_src (31 checks), record within bounds; HANDOFF PASS, pin orders unchanged | release_2_0 | e63152f | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` (about 4 minutes) | fresh clone | e63152f | closed |
 
 The spare cells are not listed in the structure check of `signoff`: their
 outputs are open, so the check finds nothing on them, and it refuses an
@@ -107,12 +118,18 @@ so beside the check's settings.
 
 | release | commit | what it is |
 |---|---|---|
-| 2.0 | not released yet | release 1.1's function with clock gates at both levels, laid out again. Operating point: partition 8.09 mW (1.1: 16.37), top 43.39 mW (1.1: 97.79). Heavy load (`test=workload`): partition 22.90 mW (1.1: 21.93), top 102.31 mW (1.1: 119.78). Runs group_route_11 and top_route_11 |
+| 2.0 | e63152f | release 1.1's function with clock gates at both levels, laid out again from one `make signoff` (run top_route_13). Operating point: partition 8.09 mW (1.1: 16.37), top 42.96 mW (1.1: 97.79). Heavy load (`test=workload`): partition 22.90 mW (1.1: 21.93), top 101.88 mW (1.1: 119.78) |
 | 1.1 | 0f295ca | release 1.0 with register `parity_errors` at 0x06, as a functional ECO on the routed top |
 | 1.0 | 48067a4 | first sign-off of both levels |
 
 A release is rebuilt from its own commit, in a worktree with a `build/` of
 its own (a link to a folder with room for about 5 GB):
+
+    git worktree add ../jodhpur-2.0 e63152f
+    cd ../jodhpur-2.0
+    mkdir -p /var/cache/jodhpur-2.0 && ln -s /var/cache/jodhpur-2.0 build
+    make signoff NUM_CORES=8  # both levels, sign-off and the project checks
+    make handoff              # the 2.0 views of both levels
 
     git worktree add ../jodhpur-1.1 0f295ca
     cd ../jodhpur-1.1
@@ -122,6 +139,19 @@ its own (a link to a folder with room for about 5 GB):
 
 Release 1.0 is built the same way from 48067a4, with `make signoff` and
 `make handoff`. The figures below were measured on those builds.
+
+### Release 2.0
+
+In a checkout laid out empty, one `make -k signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` at 0b60879 built both levels in 2 h 03 min, gave
+SIGNOFF PASS for the partition (29 checks) and the top (30 checks), and
+every project check passed (run top_route_13). Release 2.0 is commit
+e63152f, which adds that build's figures to `runs/signoff.csv`;
+`runs/release_2_0.rst` has its `signoff run --release` of both levels and
+`make handoff` on the same build. At a fixed thread count the flow repeats
+itself: two clean builds of the flow of ec223df, side by side, wrote the
+same top DEF (top_route_12), and the partition's DEF has been the same byte
+for byte in every clean build since 1785d12.
 
 ### Release 1.1
 
