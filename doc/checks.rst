@@ -29,6 +29,8 @@ utilization    ``--tolerance-pct 0.1``                 51.22 % against 52 +/- 0.
 tm2 spacing    ``topmetal2_close_lines.py``            two 10 um straps 4 um apart over 200 um,
                                                        exit 1
 flat_timing    test block at the slow corner           setup WNS -1.032 ns, exit 1
+flat_timing    top_route_12's layout (ec223df)         hold WNS -0.061 ns at slow, the scan hop
+                                                       that sign-off failed, exit 1
 ============== ======================================= ===========================================
 
 The test block for the layout scripts is the flow's ``gcd`` example, built

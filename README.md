@@ -29,7 +29,7 @@ synthesis. It is built and signed off:
   the top `jodhpur_src` (30 checks), and every project check passed on
   its layouts, flat timing and the flat clock tree included (run
   top_route_13). Its figures are the record in `runs/signoff.csv`
-  (commit f4db60a).
+  (commit e63152f).
 * The partition draws 8.09 mW at the operating point, 49% of release 1.1's
   16.37 mW (target at most 9.7 mW); the top 42.96 mW against 97.79 mW for
   release 1.1 (target at most 52.0 mW).
@@ -53,8 +53,10 @@ Known weaknesses of release 2.0, none of which fails a target:
   release layout reads setup +0.124 ns and shift-mode hold -0.009 ns at the
   fast corner, against +0.248 and +0.041 ns on the copy (`doc/checks.rst`).
 * The lockstep comparison compares ports only; release 1.1's locked
-  assertion `groups_in_step` has no reset condition; the sign-off power of
-  the ring macros counts no read energy beyond their Liberty; the top
+  assertion `groups_in_step` has no reset condition; sign-off's power
+  check charges the ring macros' reads as if their two read enables were
+  independent, so reads count about 0.27 mW low per partition at the
+  operating point (`runs/power_01.rst`); the top
   variant's `power.macro_mw` is entered by hand (8.092, the partition
   variant's figure on the same layout); the placement regions of the
   units are barely honoured; the 25% antenna threshold at the SRAM pins
