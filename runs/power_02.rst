@@ -142,5 +142,30 @@ The partition layout is group_route_11's (its DEF is the same byte for
 byte), so ``power.macro_mw`` (8.092) is the partition variant's figure on
 the same layout. The top is 56.1% below release 1.1 at the operating point
 (target at least 30% below, and at most 52.0 mW); the partition is at 49.4%
-of its release 1.1 figure (at most 60%). The breakdown by kind and clock
-above was not run again on this layout.
+of its release 1.1 figure (at most 60%). With ``--only
+bench,placement,power,goals`` (``--out build/signoff/oper_group_goals`` and
+``oper_top_goals``) both variants pass their goals (the top's own cells at
+10.30 mW against 12.8), and ``scripts/power_breakdown.tcl`` on those runs
+gives:
+
+============================== ========= ========= ========= =========
+kind (mW)                      partition partition top, own  top, own
+                               1.1       2.0       1.1       2.0
+============================== ========= ========= ========= =========
+clock tree                     6.08      2.00      16.26     5.84
+flip-flops                     5.07      0.85      14.16     2.84
+logic                          0.35      0.37      1.61      1.61
+macros                         4.88      4.88      0.30      0.29
+============================== ========= ========= ========= =========
+
+========= ============== ============== ============== ==============
+clock     flip-flops 1.1 flip-flops 2.0 total mW 1.1   total mW 2.0
+========= ============== ============== ============== ==============
+clk_core  2,287          2,301          25.86          7.08
+clk_bx    810            812            3.10           1.28
+clk_up    366            372            3.00           1.85
+========= ============== ============== ============== ==============
+
+The partition's figures are group_route_11's, the same layout. The top's
+clock trees take 5.84 mW, of which the clk_core trunk above its leaves is
+2.65 mW.
