@@ -109,7 +109,7 @@ the builds at 1785d12, feeb9ed and d2b1aba).
 | Four-state reset simulation | no unknown control output | pass on the gated RTL and the partition netlist | top_route_13 | 0b60879 | closed |
 | Kit's extra DRC rules on the merged 2.0 top | run to the end | release layout: sign-off's DRC of the make run, 862 KLayout rules, 0 markers; `scripts/drc_extra.sh` alone: 0 errors on top_route_11 (54 minutes on one thread) and top_route_09, not run to its end on the release layout | top_route_13, top_route_11 | 0b60879 | closed |
 | `signoff run --release` of release 2.0, hand-off views | SIGNOFF PASS, every view | SIGNOFF PASS straw_group (30 checks) and jodhpur_src (31 checks), record within bounds; HANDOFF PASS, pin orders unchanged | release_2_0 | e63152f | closed |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` (about 4 minutes) | fresh clone | e63152f | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` (about 4 minutes each) | fresh clones | e63152f, 9633254 | closed |
 
 The spare cells are not listed in the structure check of `signoff`: their
 outputs are open, so the check finds nothing on them, and it refuses an
