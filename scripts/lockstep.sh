@@ -6,6 +6,7 @@ release=0f295ca
 configs=(signoff/straw_group.toml signoff/jodhpur_src.toml)
 jobs=4
 patch_file=
+mend=tests/lockstep/release_1_1_trigger_refusal.patch
 commit=
 out=
 while [ $# -gt 0 ]; do
@@ -14,7 +15,8 @@ while [ $# -gt 0 ]; do
     --commit) commit=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
-    *) echo "lockstep: unknown argument $1 (--patch FILE, --commit REV, --out DIR, --jobs N)" >&2; exit 2 ;;
+    --unmended) mend=; shift ;;
+    *) echo "lockstep: unknown argument $1 (--patch FILE, --commit REV, --out DIR, --jobs N, --unmended)" >&2; exit 2 ;;
   esac
 done
 if [ -z "$out" ]; then
@@ -36,6 +38,7 @@ for tool in git patch python3 verilator timeout; do
   command -v $tool > /dev/null || stop "$tool not found"
 done
 [ -n "$patch_file" ] && [ ! -f "$patch_file" ] && stop "no patch $patch_file"
+[ -n "$mend" ] && [ ! -f "$mend" ] && stop "no patch $mend"
 [ -d "${PDK_ROOT:-}/ihp-sg13g2" ] || stop "PDK_ROOT does not hold the IHP SG13G2 kit"
 rm -rf "$out"
 mkdir -p "$out"
@@ -54,6 +57,17 @@ mkdir -p "$out/release_1_1"
 git archive "$release" rtl eco/eco1_rtl.patch | tar -x -C "$out/release_1_1" || stop "git archive of $release failed"
 patch -s --no-backup-if-mismatch -p1 -d "$out/release_1_1" < "$out/release_1_1/eco/eco1_rtl.patch" \
   || stop "eco/eco1_rtl.patch of $release does not apply"
+
+# The one change of function since release 1.1: a trigger sampled in the
+# last two clk_bx edges of a core reset was accepted there and is refused
+# now. Release 1.1 gets the same mend, so that every other port cycle is
+# still compared; --unmended leaves it out.
+if [ -n "$mend" ]; then
+  patch -s --no-backup-if-mismatch -p1 -d "$out/release_1_1" < "$mend" || stop "$mend does not apply to release 1.1"
+  say "lockstep: release 1.1 with $mend"
+else
+  say "lockstep: release 1.1 as signed off, without the trigger refusal mend"
+fi
 
 # RELEASE 2.0
 # The checkout's rtl/, or that of a commit.

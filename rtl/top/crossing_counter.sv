@@ -6,6 +6,7 @@ module crossing_counter (
     input  wire         bx_rst_n,
     input  wire         counter_reset,
     input  wire         trigger,
+    input  wire         trigger_refused,
     output wire  [7:0]  crossing_row,
     output logic [11:0] crossing_count_gray,
     output logic        write_valid,
@@ -64,6 +65,8 @@ module crossing_counter (
     end
 
     // TRIGGER ENTRY
+    // Every trigger takes a number. One that the decoder refused for the core
+    // reset is not offered to the trigger FIFO.
     // Entry fields: early 38, trigger number 37:25, N(k) 24:13, k 11:0, bit 12 spare
     always_ff @(posedge clk_bx or negedge bx_rst_n) begin
         if (!bx_rst_n) begin
@@ -71,7 +74,7 @@ module crossing_counter (
             write_valid <= 1'b0;
             write_entry <= '0;
         end else begin
-            write_valid <= trigger;
+            write_valid <= trigger & ~trigger_refused;
             if (trigger) begin
                 trigger_number <= trigger_number + 13'd1;
                 write_entry <= {warm_up, trigger_number, crossing_number, 1'b0, trigger_crossing};

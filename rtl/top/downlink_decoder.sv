@@ -8,6 +8,7 @@ module downlink_decoder (
     input  wire         request_busy,
     input  wire         core_reset_seen_bx,
     output logic        trigger,
+    output logic        trigger_refused,
     output logic        counter_reset,
     output logic        request_valid,
     output wire         request_write,
@@ -81,13 +82,20 @@ module downlink_decoder (
     assign request_data = payload[15:0];
 
     // COMMAND OUTPUTS
+    // A bit sampled at the pins at clk_bx edge k is in line from edge k+1,
+    // when core_reset_seen_bx shows the pin as the observer sampled it at
+    // edge k. Triggers and packets are both judged against the core reset
+    // here, so each bit is judged as the reset was when it was sampled. A
+    // refused trigger is still passed on to be numbered.
     always_ff @(posedge clk_bx or negedge bx_rst_n) begin
         if (!bx_rst_n) begin
             trigger <= 1'b0;
+            trigger_refused <= 1'b0;
             counter_reset <= 1'b0;
             request_valid <= 1'b0;
         end else begin
             trigger <= line[1];
+            trigger_refused <= line[1] & core_reset_seen_bx;
             counter_reset <= packet_good & (command == 2'b00);
             request_valid <= packet_good & (command[1] ^ command[0]) & ~request_busy & ~core_reset_seen_bx;
         end

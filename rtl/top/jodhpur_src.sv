@@ -52,6 +52,7 @@ module jodhpur_src
     // DOWNLINK AND COUNTERS
 
     wire        trigger;
+    wire        trigger_refused;
     wire        counter_reset;
     wire        request_valid;
     wire        request_write;
@@ -70,6 +71,7 @@ module jodhpur_src
         .request_busy(request_busy),
         .core_reset_seen_bx(core_reset_seen_bx),
         .trigger(trigger),
+        .trigger_refused(trigger_refused),
         .counter_reset(counter_reset),
         .request_valid(request_valid),
         .request_write(request_write),
@@ -82,6 +84,7 @@ module jodhpur_src
         .bx_rst_n(bx_rst_n),
         .counter_reset(counter_reset),
         .trigger(trigger),
+        .trigger_refused(trigger_refused),
         .crossing_row(crossing_row),
         .crossing_count_gray(crossing_count_gray),
         .write_valid(trigger_write_valid),
