@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 out=build/checks/hold_buffers
 export CHECK_ODB= CHECK_SPEF= CHECK_SDC= CHECK_LIBERTY= CHECK_HOLD_LIST=
-export CHECK_CORNER=fast CHECK_LIMIT_PCT=10 CHECK_HOLD_PATTERN='hold*'
+export CHECK_CORNER=fast CHECK_LIMIT_PCT=10 CHECK_HOLD_PATTERN='hold* shift_hold_* uplink_hold_*'
 while [ $# -gt 0 ]; do
   case $1 in
     --odb) CHECK_ODB=$2; shift 2 ;;
@@ -26,6 +26,8 @@ fi
 mkdir -p "$out"
 export CHECK_REPORT=$out/$(basename "$CHECK_ODB" .odb).tsv CHECK_SUMMARY=$out/hold_buffers.txt
 
+# Patterns: repair_timing -hold names its cells hold*, and the top ECO's
+# shift-mode and uplink sessions name theirs shift_hold_* and uplink_hold_*.
 # The domain pairs come from the functional SDC at the fast corner, where
 # hold binds.
 status=0

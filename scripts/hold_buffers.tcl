@@ -5,8 +5,8 @@ if {[catch {
   set block [ord::get_db_block]
 
   # HOLD BUFFERS
-  # Named by repair_timing -hold (hold1, hold2, ...) unless the flow lists
-  # them. The name is matched below the module path.
+  # Matched by name below the module path against a list of patterns, one
+  # for each kind of session that inserts them, unless the flow lists them.
   set hold_names [dict create]
   if {[info exists ::env(CHECK_HOLD_LIST)] && $::env(CHECK_HOLD_LIST) ne ""} {
     set list_file [open $::env(CHECK_HOLD_LIST)]
@@ -17,7 +17,14 @@ if {[catch {
     }
     close $list_file
   }
-  set pattern $::env(CHECK_HOLD_PATTERN)
+  set patterns $::env(CHECK_HOLD_PATTERN)
+  if {[llength $patterns] == 0} {
+    error "no hold buffer pattern"
+  }
+  set by_pattern [dict create]
+  foreach pattern $patterns {
+    dict set by_pattern $pattern {0 0.0}
+  }
 
   # AREAS
   # Fill, decap and tap cells and hardened blocks are left out of the
@@ -32,14 +39,41 @@ if {[catch {
     }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
-    if {[dict exists $hold_names [$inst getName]] || [string match $pattern [lindex [split [$inst getName] /] end]]} {
+    set leaf [lindex [split [$inst getName] /] end]
+    set matched [expr {[dict exists $hold_names [$inst getName]] ? "list" : ""}]
+    foreach pattern $patterns {
+      if {$matched eq "" && [string match $pattern $leaf]} {
+        set matched $pattern
+      }
+    }
+    if {$matched ne ""} {
       set hold_area [expr {$hold_area + $area}]
       lappend hold_insts $inst
+      if {$matched ne "list"} {
+        lassign [dict get $by_pattern $matched] count sum
+        dict set by_pattern $matched [list [incr count] [expr {$sum + $area}]]
+      }
     }
   }
   if {$cell_area == 0.0} {
     error "no standard cells in the database"
   }
+
+  # UNNAMED DELAY CELLS
+  # A delay cell on a data net that no pattern matches was inserted by a
+  # session that this check does not know, so the count would be short.
+  # Delay cells in the clock trees balance skew and are left out.
+  set unmatched {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]] || [lsearch -exact $hold_insts $inst] >= 0} {
+      continue
+    }
+    set output [sta::find_pin [$inst getName]/X]
+    if {$output eq "NULL" || [llength [get_property $output clocks]] == 0} {
+      lappend unmatched [$inst getName]
+    }
+  }
+
   if {[dict size $hold_names] > 0 && [dict size $hold_names] != [llength $hold_insts]} {
     error "the hold buffer list names [dict size $hold_names] cells, [llength $hold_insts] are in the database"
   }
@@ -223,7 +257,7 @@ if {[catch {
   set lines {}
   lappend lines [format "%d buffers, %.1f um2 of %.1f um2 standard-cell area, %.2f%% (limit %.1f%%)" \
     [llength $hold_insts] $hold_area $cell_area $share $limit_pct]
-  foreach {title table} [list "domain pair (launch -> capture)" $by_pair "macro pin (SRAM and partition inputs)" $by_macro \
+  foreach {title table} [list "name pattern" $by_pattern "domain pair (launch -> capture)" $by_pair "macro pin (SRAM and partition inputs)" $by_macro \
       "scan hop (source -> shift input)" $by_hop] {
     lappend lines ""
     lappend lines [format "%-64s %8s %10s %8s" "by $title" buffers area_um2 share_%]
@@ -235,9 +269,12 @@ if {[catch {
       lappend lines [format "%-64s %8d %10.1f %8.2f" $key $count $area [expr {100.0 * $area / $cell_area}]]
     }
   }
-  set status [expr {$share > $limit_pct}]
-  if {$status} {
+  set status [expr {$share > $limit_pct || [llength $unmatched] > 0}]
+  if {$share > $limit_pct} {
     lappend lines "" [format "FAIL %.2f%% over %.1f%%" $share $limit_pct]
+  }
+  if {[llength $unmatched] > 0} {
+    lappend lines "" "FAIL [llength $unmatched] delay cells on data nets match no pattern ($patterns), first [lrange $unmatched 0 4]"
   }
 
   set summary [open $::env(CHECK_SUMMARY) w]
