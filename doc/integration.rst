@@ -126,9 +126,11 @@ carries delay cells at its driver, sized with the fast corner alone. In run
 top_route_04 the window is met at every corner, with the hold side the
 closer one: 0.860 ns at slow, 0.363 ns at typical and 0.077 ns at fast.
 
-``uplink_clk`` stops low while ``core_reset_n`` is low and starts again within
-4 clk_core cycles of its release, with full-length high phases only. In shift
-mode it carries ``scan_clk``.
+``uplink_clk`` can still rise at the first or second clk_core edge after
+``core_reset_n`` falls, with ``uplink_data`` already 0, and is low from the
+third (the fourth when the fall is too close to the first edge to be seen
+there) until it starts again within 4 clk_core cycles of the release, with
+full-length high phases only. In shift mode it carries ``scan_clk``.
 
 Resets
 ------

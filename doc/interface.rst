@@ -66,7 +66,10 @@ Top-level ports
      - out
      - 1
      -
-     - clk_up forwarded (68.75 MHz). It stops low during ``core_reset_n``.
+     - clk_up forwarded (68.75 MHz). It can still rise at the first or second
+       clk_core edge after ``core_reset_n`` falls, with ``uplink_data`` already
+       0, and is low from the third (from the fourth when the fall is too close
+       to the first edge to be seen there).
    * - ``scan_mode``
      - in
      - 1
@@ -181,7 +184,8 @@ section Downlink) and answered by reply frames (section Reply frame).
 Every register can be read and written. Unused bits read as 0. Every write or
 read that reaches the registers gets exactly one reply frame, unless
 ``core_reset_n`` intervenes, and its value field holds the register after the
-access, except for ``parity_errors`` (below). A write that is rejected for its latency
+access, except for ``parity_errors`` (below). A crossing-counter reset gets
+none. A write that is rejected for its latency
 value is answered with the latency that stays in force. All registers return to
 their reset values with ``core_reset_n`` and keep their values through
 ``bx_reset_n``.
@@ -212,8 +216,8 @@ and its reply carries 0 and the written bit set, never the rejected flag.
 
 The masks and the format apply to a trigger at its dispatch, and all four
 group blocks of one frame use the same settings. The latency is read earlier,
-when the sequencer takes the trigger from the FIFO, because the window row
-and the age check are computed from it before dispatch. A trigger that waits
+when the sequencer takes the trigger from the FIFO, because the window row is
+computed from it then. Its age is judged at dispatch. A trigger that waits
 across two writes can therefore combine the old latency with a new mask. The frames switch from the old value to the
 new one once, in trigger order. Every event frame that starts on the uplink
 before the write's reply frame uses the old value, and every trigger whose bit

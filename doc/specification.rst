@@ -89,8 +89,10 @@ would discard it anyway. The write side counts an entry as free two to three
 crossings after the read side has popped it, because the read pointer reaches
 it through a two-flop synchronizer.
 
-The sequencer on clk_core pops one entry at a time and decides at dispatch,
-with the latency L present at that moment:
+The sequencer on clk_core pops one entry at a time. It holds the popped entry
+outside the FIFO, so 16 more triggers can wait behind it. It takes at most one
+entry every 4 clk_core cycles, so a discarded entry costs 4 cycles. It takes
+the latency L when it pops the entry and decides at dispatch:
 
 * Warm-up. A trigger with k < L + 3 (counted since the release of
   ``bx_reset_n``, before the crossing count first wraps) is discarded, because
@@ -103,8 +105,9 @@ with the latency L present at that moment:
   (w - t) mod 4096 > 251, where t is taken at full 12-bit width (k - L). The
   synchronizer lags the true count by at most 3 crossings, so a trigger whose
   row t is rewritten before its third read is always discarded. Counted from
-  crossing t to the crossing now on the downlink, a trigger with an age of 248
-  or less is never discarded by this rule. The full 12-bit width is exact as
+  crossing t to the crossing whose downlink bits are being numbered, two
+  crossings before the last one sampled at the pins, a trigger with an age of
+  248 or less is never discarded by this rule. The full 12-bit width is exact as
   long as a trigger waits less than 3,840 crossings. The FIFO depth and the
   uplink rate bound the wait to about 490 crossings.
 * Otherwise the trigger is dispatched once every receive FIFO has 6 unreserved
@@ -319,10 +322,13 @@ rejected and reads of them return 0 with the rejected flag. The registers are re
 
 Every configuration write or read that reaches the registers is answered by a
 reply frame on the uplink. A rejected write changes nothing. The reply is made
-ready in the clk_core cycle in which the register is written.
+ready in the clk_core cycle in which the register is written, which is 3
+clk_bx cycles and at most 4 clk_core cycles after the clk_bx edge that samples
+the packet's last CRC bit, unless the previous reply still waits.
 
-A trigger is processed with the latency, format and masks present at its
-dispatch, and the four group blocks of one frame use the same settings. After a
+A trigger is processed with the latency present when the sequencer takes it
+from the FIFO, and the format and masks present at its dispatch, and the four
+group blocks of one frame use the same settings. After a
 write the frames therefore change from the old to the new value once, in
 trigger order. Every event frame that the uplink starts before the write's
 reply frame uses the old value, and every trigger whose bit arrives after the
@@ -420,7 +426,11 @@ A full frame (all 48 straws hit, dense in all groups) is 26 words, 52 clk_up
 cycles. At a 1 MHz trigger rate that is 832 Mb/s, 75.6% of the 1.1 Gb/s uplink.
 The uplink drains full frames at up to 1.32 MHz. The merger needs 26 clk_core
 cycles for a full frame, so it sets the pace of a burst until the frame buffer
-fills, and the uplink does after that.
+fills, and the uplink does after that. Short frames are paced by the receive
+FIFOs instead. Each 12-word receive FIFO holds two 6-word reservations, and a
+reservation comes back only when the merger has read its block, so a burst of
+header-only frames gets two dispatches every 19 clk_core cycles, about one
+every 9.5 cycles.
 
 Resets
 ------
