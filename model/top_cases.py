@@ -175,6 +175,15 @@ class Case:
         return any(assert_ps <= time < release_ps + CORE_SHADOW_CROSSINGS * BX_PERIOD_PS
                    for assert_ps, release_ps in self.core_resets)
 
+    def core_reset_low(self, index):
+        """True when the pins sample core_reset_n low at crossing index, so a trigger there is refused.
+
+        A trigger in the first CORE_SHADOW_CROSSINGS crossings after the
+        release may be taken or refused (in_core_shadow).
+        """
+        time = rise_ps(index)
+        return any(assert_ps <= time < release_ps for assert_ps, release_ps in self.core_resets)
+
     # EVENTS
     def add_event(self, index, line):
         self.events.setdefault(index, []).append(line)
@@ -446,13 +455,15 @@ class Case:
         for index in range(crossings):
             downlink = (self.trigger[index] << 1) | self.command_bit[index]
             variants = None
+            refused = 0
             if self.trigger[index]:
-                variants = self.variants(index) if self.k_of(index) is not None else []
+                refused = int(self.k_of(index) is not None and self.core_reset_low(index))
+                variants = self.variants(index) if self.k_of(index) is not None and not refused else []
 
             # Identical crossings with the same expected blocks go out as one repeat line
             plain = index not in self.events and index not in self.replies and not self.counter_reset[index]
             same = index > 0 and self.hits[index] == self.hits[index - 1] \
-                and (variants is None or (variants, self.burst[index]) == last_record)
+                and (variants is None or (variants, self.burst[index], refused) == last_record)
             if plain and same and (repeat is None or repeat[0] == downlink):
                 if repeat is None:
                     repeat = [downlink, 0]
@@ -464,8 +475,9 @@ class Case:
 
             out += self.events.get(index, [])
             if variants is not None:
-                last_record = (variants, self.burst[index])
-                out.append((TAG_TRIGGER << 440) | len(variants) | (self.burst[index] << 8) | (index << 16))
+                last_record = (variants, self.burst[index], refused)
+                out.append((TAG_TRIGGER << 440) | len(variants) | (self.burst[index] << 8) | (index << 16)
+                           | (refused << 48))
                 for generation, latency, words in variants:
                     padded = words + [0] * (24 - len(words))
                     head = 0

@@ -577,6 +577,35 @@ def test_age_rule():
     assert m.age_discard(249, 5, 8)
 
 
+def top_trigger_records(case):
+    import top_cases
+    return {(line >> 16) & 0xffffffff: line for line in case.lines() if line >> 440 == top_cases.TAG_TRIGGER}
+
+
+def test_core_reset_refuses_triggers_sampled_low():
+    # Refused wherever the pins sample core_reset_n low, either way only in
+    # the first four crossings after the release
+    import top_cases
+    case = top_cases.Case("refusal", 1, m.LATEST_RELEASE)
+    case.settle()
+    case.until(case.epoch_start + 200)
+    start = case.now
+    assert_ps = case.reset(core=True, anchor=2, index=start + 1, core_cycles=33)
+    release_ps = assert_ps + top_cases.CORE_PERIOD_PS * 33
+    case.triggers(24)
+    first_low = top_cases.first_rise_after(assert_ps)
+    first_high = top_cases.first_rise_after(release_ps)
+    assert start < first_low < first_high < first_high + top_cases.CORE_SHADOW_CROSSINGS < case.now
+    records = top_trigger_records(case)
+    for index in range(start, case.now):
+        low = first_low <= index < first_high
+        shadow = low or first_high <= index < first_high + top_cases.CORE_SHADOW_CROSSINGS
+        assert case.core_reset_low(index) == low
+        assert case.in_core_shadow(index) == shadow
+        assert (records[index] >> 48) & 1 == int(low)
+        assert (records[index] & 0xff == 0) == low
+
+
 def test_gray_round_trip():
     for value in range(4096):
         assert m.from_gray(m.gray(value)) == value
