@@ -39,6 +39,7 @@ INITIAL_RESET_PS = 500
 SCAN_PERIOD_PS = 40000
 
 CORE_SHADOW_CROSSINGS = 4
+EDGE_CLEARANCE_PS = 1200    # core_reset_n change to any clock edge, where a case asks for it
 REPLY_START_BOUND = 100     # crossings from the last CRC bit to the latest reply start
 LIGHT_AMBIGUITY = 60        # crossings a trigger can wait for its frame with no backlog
 PARITY_SETTLE = LIGHT_AMBIGUITY     # crossings from a trigger until its blocks are surely counted
@@ -67,6 +68,13 @@ def core_fall_after(time_ps, count):
     return CORE_FIRST_FALL_PS + CORE_PERIOD_PS * (first + count)
 
 
+def edge_distance(time_ps):
+    """Distance from time_ps to the nearest edge, rising or falling, of clk_bx or clk_core."""
+    bx = time_ps % (BX_PERIOD_PS // 2)
+    core = (time_ps - CORE_FIRST_FALL_PS) % (CORE_PERIOD_PS // 2)
+    return min(bx, BX_PERIOD_PS // 2 - bx, core, CORE_PERIOD_PS // 2 - core)
+
+
 class Era:
     def __init__(self, generation, config, sure_start, ambiguity_start):
         self.generation = generation
@@ -91,6 +99,7 @@ class Case:
         self.command_bit = []
         self.counter_reset = []
         self.burst = []
+        self.required = set()       # crossings whose trigger must come out as a frame
         self.events = {}
         self.replies = {}
 
@@ -188,19 +197,28 @@ class Case:
     def add_event(self, index, line):
         self.events.setdefault(index, []).append(line)
 
-    def reset(self, bx=False, core=False, anchor=255, bx_cycles=8, core_cycles=32, index=None):
+    def reset(self, bx=False, core=False, anchor=255, bx_cycles=8, core_cycles=32, index=None, offset_ps=0,
+              clear=False):
         """Schedule a reset at crossing index (default: the next one).
 
         anchor 255 asserts when that crossing's stimulus is driven, otherwise at
         the clk_core falling edge number anchor after its rising clk_bx edge.
+        The assertion comes offset_ps later. With clear set, the bench checks
+        that the core reset changes at least EDGE_CLEARANCE_PS from every edge
+        of clk_bx and clk_core.
         """
         index = self.now if index is None else index
         if anchor == 255:
             assert_ps = BX_PERIOD_PS * index
         else:
             assert_ps = core_fall_after(rise_ps(index), anchor)
-        line = (TAG_RESET << 440) | (int(bx) << 0) | (int(core) << 1) | (anchor << 8) \
-            | (bx_cycles << 16) | (core_cycles << 32)
+        assert_ps += offset_ps
+        if clear:
+            assert core and not bx
+            for change in (assert_ps, assert_ps + CORE_PERIOD_PS * core_cycles):
+                assert edge_distance(change) >= EDGE_CLEARANCE_PS, "core_reset_n changes at %d ps" % change
+        line = (TAG_RESET << 440) | (int(bx) << 0) | (int(core) << 1) | (int(clear) << 2) | (anchor << 8) \
+            | (bx_cycles << 16) | (core_cycles << 32) | (offset_ps << 48)
         self.add_event(index, line)
         if bx:
             if any(logged > index - PARITY_SETTLE for logged, blocks in self.parity_log):
@@ -456,6 +474,7 @@ class Case:
             downlink = (self.trigger[index] << 1) | self.command_bit[index]
             variants = None
             refused = 0
+            required = int(index in self.required)
             if self.trigger[index]:
                 refused = int(self.k_of(index) is not None and self.core_reset_low(index))
                 variants = self.variants(index) if self.k_of(index) is not None and not refused else []
@@ -463,7 +482,7 @@ class Case:
             # Identical crossings with the same expected blocks go out as one repeat line
             plain = index not in self.events and index not in self.replies and not self.counter_reset[index]
             same = index > 0 and self.hits[index] == self.hits[index - 1] \
-                and (variants is None or (variants, self.burst[index], refused) == last_record)
+                and (variants is None or (variants, self.burst[index], refused, required) == last_record)
             if plain and same and (repeat is None or repeat[0] == downlink):
                 if repeat is None:
                     repeat = [downlink, 0]
@@ -475,9 +494,9 @@ class Case:
 
             out += self.events.get(index, [])
             if variants is not None:
-                last_record = (variants, self.burst[index], refused)
+                last_record = (variants, self.burst[index], refused, required)
                 out.append((TAG_TRIGGER << 440) | len(variants) | (self.burst[index] << 8) | (index << 16)
-                           | (refused << 48))
+                           | (refused << 48) | (required << 49))
                 for generation, latency, words in variants:
                     padded = words + [0] * (24 - len(words))
                     head = 0

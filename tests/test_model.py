@@ -606,6 +606,27 @@ def test_core_reset_refuses_triggers_sampled_low():
         assert (records[index] & 0xff == 0) == low
 
 
+def test_core_reset_offset_keeps_clear_of_edges():
+    import top_cases
+    assert top_cases.edge_distance(top_cases.rise_ps(7)) == 0
+    assert top_cases.edge_distance(top_cases.BX_PERIOD_PS * 7) == 0
+    assert top_cases.edge_distance(top_cases.core_fall_after(0, 5)) == 0
+    assert top_cases.edge_distance(top_cases.core_fall_after(0, 5) + top_cases.CORE_PERIOD_PS // 2) == 0
+    case = top_cases.Case("offset", 1, m.LATEST_RELEASE)
+    case.settle()
+    index = case.now + 1
+    fall = top_cases.core_fall_after(top_cases.rise_ps(index), 1)
+    with pytest.raises(AssertionError):
+        case.reset(core=True, anchor=1, index=index, clear=True)
+    offset = next(offset for offset in range(1200, 7272, 2)
+                  if min(top_cases.edge_distance(fall + offset),
+                         top_cases.edge_distance(fall + offset + 40 * top_cases.CORE_PERIOD_PS)) >= 1200)
+    assert_ps = case.reset(core=True, anchor=1, index=index, core_cycles=40, offset_ps=offset, clear=True)
+    assert assert_ps == fall + offset
+    line = case.events[index][-1]
+    assert (line >> 2) & 1 == 1 and (line >> 48) & 0xffff == offset
+
+
 def test_gray_round_trip():
     for value in range(4096):
         assert m.from_gray(m.gray(value)) == value
