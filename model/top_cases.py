@@ -52,6 +52,16 @@ SWEEP_SPACING = 28
 SWEEP_LENGTH = 60
 SWEEP_TARGET_DELAY = 10
 
+# Core resets across triggers: release phases after a rising clk_bx edge that
+# keep clear of both clk_bx edges, and assertion offsets after a falling
+# clk_core edge that keep clear of both clk_core edges
+BX_PHASE_WINDOWS = ((EDGE_CLEARANCE_PS, BX_PERIOD_PS // 2 - EDGE_CLEARANCE_PS),
+                    (BX_PERIOD_PS // 2 + EDGE_CLEARANCE_PS, BX_PERIOD_PS - EDGE_CLEARANCE_PS))
+CORE_OFFSETS = tuple(start + 150 * step for start in (1250, 1250 + CORE_PERIOD_PS // 2) for step in range(8))
+CORE_RESET_LENGTHS = [32] * 20 + list(range(33, 61)) + [61, 64, 70, 81, 96, 111, 128, 150, 200, 256, 333, 400]
+CORE_RESET_SEARCH = 28      # clk_core falling edges tried for each assertion
+CORE_RESET_DRAIN = 180      # crossings for the frames of one reset to leave, with room for two more
+
 DEFAULT_CONFIG = {"latency": 100, "format": 0, "masks": (0, 0, 0, 0)}
 
 
@@ -712,8 +722,80 @@ def resets(release):
     return case
 
 
+def bx_phase(time_ps):
+    """Time from the last rising clk_bx edge."""
+    return (time_ps - BX_FIRST_RISE_PS) % BX_PERIOD_PS
+
+
+def spread_phases(count):
+    """count phases at the centres of equal steps across BX_PHASE_WINDOWS."""
+    total = sum(high - low for low, high in BX_PHASE_WINDOWS)
+    phases = []
+    for step in range(count):
+        position = total * (2 * step + 1) // (2 * count)
+        for low, high in BX_PHASE_WINDOWS:
+            if position < high - low:
+                phases.append(low + position)
+                break
+            position -= high - low
+    return phases
+
+
+def core_reset_fall(after_ps, cycles, offset_ps, target):
+    """Return the clk_core falling edge after after_ps whose reset releases nearest the clk_bx phase target.
+
+    The assertion is offset_ps after the edge. Edges that would put either
+    change of core_reset_n within EDGE_CLEARANCE_PS of a clock edge are
+    skipped.
+    """
+    best = None
+    for count in range(CORE_RESET_SEARCH):
+        fall = core_fall_after(after_ps, count)
+        changes = (fall + offset_ps, fall + offset_ps + CORE_PERIOD_PS * cycles)
+        if min(edge_distance(change) for change in changes) < EDGE_CLEARANCE_PS:
+            continue
+        miss = abs(bx_phase(changes[1]) - target)
+        miss = min(miss, BX_PERIOD_PS - miss)
+        if best is None or miss < best[0]:
+            best = (miss, fall)
+    return best[1]
+
+
+def core_reset_triggers(case):
+    """core_reset_n alone, 32 to 400 clk_core cycles, with a trigger in every crossing across each reset.
+
+    The releases are spread over the phases of clk_bx, and every change of
+    core_reset_n keeps EDGE_CLEARANCE_PS from the edges of both clocks.
+    """
+    case.write(model.REGISTER_LATENCY, DEFAULT_CONFIG["latency"])
+    case.finish_commands(110)
+    case.until(case.epoch_start + 300)
+    lengths = list(CORE_RESET_LENGTHS)
+    case.rng.shuffle(lengths)
+    targets = spread_phases(len(lengths))
+    case.rng.shuffle(targets)
+    for number, cycles in enumerate(lengths):
+        # Assert on a falling clk_core edge after the first trigger, moved off
+        # the edges by the offset
+        offset = CORE_OFFSETS[number % len(CORE_OFFSETS)]
+        fall = core_reset_fall(rise_ps(case.now), cycles, offset, targets[number])
+        index = first_rise_after(fall) - 1
+        anchor = (fall - core_fall_after(rise_ps(index), 0)) // CORE_PERIOD_PS
+        assert_ps = case.reset(core=True, anchor=anchor, index=index, core_cycles=cycles, offset_ps=offset,
+                               clear=True)
+        assert assert_ps == fall + offset
+
+        # Refused while low, either way in the shadow, taken after it
+        release_index = first_rise_after(assert_ps + CORE_PERIOD_PS * cycles)
+        end = release_index + case.rng.randrange(CORE_SHADOW_CROSSINGS + 1, CORE_SHADOW_CROSSINGS + 5)
+        case.required.update(range(release_index + CORE_SHADOW_CROSSINGS, end))
+        while case.now < end:
+            case.crossing(trigger=True)
+        case.idle(CORE_RESET_DRAIN)
+
+
 def reset_sweep_trigger(release):
-    """Minimum-length resets asserted in each clk_core cycle of a trigger's way in."""
+    """Minimum-length resets in each clk_core cycle of a trigger's way in, then core resets across triggers."""
     case = Case("reset_sweep_trigger", 303, release, initial_bx_cycles=8, initial_core_cycles=32)
     case.hit_mode = "random"
     case.occupancy = 0.04
@@ -743,6 +825,9 @@ def reset_sweep_trigger(release):
             case.triggers(2, spacing=5)
             case.idle(45)
     case.idle(20)
+
+    # Releases at spread phases with a trigger in every crossing
+    core_reset_triggers(case)
     return case
 
 

@@ -627,6 +627,47 @@ def test_core_reset_offset_keeps_clear_of_edges():
     assert (line >> 2) & 1 == 1 and (line >> 48) & 0xffff == offset
 
 
+def test_core_resets_across_triggers():
+    import top_cases
+    case = top_cases.reset_sweep_trigger(m.LATEST_RELEASE)
+    clear = [line for lines in case.events.values() for line in lines
+             if line >> 440 == top_cases.TAG_RESET and (line >> 2) & 1]
+    lengths = sorted((line >> 32) & 0xffff for line in clear)
+    assert len(clear) >= 52 and lengths.count(32) >= 16 and set(range(33, 61)) <= set(lengths)
+    resets = [(assert_ps, release_ps) for assert_ps, release_ps in case.core_resets
+              if top_cases.edge_distance(assert_ps) >= top_cases.EDGE_CLEARANCE_PS
+              and top_cases.edge_distance(release_ps) >= top_cases.EDGE_CLEARANCE_PS]
+    assert len(resets) == len(clear)
+
+    # Releases in each twentieth of the clk_bx period clear of its edges, and
+    # on both sides of a rising clk_core edge
+    (low, high), (second_low, second_high) = top_cases.BX_PHASE_WINDOWS
+    clear_length = high - low + second_high - second_low
+    bins = set()
+    for assert_ps, release_ps in resets:
+        phase = top_cases.bx_phase(release_ps)
+        position = phase - low if phase < high else high - low + phase - second_low
+        bins.add(20 * position // clear_length)
+    assert bins == set(range(20))
+    core_phases = {(release_ps - top_cases.CORE_FIRST_FALL_PS) % top_cases.CORE_PERIOD_PS
+                   for assert_ps, release_ps in resets}
+    assert min(core_phases) < top_cases.CORE_PERIOD_PS // 2 < max(core_phases)
+
+    # A trigger in every crossing from before the fall to past the shadow,
+    # the frames after the shadow required, and none while frames drain
+    records = top_trigger_records(case)
+    for assert_ps, release_ps in resets:
+        first_low = top_cases.first_rise_after(assert_ps)
+        first_high = top_cases.first_rise_after(release_ps)
+        after = first_high + top_cases.CORE_SHADOW_CROSSINGS
+        assert all(case.trigger[first_low - 1:after + 1])
+        assert not any(case.trigger[after + 4:after + top_cases.CORE_RESET_DRAIN])
+        assert all((records[index] >> 48) & 1 for index in range(first_low, first_high))
+        assert not any((records[index] >> 48) & 1 for index in range(first_high, after + 1))
+        assert after in case.required
+        assert not any(index in case.required for index in range(first_low - 1, after))
+
+
 def test_gray_round_trip():
     for value in range(4096):
         assert m.from_gray(m.gray(value)) == value
