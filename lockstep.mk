@@ -1,7 +1,7 @@
 # LOCKSTEP COMPARISON WITH RELEASE 1.1
 # Both releases run side by side in every run of the benches, and every
 # output port is compared at every clock edge.
-.PHONY: lockstep lockstep-fault lockstep-frame-buffer lockstep-frame-buffer-fault ci-lockstep
+.PHONY: lockstep lockstep-fault lockstep-unmended lockstep-frame-buffer lockstep-frame-buffer-fault ci-lockstep
 
 LOCKSTEP_FLAGS ?=
 
@@ -15,6 +15,18 @@ lockstep-fault:
 		--out build/lockstep/fault || status=$$?; \
 	test $$status -eq 1 && grep -q ': MISMATCH' build/lockstep/fault/summary.txt
 
+# Against release 1.1 as signed off, the runs that put a trigger in the last
+# two clk_bx edges of a core reset must differ, and only those.
+LOCKSTEP_UNMENDED_RUNS := numbers reset_sweep_trigger
+
+lockstep-unmended:
+	status=0; scripts/lockstep.sh $(LOCKSTEP_FLAGS) --unmended --out build/lockstep/unmended || status=$$?; \
+	test $$status -eq 1 && \
+	test "$$(sed -n 's/^lockstep jodhpur_src.jodhpur_src_tb test=\([a-z_]*\)[^:]*: MISMATCH.*/\1/p' build/lockstep/unmended/summary.txt | sort | xargs)" \
+		= "$(LOCKSTEP_UNMENDED_RUNS)" && \
+	test "$$(grep -c ': MISMATCH' build/lockstep/unmended/summary.txt)" -eq $(words $(LOCKSTEP_UNMENDED_RUNS)) && \
+	! grep -q ': FAIL' build/lockstep/unmended/summary.txt
+
 # FRAME BUFFER UNIT CHECK
 # Both frame buffers behind the top's clock control, with core resets just
 # after reads, comparing the ports and the gated registers at every edge.
@@ -27,5 +39,5 @@ lockstep-frame-buffer-fault:
 		--out build/lockstep/frame_buffer_fault || status=$$?; \
 	test $$status -eq 1 && grep -q 'mismatches of captured_data' build/lockstep/frame_buffer_fault/run.log
 
-ci-lockstep: lockstep-fault lockstep-frame-buffer lockstep-frame-buffer-fault
+ci-lockstep: lockstep-fault lockstep-unmended lockstep-frame-buffer lockstep-frame-buffer-fault
 	scripts/lockstep.sh --out build/ci/lockstep

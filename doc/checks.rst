@@ -126,13 +126,28 @@ with that limit in every mode at every corner.
 Hold buffers
 ------------
 
-``scripts/hold_buffers.sh`` counts the cells that ``repair_timing -hold``
-added (instances named ``hold`` and a number below any module path, or the
-names in a list given with ``--list``). Their area is compared with the
-standard-cell area of the level, fill, decap, tap cells and hardened blocks
-left out. The limit is 10 %.
+``scripts/hold_buffers.sh`` counts every cell that a stage or an ECO session
+inserted for hold. It matches the instance name below any module path
+against one pattern for each kind of session, or takes the names in a list
+given with ``--list``:
 
-The share is also split three ways:
+============================ ==============================================
+pattern                      inserted by
+============================ ==============================================
+``hold*``                    ``repair_timing -hold``, both levels
+``shift_hold_*``             the top ECO's shift-mode hold session
+``uplink_hold_*``            the top ECO's hold session at ``uplink_data``
+============================ ==============================================
+
+A delay cell (``sg13g2_dlygate*``) on a data net that no pattern matches
+fails the check, because the count would then be short. Delay cells that
+carry a clock balance the top's trees and are not counted. The area of the
+matched cells is compared with the standard-cell area of the level, fill,
+decap, tap cells and hardened blocks left out. The limit is 10 %.
+
+The share is also split four ways:
+
+* by name pattern, that is by the kind of session
 
 * by domain pair, from the worst hold path through the buffer in the
   functional SDC at the fast corner (``untimed`` when there is none)
@@ -234,6 +249,29 @@ The reference is the ``rtl/`` of the release commit 0f295ca with that
 commit's ``eco/eco1_rtl.patch`` applied, taken with ``git archive``. It
 equals the ``rtl/`` of the folded commit 13a0d42. A clone without the release
 commit cannot run the check, which then exits with 2.
+
+The sources after release 2.0 differ from release 1.1 in one case. A trigger
+sampled at one of the last two clk_bx edges before ``core_reset_n`` rises was
+accepted by releases 1.1 and 2.0 and is refused now. The reference therefore
+gets the same change from ``tests/lockstep/release_1_1_trigger_refusal.patch``
+(the decoder flags the trigger, the crossing counter numbers it and does not
+offer it to the FIFO), so that every other port cycle is still compared.
+``--unmended`` leaves the patch out and compares with release 1.1 as signed
+off. ``make lockstep-unmended`` passes only when exactly the runs that put a
+trigger into the last crossings of a core reset differ:
+
+================================== =========================================
+top bench run                      against release 1.1 as signed off
+================================== =========================================
+``reset_sweep_trigger``            60,571 of 216,176 compares differ, first
+                                   at 227,829 ns (its first core reset with
+                                   a trigger in every crossing)
+``numbers``                        804 of 112,911 compares differ, first at
+                                   262,131 ns (triggers through a long core
+                                   reset)
+every other run of the three       equal
+benches (20)
+================================== =========================================
 ``scripts/lockstep_sources.py`` gives every module and package of each
 release a prefix (``r20_`` and ``r11_``) and writes a wrapper module with the
 design's name and ports. The wrapper gives both releases the same inputs,

@@ -107,7 +107,11 @@ First review
      - Top ``resets`` (each reset alone in mid-traffic, then both) and
        ``numbers`` (numbers past 8,191, a lost count past 255, triggers
        during a long core reset). Each checks status bits 17 and 18, the lost
-       count and the gaps of every frame.
+       count and the gaps of every frame. The second part of
+       ``reset_sweep_trigger`` puts a trigger in every crossing across 60
+       core resets of 32 to 400 clk_core cycles, released at 21 phases of
+       clk_bx, and fails on any frame of a trigger sampled while
+       ``core_reset_n`` was low.
    * - R7
      - Back-to-back triggers at full occupancy. One merger word per cycle and
        the uplink cannot take a window every 6 cycles at the top (26 cycles a

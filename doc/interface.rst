@@ -193,7 +193,11 @@ their reset values with ``core_reset_n`` and keep their values through
 Release 1.1 adds ``parity_errors`` at 0x06, which release 1.0 rejected like
 0x07 to 0x3F. Nothing else at the ports differs between the releases.
 Release 2.0 gates clocks inside the block and is release 1.1 at every port,
-cycle for cycle, in functional mode. The register counts group blocks, not frames. The merger takes the four group
+cycle for cycle, in functional mode. The sources after release 2.0 refuse a
+trigger sampled at one of the last two clk_bx edges before ``core_reset_n``
+rises, which both releases accepted. Nothing else at the ports differs.
+
+The register counts group blocks, not frames. The merger takes the four group
 headers of a frame together, at the clk_core edge at which it starts the
 frame, and each header with any of its bits 26:24 (the parity flags of its
 three window rows) at 1 counts once, so one event frame adds 0 to 4. The
@@ -434,7 +438,7 @@ holds for a reset of that length or longer.
      - both
    * - trigger bit on the downlink
      - ignored while the reset is low, not numbered
-     - refused and numbered while the reset is seen on clk_bx
+     - refused and numbered when sampled while the pin is low
      - ignored, not numbered
    * - trigger not yet dispatched
      - lost and not counted in any trailer. The frames that come out form a

@@ -462,16 +462,19 @@ every high phase of clk_up lasts one full clk_core period. ``uplink_data`` is 0
 during the reset, and a frame that was being sent is cut off. The clk_bx side
 sees the reset through a two-flop synchronizer on clk_bx. While it is seen, the
 write side of the trigger FIFO is cleared, triggers are refused and
-configuration packets are dropped. Crossing-counter resets still act. A
+configuration packets are dropped. A trigger bit, or the last CRC bit of a
+packet, is judged by what the synchronizer's first stage sampled at the same
+clk_bx edge, so a trigger sampled while the pin is low is always refused.
+Crossing-counter resets still act. A
 configuration request that is in its handshake when the reset asserts is
 dropped without a reply. Every trigger whose frame had not been sent
 completely is lost, those waiting in the trigger FIFO included. The trigger
 numbers go on, so the loss shows as a gap, while the first frame after the
 reset carries status bit 17 and a lost count of 0.
 
-After the release the write side of the trigger FIFO takes triggers again
-from the third or fourth clk_bx edge, while the read side stays closed until
-about 17 clk_core cycles after the release. Triggers written in between wait
+After the release the trigger FIFO takes the triggers sampled from the first
+or second clk_bx edge on, while the read side stays closed until about 17
+clk_core cycles after the release. Triggers written in between wait
 in the FIFO and are not lost.
 
 The two resets may overlap in any order. Each then does its own part, and the
@@ -616,7 +619,10 @@ Clock gating
 ------------
 
 Release 2.0 adds clock gates to both levels. At every port it behaves as
-release 1.1, cycle for cycle, in functional mode. Every gate is the
+release 1.1, cycle for cycle, in functional mode. The sources after release
+2.0 differ from both releases in one case only: a trigger sampled at one of
+the last two clk_bx edges before ``core_reset_n`` rises, which both releases
+accepted, is refused (section Resets). Every gate is the
 ``clock_gate`` wrapper around the kit's latch-based gate
 (``sg13g2_slgcp_1``), with ``scan_enable`` on its test input:
 
