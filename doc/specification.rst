@@ -962,12 +962,13 @@ g_macro[3] 5,460.48   6,173.76 - 10.08 - 702.83 um, rounded down
 The middle of the band between the pairs' halos (1,475.47 to 4,697.92 um)
 keeps the band's full height for the top's logic, where the trigger path and
 the merger meet the north pins. Under each pair, 54.71 um of rows remain
-(502.74 to 557.45 um). The units are held in regions at a density of 0.65. Each
+(502.74 to 557.45 um). The units are held in regions at a density of 0.65,
+the trigger path at 0.6, and global placement fills a bin to 0.7 at most. Each
 receive FIFO stands over its partition's ``clk_core`` pin, or at the nearest
 end of the middle where a pair covers that pin. The trigger path (downlink
 decoder, crossing counter, trigger FIFO, sequencer, configuration registers,
-clock control, uplink framer) takes the north 60% of the middle, and the
-merger with its CRCs and the frame buffer control the south 40%. The registers
+clock control, uplink framer) takes the north 65% of the middle, and the
+merger with its CRCs and the frame buffer control the south 35%. The registers
 that capture the macros' read data are left free to sit at the macros.
 
 Each of the 432 hit pins is on Metal2 on the south edge right under the

@@ -8,7 +8,10 @@ set_routing_layers -signal $signal_layers
 
 # GLOBAL PLACEMENT
 source flow/jodhpur_src/regions.tcl
-global_placement -timing_driven -routability_driven -density 0.75
+# A bin is filled to 0.7 at most, since the repairs and the ECO add a
+# quarter to the densest units, and the ECO must place its cells beside
+# their loads.
+global_placement -timing_driven -routability_driven -density 0.7
 global_connect
 
 # READ CAPTURE

@@ -95,9 +95,14 @@ foreach inst $groups {
 }
 
 # NORTH MIDDLE
-set north_split [expr {$band_bottom + 0.4 * $band_height}]
+# The trigger path grows by about a quarter after placement, most of it
+# hold cells of the shift mode and clock cells, and at 0.65 its densest
+# part reached 96%, where the ECO found no room for its cells. It is held
+# at 0.6 and takes the north 65% of the middle, which the gap between the
+# receive FIFOs beside it allows.
+set north_split [expr {$band_bottom + 0.35 * $band_height}]
 set cells [unit_cells {u_downlink_decoder/ u_crossing_counter/ u_trigger_fifo/ u_trigger_sequencer/ u_config_registers/ u_clock_control/ u_uplink_framer/}]
-set width [expr {[cell_area $cells] / $density / ($band_top - $north_split)}]
+set width [expr {[cell_area $cells] / 0.6 / ($band_top - $north_split)}]
 make_region trigger_path $cells [expr {$middle - $width / 2}] $north_split [expr {$middle + $width / 2}] $band_top
 
 # SOUTH MIDDLE
