@@ -25,6 +25,9 @@ clock_tree     ``--latency-ns 0.2 --skew-ns 0.01``     insertion 0.281 ns and sk
 clock_tree     flat, ``--skew-ns 0.5``                 clk_core 0.569 ns over 0.5 ns at slow
                                                        with the divider left out, exit 1
 hold_buffers   ``--limit-pct 4``                       5.00 % over 4 %, exit 1
+hold_buffers   ``--pattern 'hold*'`` on a top ECO      287 delay cells on data nets match no
+               database (``eco_3.odb``, build of       pattern, exit 1 (the default patterns
+               62574fa)                                count 1,064 cells, 4.02 %)
 utilization    ``--tolerance-pct 0.1``                 51.22 % against 52 +/- 0.1, exit 1
 tm2 spacing    ``topmetal2_close_lines.py``            two 10 um straps 4 um apart over 200 um,
                                                        exit 1
