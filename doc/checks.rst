@@ -275,6 +275,7 @@ top bench run                      against release 1.1 as signed off
 every other run of the three       equal
 benches (20)
 ================================== =========================================
+
 ``scripts/lockstep_sources.py`` gives every module and package of each
 release a prefix (``r20_`` and ``r11_``) and writes a wrapper module with the
 design's name and ports. The wrapper gives both releases the same inputs,
