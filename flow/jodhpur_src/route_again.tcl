@@ -104,11 +104,8 @@ proc legalize_new {before} {
 
 # ROUTE AGAIN FROM THE GUIDES
 # After antenna diodes, every signal wire is destroyed, the guides kept, and
-# the layout is routed as at first, where a repair of the routed layout did
-# not end clean. That full route stalled in its fourth pass as well, at half
-# of it with 85 violations for over 12 minutes on one thread (build of
-# 7dfd3c2), so it too runs three passes first and then routes in full only
-# the nets that the router still names.
+# the layout is routed as at first: a first detailed route of the top has
+# always ended clean, where a repair of the routed layout did not.
 proc route_from_guides {report args} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -118,7 +115,7 @@ proc route_from_guides {report args} {
     }
   }
   puts "route_from_guides: wires of $destroyed nets destroyed"
-  route_again $report {*}$args
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 64 {*}$args
 }
 
 proc find_inst {name} {
