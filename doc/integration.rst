@@ -387,6 +387,23 @@ The release 2.0 views come from one ``make signoff`` in an empty checkout
 (run top_route_13) and ``make handoff`` on that build
 (``runs/release_2_0.rst``).
 
+After release 2.0
+-----------------
+
+The sources after release 2.0 refuse a trigger sampled at one of the last
+two clk_bx edges before ``core_reset_n`` rises, which releases 1.1 and 2.0
+accepted. A trigger sampled while the pin is low now never produces a
+frame, and the first frame after the reset belongs to the first trigger
+sampled after the pin rises. Nothing else changes at the ports. The
+partition is unchanged. The top of these sources has no signed-off layout
+yet, so its views are still those of release 2.0, which accept the two
+triggers.
+
+The hold-buffer report of the hand-off now counts the top ECO's delay cells
+(``shift_hold_*``, ``uplink_hold_*``) as well as those of ``repair_timing``.
+Release 2.0's report (``doc/handoff/jodhpur_src_2_0_hold_buffers.txt``)
+leaves them out.
+
 Sign-off status
 ---------------
 

@@ -46,6 +46,8 @@ top_route_10     jodhpur_src   ECO 2      not read not read not read  not read  
 top_route_11     jodhpur_src   routed ECO +0.103   0.000    +0.012    0         0     not read 411,790 um2 not read
 top_route_12     jodhpur_src   routed ECO +0.280   0.000    -0.061    0         0     20,921   417,717 um2 not read
 top_route_13     jodhpur_src   routed ECO +0.248   0.000    +0.041    0         0     20,759   415,278 um2 not read
+top_route_14     jodhpur_src   glob. rte. +0.119   not read +0.056    0         n/a   not read not read    not read
+top_route_15     jodhpur_src   glob. rte. +0.344   not read +0.045    0         n/a   not read not read    not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -156,3 +158,8 @@ Records:
   SIGNOFF PASS at both levels and every own check passing.
 * :doc:`release_2_0`, the release runs of 2.0.
 * :doc:`power_02`, release 2.0's power against release 1.1.
+* :doc:`top_route_14`, the top with the trigger refusal mend: the ECO's
+  legalizer finds no gap beside its cells in the trigger path and puts them
+  650 um away.
+* :doc:`top_route_15`, lower placement density in the trigger path, stopped
+  in detailed routing.

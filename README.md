@@ -18,6 +18,42 @@ the downlink decoder, the trigger FIFO and sequencer, the event merger and a
 
 ## Status
 
+The sources after release 2.0 mend one fault at the ports and one project
+check, and state eight rules of the documents more exactly:
+
+* A trigger sampled at one of the last two clk_bx edges before
+  `core_reset_n` rises was accepted by releases 1.1 and 2.0 and came out as
+  an event frame. The decoder now judges a trigger against the core reset
+  as the observer sampled it at the trigger's own edge, as it does a
+  packet's last CRC bit, and the crossing counter still numbers it
+  (149b033). The top bench's run `reset_sweep_trigger` now puts a trigger
+  in every crossing across 60 core resets of 32 to 400 clk_core cycles and
+  fails on the old RTL with 120 frames of refused triggers, two per reset.
+  The lockstep comparison gives release 1.1 the same mend and finds every
+  port cycle equal; against release 1.1 as signed off exactly the runs
+  `reset_sweep_trigger` and `numbers` differ (`make lockstep-unmended`).
+* The hold-buffer check counted only cells named `hold*`, so the top ECO's
+  `shift_hold_*` and `uplink_hold_*` delay cells were left out of the 10%
+  budget and of the hand-off report. It now counts every kind by pattern
+  and fails on a delay cell on a data net that no pattern names
+  (6fa0748). The partition's figure is unchanged at 5.47%.
+* The specification, interface and integration notes give the latency's
+  read point, the age's origin, the waiting triggers, the pace of short
+  frames, the reply's timing, the missing reply to a crossing-counter reset
+  and `uplink_clk` at a core reset (62574fa).
+
+The top of these sources is not yet laid out and signed off. The partition
+is unchanged, and its sign-off and checks pass on the build of top_route_14
+(its DEF and figures equal release 2.0's). Three layout runs of the mended
+top stopped in or after the ECO (`runs/top_route_14.rst` to
+`top_route_16.rst`): with the trigger path packed to 96%, the ECO's
+legalizer found no gap for its delay cells near their loads and put them
+650 um away, and later rounds of the clock balance raised skew and
+shift-mode hold repair out of bounds. The fixes so far give the ECO reserved
+gaps (7dfd3c2) and lower the placement density in the trigger path
+(784baca). Until the top closes, release 2.0's views are the last signed-off
+ones, and they do not have the mend.
+
 Release 2.0 puts clock gates into both levels to lower the power at the
 operating point (full occupancy, triggers at 1 MHz), keeps release 1.1's
 function cycle for cycle at every port, and lays out both levels again from
@@ -71,6 +107,23 @@ Known weaknesses of release 2.0, none of which fails a target:
 The sources are release 1.1's with its ECO folded in (`runs/fold_1_1.rst`):
 the folded top synthesizes to the same netlist as release 1.1's patched top.
 
+## Targets and results after release 2.0
+
+Figures of the sources after release 2.0. The partition is built from
+unchanged sources and is release 2.0's. The top's layout is open.
+
+| target | limit | measured | run | commit | status |
+|---|---|---|---|---|---|
+| Function, top (lock, design, bench, coverage, mutants) | pass | pass; 17 bench runs, `reset_sweep_trigger` with 60 core resets and a trigger in every crossing; lines 100%, branches 99.6%; 29 of 30 mutants (survivor `hit_packer.emitting` never reset), control mutants 20 of 20 | function checks | 44cad12 | closed |
+| Refusal of a trigger sampled while `core_reset_n` is low | no frame | none in 60 resets; on the RTL of release 2.0 the same run gives 120 frames of refused triggers, two per reset | `reset_sweep_trigger` | 44cad12 | closed |
+| Lockstep with release 1.1's RTL | equal but the mend | 22 of 22 runs equal with release 1.1 mended; without the mend exactly `reset_sweep_trigger` and `numbers` differ | `make lockstep`, `make lockstep-unmended` | 82c2b51 | closed |
+| `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record`, figures equal to release 2.0's | top_route_14 | a203be3 | closed |
+| Project checks, partition | pass | pass; hold buffers 472 cells, 5.47% with the new patterns | top_route_14 | 6dfc12e | closed |
+| Hold buffers, top, every kind counted | at most 10% of cell area | 4.02% (767 `hold*`, 278 `shift_hold_*`, 19 `uplink_hold_*`) on the third ECO round of top_route_14, not a signed-off layout | top_route_14 | 62574fa | open |
+| `signoff` whole run, top | SIGNOFF PASS | not run: no layout of the mended top closed (top_route_14 to 16) | top_route_14 to 16 | 62574fa to 7dfd3c2 | open |
+| Project checks on the top, flat timing, hand-off views | pass, every view | not run, for the same reason | | | open |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clone | 82c2b51 | closed |
+
 ## Targets and results, release 2.0
 
 Figures name the run and the commit of its sources. top_route_13 is the
@@ -98,7 +151,7 @@ the builds at 1785d12, feeb9ed and d2b1aba).
 | Insertion delay in the partition | 2.7 ns | 1.484 ns clk_core, 0.970 ns clk_bx (slow) | top_route_13 | 0b60879 | closed |
 | Clock skew flat | 0.8 ns | clk_core 0.721 ns, clk_bx 0.443 ns, clk_up 0.432 ns (slow) | top_route_13 | 0b60879 | closed |
 | Insertion delay from the block pin | 5.1 ns | 3.704 ns clk_core, 3.248 ns clk_bx, 3.574 ns clk_up (slow, flat) | top_route_13 | 0b60879 | closed |
-| Hold buffers | at most 10% of cell area | partition 5.47%, top 2.58% | top_route_13 | 0b60879 | closed |
+| Hold buffers | at most 10% of cell area | partition 5.47%, top 2.58%; the top's figure counted `hold*` only and left out the ECO's `shift_hold_*` and `uplink_hold_*` cells, 138 of which its three rounds added (`runs/top_route_13.rst`), about 0.5% of the cell area | top_route_13 | 0b60879 | listed |
 | Static IR drop | 2.0% partition, 1.0% top | 0.13% partition; top VDD 0.32%, VSS 0.31% | top_route_13 | 0b60879 | closed |
 | Stricter antenna deck | no marker | top 0 markers (top_route_13); partition clean on group_route_11, whose DEF the release build repeats byte for byte | top_route_13, group_route_11 | 0b60879, d8dd105 | closed |
 | DRC and LVS | clean | clean at both levels (kit deck) | top_route_13 | 0b60879 | closed |
@@ -261,6 +314,8 @@ commit message: commit 3bdf055 gives each receive FIFO a registered head
 word, because its read side crossed the band to the merger combinationally
 in 76 to 81% of the period (top_route_03). An RTL change needs a reason from
 a report, a review or a failing test, written in its commit message.
+Commit 149b033 mends the refusal of triggers at the end of a core reset,
+with the failing top bench run as its reason.
 
 ## Tools
 
