@@ -48,6 +48,7 @@ top_route_12     jodhpur_src   routed ECO +0.280   0.000    -0.061    0         
 top_route_13     jodhpur_src   routed ECO +0.248   0.000    +0.041    0         0     20,759   415,278 um2 not read
 top_route_14     jodhpur_src   glob. rte. +0.119   not read +0.056    0         n/a   not read not read    not read
 top_route_15     jodhpur_src   glob. rte. +0.344   not read +0.045    0         n/a   not read not read    not read
+top_route_16     jodhpur_src   glob. rte. -0.168   not read +0.053    36        n/a   not read not read    not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -163,3 +164,5 @@ Records:
   650 um away.
 * :doc:`top_route_15`, lower placement density in the trigger path, stopped
   in detailed routing.
+* :doc:`top_route_16`, gaps reserved for the ECO: the first round stays
+  local, the second round's clock balance and 900 shift hold cells undo it.
