@@ -44,6 +44,9 @@ needed 900 hold cells. They used up the gaps near the trigger FIFO and
 went up to 686 um away, as in top_route_14, and round 3 read wires of up
 to 1.5 pF on the FIFO's read path (``place9446/X``, 1.504 pF, 4.6 ns).
 
-Not found in the time of this session: why the tap of receive FIFO 0 came
-out 2 ns late after round 1. The reservation of gaps stays in the flow;
+On round 1's extraction the latest clk_core register clock, in receive
+FIFO 0 (``storage[90]``), arrived at 5.079 ns, against a mean of 3.775 ns,
+and the second round's clock target rose from 3.163 to 4.998 ns for clk_core
+and clk_up. Why that subtree came out about 1.8 ns late after round 1 was
+not found. The reservation of gaps stays in the flow;
 the clock balance's ratchet is the next cause to take out.

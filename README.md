@@ -122,7 +122,7 @@ unchanged sources and is release 2.0's. The top's layout is open.
 | Hold buffers, top, every kind counted | at most 10% of cell area | 4.02% (767 `hold*`, 278 `shift_hold_*`, 19 `uplink_hold_*`) on the third ECO round of top_route_14, not a signed-off layout | top_route_14 | 62574fa | open |
 | `signoff` whole run, top | SIGNOFF PASS | not run: no layout of the mended top closed (top_route_14 to 16) | top_route_14 to 16 | 62574fa to 7dfd3c2 | open |
 | Project checks on the top, flat timing, hand-off views | pass, every view | not run, for the same reason | | | open |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clone | 82c2b51 | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clones | 82c2b51, 465e072 | closed |
 
 ## Targets and results, release 2.0
 
