@@ -8,21 +8,6 @@ set ::clock_tree_built 1
 read_sdc flow/jodhpur_src/$mode.sdc
 set block [ord::get_db_block]
 
-# ECO ROOM
-# The gaps that placement kept free for this session are opened.
-set row [lindex [$block getRows] 0]
-set room_width [expr {8 * [[$row getSite] getWidth]}]
-set room_height [[$row getSite] getHeight]
-set rooms 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box getDY] == $room_height && [$box getDX] == $room_width} {
-    odb::dbBlockage_destroy $blockage
-    incr rooms
-  }
-}
-puts "eco room: $rooms blockages removed"
-
 if {[info exists ::env(ANTENNA)]} {
   # ANTENNAS
   # Rerouted long nets can break the antenna rule again, and the router's

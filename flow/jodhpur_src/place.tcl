@@ -6,42 +6,6 @@ read_sdc flow/jodhpur_src/func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $signal_layers
 
-# ECO ROOM
-# The ECO inserts delay cells of 8 sites and more beside their loads, with
-# every other cell locked. In the build of 62574fa no gap of 8 sites was
-# left within 200 um of the trigger FIFO once the repairs had filled it,
-# and the legalizer put the cells 650 um away under the partitions. Every
-# 50 um along each row of a unit's region, a blockage of 8 sites keeps a gap
-# free until the ECO removes the blockages, shifted by 25 um on alternate
-# rows.
-set block [ord::get_db_block]
-set room_sites 8
-set room_pitch [ord::microns_to_dbu 50]
-set rooms 0
-foreach row [$block getRows] {
-  set site [[$row getSite] getWidth]
-  set row_box [$row getBBox]
-  set y0 [$row_box yMin]
-  set y1 [$row_box yMax]
-  set offset [expr {($y0 / ($y1 - $y0)) % 2 ? $room_pitch / 2 : 0}]
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$y0 < [$box yMin] || $y1 > [$box yMax]} {
-        continue
-      }
-      set x_start [expr {max([$box xMin], [$row_box xMin]) + $offset}]
-      set x_end [expr {min([$box xMax], [$row_box xMax])}]
-      set x [expr {[$row_box xMin] + (($x_start - [$row_box xMin] + $site - 1) / $site) * $site}]
-      while {$x + $room_sites * $site <= $x_end} {
-        odb::dbBlockage_create $block $x $y0 [expr {$x + $room_sites * $site}] $y1
-        incr rooms
-        incr x [expr {($room_pitch / $site) * $site}]
-      }
-    }
-  }
-}
-puts "eco room: $rooms blockages of $room_sites sites"
-
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
