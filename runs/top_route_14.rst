@@ -80,10 +80,10 @@ Fixes
 
 * Global placement fills a bin to 0.7 at most, and the trigger path is held
   at 0.6 in the north 65% of the middle (784baca, :doc:`top_route_15`).
-* Placement keeps a blockage of 8 sites every 50 um along each row of the
-  units' regions, 2,587 in all, and the ECO removes them before its first
-  change, so that its cells find a gap within about 25 um (7dfd3c2,
-  :doc:`top_route_16`).
+* A blockage of 8 sites every 50 um along each row of the units' regions,
+  removed by the ECO before its first change, was tried (7dfd3c2,
+  :doc:`top_route_16`) and taken out again (e2e4a46); the lower density
+  alone closed in :doc:`top_route_17`.
 
 The hold-buffer check was run on round 3's database: with its new patterns
 it counts 1,064 cells (4.02% of the cell area: 767 ``hold*``, 278

@@ -48,5 +48,6 @@ On round 1's extraction the latest clk_core register clock, in receive
 FIFO 0 (``storage[90]``), arrived at 5.079 ns, against a mean of 3.775 ns,
 and the second round's clock target rose from 3.163 to 4.998 ns for clk_core
 and clk_up. Why that subtree came out about 1.8 ns late after round 1 was
-not found. The reservation of gaps stays in the flow;
-the clock balance's ratchet is the next cause to take out.
+not found. The reservation of gaps was taken out again
+(e2e4a46): it raised global routing to an overflow of 36, and
+:doc:`top_route_17`, with the lower placement density alone, closed.

@@ -42,17 +42,21 @@ check, and state eight rules of the documents more exactly:
   frames, the reply's timing, the missing reply to a crossing-counter reset
   and `uplink_clk` at a core reset (62574fa).
 
-The top of these sources is not yet laid out and signed off. The partition
-is unchanged, and its sign-off and checks pass on the build of top_route_14
-(its DEF and figures equal release 2.0's). Three layout runs of the mended
-top stopped in or after the ECO (`runs/top_route_14.rst` to
-`top_route_16.rst`): with the trigger path packed to 96%, the ECO's
-legalizer found no gap for its delay cells near their loads and put them
-650 um away, and later rounds of the clock balance raised skew and
-shift-mode hold repair out of bounds. The fixes so far give the ECO reserved
-gaps (7dfd3c2) and lower the placement density in the trigger path
-(784baca). Until the top closes, release 2.0's views are the last signed-off
-ones, and they do not have the mend.
+The top of these sources is not yet signed off. The partition is
+unchanged, and its sign-off and checks pass on the build of top_route_14
+(its DEF and figures equal release 2.0's). In the first layout of the
+mended top (`runs/top_route_14.rst`) the trigger path ended 96% full, and
+the ECO's legalizer, with every other cell locked, found no gap for its
+delay cells near their loads and put them 650 um away (setup -3.6 ns on an
+extraction). Global placement now fills a bin to 0.7 at most and holds the
+trigger path at 0.6 (784baca). With that flow, top_route_17 kept the ECO
+local and closed timing (setup +0.308 ns, hold +0.117 ns in sign-off's
+timing checks), but the antenna session's last route left 150 router
+violations, most of them on one clk_core trunk over partition 0, so its
+layout is not clean (`runs/top_route_17.rst`). A trial with gaps reserved
+for the ECO (top_route_16) was taken out again. Until the top closes,
+release 2.0's views are the last signed-off ones, and they do not have the
+mend.
 
 Release 2.0 puts clock gates into both levels to lower the power at the
 operating point (full occupancy, triggers at 1 MHz), keeps release 1.1's
@@ -120,8 +124,10 @@ unchanged sources and is release 2.0's. The top's layout is open.
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record`, figures equal to release 2.0's | top_route_14 | a203be3 | closed |
 | Project checks, partition | pass | pass; hold buffers 472 cells, 5.47% with the new patterns | top_route_14 | 6dfc12e | closed |
 | Hold buffers, top, every kind counted | at most 10% of cell area | 4.02% (767 `hold*`, 278 `shift_hold_*`, 19 `uplink_hold_*`) on the third ECO round of top_route_14, not a signed-off layout | top_route_14 | 62574fa | open |
-| `signoff` whole run, top | SIGNOFF PASS | not run: no layout of the mended top closed (top_route_14 to 16) | top_route_14 to 16 | 62574fa to 7dfd3c2 | open |
-| Project checks on the top, flat timing, hand-off views | pass, every view | not run, for the same reason | | | open |
+| Setup and hold, top (sign-off's timing checks) | WNS >= 0 | setup +0.308 ns, hold +0.117 ns (shift fast), on a layout with router violations | top_route_17 | 784baca | open |
+| Router violations, top | 0 | 150 after the antenna session (140 shorts, 10 spacing), 68 on `clk_core_trunk_g0_out12798` | top_route_17 | 784baca | open |
+| `signoff` whole run, top | SIGNOFF PASS | whole run on top_route_17: see `runs/top_route_17.rst` | top_route_17 | 784baca | open |
+| Project checks on the top, flat timing, hand-off views | pass, every view | not run on a layout of the mended top | | | open |
 | CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clones | 82c2b51, 465e072 | closed |
 
 ## Targets and results, release 2.0
