@@ -395,18 +395,24 @@ two clk_bx edges before ``core_reset_n`` rises, which releases 1.1 and 2.0
 accepted. A trigger sampled while the pin is low now never produces a
 frame, and the first frame after the reset belongs to the first trigger
 sampled after the pin rises. Nothing else changes at the ports. The
-partition is unchanged. The top of these sources has no signed-off layout
-yet, so its views are still those of release 2.0, which accept the two
-triggers.
+partition is unchanged, and so are its views. The top is laid out again
+(run top_route_17), so an integrator takes the top's views again: GDS, LEF,
+Liberty timing models per corner, gate netlist, SPEF per corner, the
+constraints of both modes and the hold-buffer report (``make handoff``).
+The outline, the pins and their order, the power straps and the port
+budgets stay as in release 2.0. The top's clk_bx scan chain has one
+flip-flop more (811), so scan patterns must be generated again.
 
 The hold-buffer report of the hand-off now counts the top ECO's delay cells
-(``shift_hold_*``, ``uplink_hold_*``) as well as those of ``repair_timing``.
-Release 2.0's report (``doc/handoff/jodhpur_src_2_0_hold_buffers.txt``)
-leaves them out.
+(``shift_hold_*``, ``uplink_hold_*``) as well as those of ``repair_timing``:
+1,032 cells, 3.92% of the top's cell area in top_route_17
+(``doc/handoff/jodhpur_src_top_route_17_hold_buffers.txt``). Release 2.0's
+report (``doc/handoff/jodhpur_src_2_0_hold_buffers.txt``) leaves them out.
 
 Sign-off status
 ---------------
 
 Release 2.0: both levels give ``SIGNOFF PASS`` in run top_route_13, the
-release build (release 1.0: top_route_04). The README lists the figures of
+release build (release 1.0: top_route_04). The sources after release 2.0:
+both levels give ``SIGNOFF PASS`` in run top_route_17. The README lists the figures of
 every target with the run that measured it.

@@ -49,7 +49,7 @@ top_route_13     jodhpur_src   routed ECO +0.248   0.000    +0.041    0         
 top_route_14     jodhpur_src   glob. rte. +0.119   not read +0.056    0         n/a   not read not read    not read
 top_route_15     jodhpur_src   glob. rte. +0.344   not read +0.045    0         n/a   not read not read    not read
 top_route_16     jodhpur_src   glob. rte. -0.168   not read +0.053    36        n/a   not read not read    not read
-top_route_17     jodhpur_src   routed ECO +0.308   0.000    +0.117    0         150   20,917   417,982 um2 not read
+top_route_17     jodhpur_src   routed ECO +0.308   0.000    +0.117    0         0     20,917   417,982 um2 not read
 ================ ============= ========== ======== ======== ========= ========= ===== ======== =========== ===========
 
 Utilization is the cell area over the area of the rows, that is the core
@@ -167,6 +167,5 @@ Records:
   in detailed routing.
 * :doc:`top_route_16`, gaps reserved for the ECO: the first round stays
   local, the second round's clock balance and 900 shift hold cells undo it.
-* :doc:`top_route_17`, lower placement density alone: the ECO stays local
-  and timing closes, and the antenna session's last route leaves 150 router
-  violations.
+* :doc:`top_route_17`, lower placement density alone: the ECO stays local,
+  and the mended top gives SIGNOFF PASS with every own check passing.

@@ -11,19 +11,19 @@ jodhpur_src,bench_slot_checked,63
 jodhpur_src,bench_slot_oldest_sent,254.88
 jodhpur_src,bench_slot_youngest_discarded,255.86
 jodhpur_src,bench_uplink_load_pct,75.64
-jodhpur_src,cell_area_um2,415278
+jodhpur_src,cell_area_um2,417982
 jodhpur_src,core_area_um2,4.37299e+06
 jodhpur_src,die_area_um2,4.43399e+06
-jodhpur_src,excepted_endpoints,350
+jodhpur_src,excepted_endpoints,348
 jodhpur_src,exceptions,12
-jodhpur_src,hold_slack_ns,0.041429
+jodhpur_src,hold_slack_ns,0.116911
 jodhpur_src,max_delays_ns,7.272
 jodhpur_src,period_ns,7.272
-jodhpur_src,power_mw,101.878
-jodhpur_src,setup_slack_ns,0.248087
-jodhpur_src,synth_cells,10784
-jodhpur_src,timed_endpoints,16785
-jodhpur_src,wire_length_um,2.27147e+06
+jodhpur_src,power_mw,101.798
+jodhpur_src,setup_slack_ns,0.307907
+jodhpur_src,synth_cells,10778
+jodhpur_src,timed_endpoints,16789
+jodhpur_src,wire_length_um,2.21903e+06
 jodhpur_src_eco1,bench_age_discards,9
 jodhpur_src_eco1,bench_burst1_first_loss,20
 jodhpur_src_eco1,bench_burst1_frames,31

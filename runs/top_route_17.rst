@@ -1,5 +1,5 @@
-top_route_17: lower placement density, timing closed, router violations left
-=============================================================================
+top_route_17: the mended top signed off with the lower placement density
+=========================================================================
 
 The top of 784baca (global placement fills a bin to 0.7 at most, the
 trigger path held at 0.6 in the north 65% of the middle), built again from
@@ -46,30 +46,60 @@ top_route_16.
 Sign-off
 --------
 
-``signoff run --only timing,layout`` on this layout (``make
-signoff-quick-top``) passed placement, antenna, grid, macros, electrical,
-parasitics, corners, slack (42 items), routing, clocks, constrained,
-exceptions and sdc. Power and IR could not run, because the partition's
-sign-off report was not in this build yet.
+In the same build, ``signoff run`` of the partition and of the top, then
+the top again with ``--record``::
+
+   SIGNOFF PASS straw_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL jodhpur_src (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+      fail excepted_endpoints: 348, recorded as 350 (within 0.02)
+      fail wire_length_um: 2.219e+06, recorded as 2.2715e+06 (within 4.54e+04)
+   SIGNOFF PASS jodhpur_src: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The first top run compared its figures with release 2.0's record, which is
+another layout. The run with ``--record`` wrote this layout's figures to
+``runs/signoff.csv``. DRC took 1,533 s.
 
 =============================== ==================
 figure                          jodhpur_src
 =============================== ==================
 setup slack (func, slow)        +0.308 ns
 hold slack (worst of modes)     +0.117 ns (shift fast)
-hold slack (func fast)          +0.118 ns
-cell area                       417,982 um2
+power at ``test=workload``      101.8 mW
+power at the operating point    42.88 mW (``--only power``)
+cell area                       417,980 um2
 placed cells                    20,917
 wire length                     2.219 m
-clock skew (sign-off's figure)  3.004 ns
+DRC, LVS, antenna               clean
 =============================== ==================
 
-The whole sign-off run of this layout follows below.
+Own checks, ``make -k checks-top checks-flat NUM_CORES=4``, all passed:
 
-Router violations
------------------
+* hold buffers 1,032 cells, 3.92% (784 ``hold*``, 227 ``shift_hold_*``,
+  21 ``uplink_hold_*``);
+* TopMetal2 spacing, floorplan targets, stricter antenna deck (0 markers,
+  283 s on 4 threads);
+* scan shift through all 16 chains, no wrong bit: 117, 455 and 456 flops in
+  each partition, 811, 1,143, 1,143 and 370 at the top (the clk_bx chain
+  has the decoder's new refusal flag);
+* flat timing: setup +0.308 ns (func slow), hold +0.194 ns slow, +0.156 ns
+  typical and +0.081 ns fast in both modes;
+* flat clock tree at slow: clk_core skew 0.744 ns and insertion 3.653 ns,
+  clk_bx 0.386 and 2.791 ns, clk_up 0.544 and 3.618 ns (limits 0.8 and
+  5.1 ns).
 
-A scripted repair was tried by hand on a copy of the final database: the
+``make handoff`` on the same build gave HANDOFF PASS. The pin orders equal
+those of releases 1.0 to 2.0 (``doc/handoff/*_pins.txt``), and the top's
+hold-buffer summary is ``doc/handoff/jodhpur_src_top_route_17_hold_buffers.txt``.
+The partition's summary equals release 2.0's but for the new table by
+pattern.
+
+Router's report
+---------------
+
+The router's own report of the antenna session's last route lists 150
+violations, while sign-off's routing check reads 0 router violations on the
+database and its DRC and LVS of the streamed layout pass. Why the two
+disagree was not found. A scripted repair was tried by hand on a copy of the final database: the
 nets named in the router's report (114) lost their wires in an incremental
 global route, which gave them new guides, and were routed again, first three
 passes and then a full route of the nets still named. It left 17 violations

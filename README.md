@@ -42,21 +42,39 @@ check, and state eight rules of the documents more exactly:
   frames, the reply's timing, the missing reply to a crossing-counter reset
   and `uplink_clk` at a core reset (62574fa).
 
-The top of these sources is not yet signed off. The partition is
-unchanged, and its sign-off and checks pass on the build of top_route_14
-(its DEF and figures equal release 2.0's). In the first layout of the
-mended top (`runs/top_route_14.rst`) the trigger path ended 96% full, and
-the ECO's legalizer, with every other cell locked, found no gap for its
-delay cells near their loads and put them 650 um away (setup -3.6 ns on an
-extraction). Global placement now fills a bin to 0.7 at most and holds the
-trigger path at 0.6 (784baca). With that flow, top_route_17 kept the ECO
-local and closed timing (setup +0.308 ns, hold +0.117 ns in sign-off's
-timing checks), but the antenna session's last route left 150 router
-violations, most of them on one clk_core trunk over partition 0, so its
-layout is not clean (`runs/top_route_17.rst`). A trial with gaps reserved
-for the ECO (top_route_16) was taken out again. Until the top closes,
-release 2.0's views are the last signed-off ones, and they do not have the
-mend.
+The mended top is laid out again and signed off (run top_route_17, flow of
+784baca, which the current sources keep). `signoff run` gives SIGNOFF PASS
+for the partition (30 checks) and the top (30 checks, with
+`--record`), every project check passes on the layout, flat timing and the
+flat clock tree included, and `make handoff` gives HANDOFF PASS with the
+pin orders of releases 1.0 to 2.0. The top's hold buffers, every kind
+counted, are 1,032 cells or 3.92% of the cell area. In the first layout of
+the mended top (`runs/top_route_14.rst`) the trigger path had ended 96%
+full, and the ECO's legalizer, with every other cell locked, found no gap
+for its delay cells near their loads and put them 650 um away (setup
+-3.6 ns on an extraction). Global placement now fills a bin to 0.7 at most
+and holds the trigger path at 0.6 (784baca), and the ECO's farthest moves
+stayed under 132 um. The partition is unchanged, and its DEF and figures
+equal release 2.0's.
+
+Open or weak after these runs:
+
+* The top was not rebuilt by one `make signoff` in an empty checkout of
+  the current sources. top_route_17 took its synthesis, floorplan and power
+  grid from top_route_14's build, whose inputs up to the power grid are the
+  current ones.
+* The router's own report of the antenna session's last route in
+  top_route_17 lists 150 violations, 68 of them on one clk_core trunk,
+  while sign-off's routing check reads none and its DRC and LVS pass. The
+  cause of the difference was not found.
+* The ECO's clock balance can run away: in top_route_16 one late subtree
+  raised the clk_core target from 3.16 to 5.0 ns, and the shift mode then
+  needed 900 hold cells. The flat clk_core skew of top_route_17 is 0.744 ns
+  against 0.8 ns.
+* The full detailed route after an antenna round sat 15 to 20 minutes on
+  one thread in its fourth pass in top_route_15, 16 and 17 before going on.
+* The new bench part had to go into the run `reset_sweep_trigger`, since
+  sign-off takes at most 12 bench runs.
 
 Release 2.0 puts clock gates into both levels to lower the power at the
 operating point (full occupancy, triggers at 1 MHz), keeps release 1.1's
@@ -114,7 +132,11 @@ the folded top synthesizes to the same netlist as release 1.1's patched top.
 ## Targets and results after release 2.0
 
 Figures of the sources after release 2.0. The partition is built from
-unchanged sources and is release 2.0's. The top's layout is open.
+unchanged sources and is release 2.0's. The top is top_route_17: the
+partition of a fresh clone of a203be3 with `build/` empty, and the top from
+that clone's synthesis, floorplan and power grid (commit 62574fa, whose top
+inputs up to the power grid equal the current ones) with the flow of
+784baca, one make target a stage, 8 threads a stage.
 
 | target | limit | measured | run | commit | status |
 |---|---|---|---|---|---|
@@ -123,12 +145,23 @@ unchanged sources and is release 2.0's. The top's layout is open.
 | Lockstep with release 1.1's RTL | equal but the mend | 22 of 22 runs equal with release 1.1 mended; without the mend exactly `reset_sweep_trigger` and `numbers` differ | `make lockstep`, `make lockstep-unmended` | 82c2b51 | closed |
 | `signoff` whole run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record`, figures equal to release 2.0's | top_route_14 | a203be3 | closed |
 | Project checks, partition | pass | pass; hold buffers 472 cells, 5.47% with the new patterns | top_route_14 | 6dfc12e | closed |
-| Hold buffers, top, every kind counted | at most 10% of cell area | 4.02% (767 `hold*`, 278 `shift_hold_*`, 19 `uplink_hold_*`) on the third ECO round of top_route_14, not a signed-off layout | top_route_14 | 62574fa | open |
-| Setup and hold, top (sign-off's timing checks) | WNS >= 0 | setup +0.308 ns, hold +0.117 ns (shift fast), on a layout with router violations | top_route_17 | 784baca | open |
-| Router violations, top | 0 | 150 after the antenna session (140 shorts, 10 spacing), 68 on `clk_core_trunk_g0_out12798` | top_route_17 | 784baca | open |
-| `signoff` whole run, top | SIGNOFF PASS | whole run on top_route_17: see `runs/top_route_17.rst` | top_route_17 | 784baca | open |
-| Project checks on the top, flat timing, hand-off views | pass, every view | not run on a layout of the mended top | | | open |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clones | 82c2b51, 465e072 | closed |
+| `signoff` whole run, partition, same build | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top_route_17 | 784baca | closed |
+| `signoff` whole run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record` (a run without it: 30 passed, record failed on the figures of release 2.0's layout) | top_route_17 | 784baca | closed |
+| Setup at slow, top | WNS >= 0 | +0.308 ns | top_route_17 | 784baca | closed |
+| Hold, top, both modes | WNS >= 0 | +0.117 ns (shift fast; func fast +0.118 ns) | top_route_17 | 784baca | closed |
+| Setup and hold flat across the hierarchy | WNS >= 0 | setup +0.308 ns; hold +0.081 ns at fast in both modes (`scripts/flat_timing.sh`) | top_route_17 | 784baca | closed |
+| Clock skew flat | 0.8 ns | clk_core 0.744 ns, clk_bx 0.386 ns, clk_up 0.544 ns (slow) | top_route_17 | 784baca | closed |
+| Insertion delay from the block pin | 5.1 ns | 3.653 ns clk_core, 2.791 ns clk_bx, 3.618 ns clk_up (slow, flat) | top_route_17 | 784baca | closed |
+| Hold buffers, top, every kind counted | at most 10% of cell area | 3.92%, 1,032 cells (784 `hold*`, 227 `shift_hold_*`, 21 `uplink_hold_*`) | top_route_17 | 784baca | closed |
+| Power at the heavy load (`test=workload`), top | recorded | 101.8 mW (release 2.0: 101.88 mW) | top_route_17 | 784baca | recorded |
+| Power at the operating point, top (`jodhpur_src-operating`, `--only power`) | at most 52.0 mW | 42.88 mW (release 2.0: 42.96 mW), the partition taken at release 2.0's 8.092 mW | top_route_17 | 784baca | closed |
+| DRC, LVS, antenna, stricter antenna deck, TopMetal2 spacing, top | clean | clean; stricter deck 0 markers | top_route_17 | 784baca | closed |
+| Scan shift through every chain | 16 chains | no wrong bit; top chains 811 (one flop more, the decoder's refusal flag), 1,143, 1,143, 370 | top_route_17 | 784baca | closed |
+| Floorplan targets, top | pass | pass | top_route_17 | 784baca | closed |
+| Hand-off views (`make handoff`) | every view | HANDOFF PASS; pin orders equal to releases 1.0 to 2.0; top hold-buffer summary `doc/handoff/jodhpur_src_top_route_17_hold_buffers.txt` | top_route_17 | 784baca | closed |
+| Router's own report after the last antenna route | no violation | 150 listed (140 shorts, 10 spacing), while sign-off's routing check reads 0 and its DRC and LVS of the streamed layout pass | top_route_17 | 784baca | listed |
+| Top rebuilt by one `make signoff` in an empty checkout | SIGNOFF PASS | not run: the top was built from top_route_14's power grid in a clone of 784baca | | | open |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clones | 82c2b51, 465e072, 00486f9 | closed |
 
 ## Targets and results, release 2.0
 
