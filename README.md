@@ -161,7 +161,7 @@ inputs up to the power grid equal the current ones) with the flow of
 | Hand-off views (`make handoff`) | every view | HANDOFF PASS; pin orders equal to releases 1.0 to 2.0; top hold-buffer summary `doc/handoff/jodhpur_src_top_route_17_hold_buffers.txt` | top_route_17 | 784baca | closed |
 | Router's own report after the last antenna route | no violation | 150 listed (140 shorts, 10 spacing), while sign-off's routing check reads 0 and its DRC and LVS of the streamed layout pass | top_route_17 | 784baca | listed |
 | Top rebuilt by one `make signoff` in an empty checkout | SIGNOFF PASS | not run: the top was built from top_route_14's power grid in a clone of 784baca | | | open |
-| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clones | 82c2b51, 465e072, 00486f9 | closed |
+| CI (`bash .ci/run`) on a fresh clone, empty home folder | pass | `ci: 6 passed, 0 failed` | fresh clones | 82c2b51, 465e072, 00486f9, 2d00c56 | closed |
 
 ## Targets and results, release 2.0
 
